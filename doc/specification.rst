@@ -1,0 +1,594 @@
+.. ============================================================================
+.. specification.rst
+.. Loei-HDRM design specification
+.. ============================================================================
+
+=========================================
+Loei-HDRM split-pixel HDR combiner
+=========================================
+
+1. Design
+=========
+
+Loei-HDRM (``hdrm``) is the split-pixel HDR combiner of a 3-megapixel
+automotive image sensor. Every pixel site has a large and a small photodiode.
+The block corrects the small sample for its spectral response, scales it to the
+large photodiode's sensitivity with a ratio interpolated from a per-tile grid,
+and merges both samples with noise-optimal weights into one 20-bit linear
+pixel (18 integer and 2 fraction bits). Per-tile statistics of the merged pairs
+feed an estimator that refreshes the ratio grid once a frame.
+
+The block is one flat hardened level in IHP SG13G2 with about 32,000 standard
+cells and six single-port SRAMs. It runs from one pixel clock ``clk`` at
+120 MHz. It sits between the column-readout aggregator (west edge) and the
+output formatter (east edge), and has no backpressure in either direction.
+
+Each clock cycle carries ``LANES`` pixel pairs. ``LANES`` is a parameter of the
+top module with the values 1 and 2. The block is built and verified with
+``LANES`` = 2, which moves one 1,920-pixel line in 960 cycles and gives 60
+frames per second with 1,100-cycle lines. Section 13 records the choice.
+
+2. Data flow
+============
+
+The units are listed below in data-flow order.
+
++---------------------+------------------------------------------------------------+
+| Module              | Function                                                   |
++=====================+============================================================+
+| ``hdrm_input``      | Input registers, beat and frame tracking                   |
++---------------------+------------------------------------------------------------+
+| ``hdrm_config``     | Configuration decode, shadow and active registers          |
++---------------------+------------------------------------------------------------+
+| ``hdrm_line_buffer``| Three 512x64 SRAMs, 3x3 small window, large centre sample, |
+|                     | border mirroring                                           |
++---------------------+------------------------------------------------------------+
+| ``hdrm_correction`` | Colour estimate and one row of the 3x3 correction matrix   |
++---------------------+------------------------------------------------------------+
+| ``hdrm_ratio_interp``| Tile position, grid reads, bilinear ratio, small scaling  |
++---------------------+------------------------------------------------------------+
+| ``hdrm_merge``      | Variances, pipelined weight divide, merge and bypasses     |
++---------------------+------------------------------------------------------------+
+| ``hdrm_statistics`` | Per-tile sums and counts, read-modify-write of the SRAM    |
++---------------------+------------------------------------------------------------+
+| ``hdrm_estimator``  | Serial ratio divide, first-order filter, grid half swap    |
++---------------------+------------------------------------------------------------+
+| ``hdrm_output``     | Output registers, line timer for the last row              |
++---------------------+------------------------------------------------------------+
+
+The wrappers ``hdrm_sram_512x64``, ``hdrm_sram_256x64``, ``hdrm_clock_gate``
+and ``hdrm_reset_sync`` hold the kit's macros and cells.
+
+The output row ``r`` is computed while input line ``r + 1`` arrives, because
+its 3x3 window needs the line below. The last row of a frame is computed in
+vertical blanking from the line buffers alone, one line period after the last
+line started (section 7.3).
+
+3. Stream format
+================
+
+3.1 Input beats
+---------------
+
+A beat is a cycle with ``in_valid`` high. A beat with ``in_cfg`` low is a pixel
+beat. It carries ``LANES`` horizontally adjacent pixels of one line, lane 0
+being the leftmost (``x = LANES * b + lane`` for beat ``b`` of the line). Lane
+``l`` of ``in_large`` and ``in_small`` occupies bits ``[12 l + 11 : 12 l]``.
+Samples are 12-bit, unsigned and pedestal-subtracted.
+
+``in_sol`` marks the first beat of each line and ``in_sof`` the first beat of a
+frame. A beat with ``in_sof`` high starts a frame and its first line, whatever
+``in_sol`` is. ``in_sof`` and ``in_sol`` are read on pixel beats alone.
+
+A beat with ``in_cfg`` high is a configuration write (section 6). Its flags are
+ignored, and it is not a pixel beat.
+
+3.2 Frame rules
+---------------
+
+A frame has ``HEIGHT`` lines of ``WIDTH / LANES`` pixel beats each, where
+``WIDTH`` and ``HEIGHT`` are the active register values (section 6). The
+following rules apply.
+
+- Pixel beats are ignored after reset until the first ``in_sof``. No output and
+  no statistics come from them. Configuration beats are accepted at any time
+  after reset.
+- Pixel beats of a line beyond ``WIDTH / LANES`` are ignored, and so are lines
+  beyond ``HEIGHT`` until the next ``in_sof``.
+- Pixel beats of a line need not be in consecutive cycles. The throughput and
+  latency figures of section 7 hold for lines sent in consecutive cycles.
+- Horizontal blanking: at least 32 cycles without a pixel beat must lie between
+  the last beat of a line and the first beat of the next line or frame.
+- Vertical blanking: the ``in_sof`` beat of the next frame must come at least
+  ``2 P + 2 E + 64`` cycles after the first beat of the last line, where ``P``
+  is the line period (cycles from the first beat of line ``HEIGHT - 2`` to the
+  first beat of line ``HEIGHT - 1``) and ``E = 100 * TILES_X + 32`` is the
+  longest estimator pass (section 10.3). For a 1,920 x 1,536 frame with
+  1,100-cycle lines this is 5,328 cycles, under five lines.
+
+A line that starts before the previous line has all its beats is short. The
+pixel values of the rows whose windows include a short line are undefined.
+The block returns to the specified behaviour at the next ``in_sof``.
+
+A frame start that comes earlier than the vertical blanking rule allows has a
+defined outcome. The last row of the previous frame stops at that cycle and
+its remaining beats are not sent. Estimator passes of the previous frame that
+have not finished are abandoned, and the grid halves do not swap at this
+frame start (section 10.4).
+
+3.3 Output beats
+----------------
+
+The output stream has ``HEIGHT`` rows of ``WIDTH / LANES`` beats. Lane ``l`` of
+``out_pixel`` occupies bits ``[20 l + 19 : 20 l]`` and carries pixel
+``x = LANES * b + l``. ``out_sof`` is high on the first beat of row 0, and
+``out_sol`` on the first beat of every row. While ``out_valid`` is low,
+``out_sof`` and ``out_sol`` are low and ``out_pixel`` holds the value of the
+last beat (zero after reset).
+
+4. Arithmetic
+=============
+
+4.1 Notation
+------------
+
+All values are integers. ``a >> n`` is an arithmetic right shift (floor division
+by ``2^n``, also for negative ``a``). Every narrowing rounds half up:
+``rnd(a, n) = (a + 2^(n-1)) >> n``. ``clamp(a, lo, hi)`` limits ``a`` to the
+range. A quotient rounds half up as
+``div(a, b) = floor((2 a + b) / (2 b))`` for ``b > 0``.
+
+4.2 Pixel coordinates and channels
+----------------------------------
+
+Pixel ``(x, y)`` has ``0 <= x < WIDTH`` and ``0 <= y < HEIGHT``. ``s(x, y)`` is
+the small sample and ``l(x, y)`` the large one. The Bayer channel is
+``c = 2 (y mod 2) + (x mod 2)``, named R (0), Gr (1), Gb (2) and B (3).
+
+4.3 Window and border mirroring
+-------------------------------
+
+The 3x3 window around ``(x, y)`` holds ``s(mx(x + i), my(y + j))`` for
+``i, j`` in ``{-1, 0, 1}``. Coordinates outside the frame are mirrored about the
+edge sample, which keeps the Bayer phase:
+
+- ``mx(-1) = 1`` and ``mx(WIDTH) = WIDTH - 2``
+- ``my(-1) = 1`` and ``my(HEIGHT) = HEIGHT - 2``
+
+The centre ``C`` is ``s(x, y)``. ``N``, ``S``, ``W`` and ``E`` are the four
+orthogonal neighbours and ``NW``, ``NE``, ``SW`` and ``SE`` the diagonal ones.
+
+4.4 Colour estimate
+-------------------
+
+The colour estimate ``(R, G, B)`` of the centre is formed with
+``avg2(a, b) = rnd(a + b, 1)`` and ``avg4(a, b, c, d) = rnd(a + b + c + d, 2)``.
+Each result is 12 bits.
+
++---------+--------------------------+--------------------------+--------------------------+
+| Centre  | R                        | G                        | B                        |
++=========+==========================+==========================+==========================+
+| R       | ``C``                    | ``avg4(N, S, W, E)``     | ``avg4(NW, NE, SW, SE)`` |
++---------+--------------------------+--------------------------+--------------------------+
+| Gr      | ``avg2(W, E)``           | ``C``                    | ``avg2(N, S)``           |
++---------+--------------------------+--------------------------+--------------------------+
+| Gb      | ``avg2(N, S)``           | ``C``                    | ``avg2(W, E)``           |
++---------+--------------------------+--------------------------+--------------------------+
+| B       | ``avg4(NW, NE, SW, SE)`` | ``avg4(N, S, W, E)``     | ``C``                    |
++---------+--------------------------+--------------------------+--------------------------+
+
+4.5 Spectral correction
+-----------------------
+
+The matrix ``M`` has signed 2.10 coefficients (12-bit two's complement, range
+-2 to +2 less one step). Row ``k`` is 0 for an R centre, 1 for Gr and Gb and
+2 for B. The corrected small sample is
+
+``Sc = clamp(rnd(M[k][0] R + M[k][1] G + M[k][2] B, 10), 0, 4095)``
+
+4.6 Ratio interpolation
+-----------------------
+
+The grid has ``TILES_X = ceil(WIDTH / 128)`` by ``TILES_Y = ceil(HEIGHT / 128)``
+tiles of 128 x 128 pixels, with one unsigned 6.10 ratio ``g(tx, ty, c)`` per tile
+and channel. The tile centres lie at ``128 t + 64`` in both directions, also for
+a partial last tile. While the current grid half is invalid (section 10.4),
+``g(tx, ty, c)`` reads as ``DEFAULT_RATIO[c]`` everywhere.
+
+For a coordinate ``p`` and a tile count ``n`` the lower tile ``t0`` and the
+fraction ``f`` (7 bits) are:
+
+- ``u = p - 64``. If ``u < 0`` then ``t0 = 0`` and ``f = 0``.
+- Otherwise ``t0 = u >> 7`` and ``f = u mod 128``. If ``t0 >= n - 1`` then
+  ``t0 = n - 1`` and ``f = 0``.
+
+With ``(tx0, fx)`` from ``x`` and ``TILES_X``, and ``(ty0, fy)`` from ``y`` and
+``TILES_Y``, the ratio of pixel ``(x, y)`` is interpolated vertically first:
+
+``v(t) = rnd(g(t, ty0, c) (128 - fy) + g(t, ty0 + 1, c) fy, 7)``
+
+``r = rnd(v(tx0) (128 - fx) + v(tx0 + 1) fx, 7)``
+
+A term with a zero fraction is zero, so a tile beyond the grid is never read.
+``r`` is 16 bits in 6.10.
+
+4.7 Scaled small sample
+-----------------------
+
+``Sp = rnd(Sc r, 8)``
+
+``Sp`` is 20 bits in 18.2, the output format (a ratio of 1.0 maps ``Sc`` to
+``4 Sc``). Its largest value is 1,048,316.
+
+4.8 Classification
+------------------
+
+With ``L = l(x, y)``:
+
+- low light: ``L < LOW_LEVEL``
+- saturated: not low light and ``L >= SAT_LEVEL``
+- merged: neither
+
+4.9 Noise models and weight
+---------------------------
+
+The noise models give the variances of both samples in large-photodiode units.
+The gains are unsigned 8.8 and the offsets unsigned integers.
+
+- ``vL = rnd(NOISE_L_GAIN L, 8) + NOISE_L_OFFSET`` (below ``2^21``)
+- ``vS = rnd(NOISE_S_GAIN Sc, 8) + NOISE_S_OFFSET`` (below ``2^21``)
+- ``r2 = rnd(r r, 10)`` (12.10, below ``2^22``)
+- ``vSp = min(rnd(vS r2, 10), 2^23 - 1)``
+- ``D = vL + vSp`` (below ``2^24``)
+
+The weight of the scaled small sample is the 0.16 fraction
+
+- ``k = 0`` if ``vL = 0``
+- ``k = 65535`` if ``vL > 0`` and ``vSp = 0``
+- ``k = min(65535, div(vL 2^16, D))`` otherwise
+
+This is inverse-variance weighting, ``k = vL / (vL + vSp)``, applied to the
+small sample because the large sample dominates in most of the range.
+
+4.10 Merged pixel
+-----------------
+
+With ``L4 = 4 L``:
+
++-----------+-----------------------------------------+
+| Class     | Output pixel ``P`` (18.2)               |
++===========+=========================================+
+| low light | ``L4``                                  |
++-----------+-----------------------------------------+
+| saturated | ``Sp``                                  |
++-----------+-----------------------------------------+
+| merged    | ``L4 + rnd(k (Sp - L4), 16)``           |
++-----------+-----------------------------------------+
+
+``P`` always lies between ``L4`` and ``Sp``, so it fits 20 bits.
+
+5. Statistics and ratio estimate
+================================
+
+5.1 Statistics
+--------------
+
+A pixel is counted when it is merged and its samples lie inside the window
+``WIN_L_LO <= L <= WIN_L_HI`` and ``WIN_S_LO <= Sc <= WIN_S_HI``. Only merged
+pixels are counted, because the correction and scaling banks are held for
+bypassed pixels (section 9.2). The pixel adds ``L`` to ``SUM_L``, ``Sc`` to
+``SUM_S`` and one to ``COUNT`` of tile ``(x >> 7, y >> 7)`` and channel ``c``.
+The sums are 24 bits and the count 13 bits, which no tile can overflow.
+
+Every tile row starts from zero in all four channels of all its tiles. The
+statistics of tile row ``ty`` are complete when the last row of the tile row
+(``min(128 ty + 127, HEIGHT - 1)``) has been counted.
+
+5.2 Ratio estimate
+------------------
+
+When the statistics of tile row ``ty`` are complete, the estimator forms a new
+ratio for every tile ``tx`` and channel ``c`` of that row:
+
+- ``old = g(tx, ty, c)`` of the current half, or ``DEFAULT_RATIO[c]`` while the
+  current half is invalid
+- if ``COUNT < MIN_COUNT`` or ``SUM_S = 0``, the new ratio is ``old``
+- otherwise ``q = min(65535, div(SUM_L 2^10, SUM_S))`` and the new ratio is
+  ``old + rnd(G (q - old), 8)`` with ``G = min(FILTER_GAIN, 256)``
+
+The new ratio goes to ``g(tx, ty, c)`` of the next half. It lies between
+``old`` and ``q``, so it needs no clamp. ``G = 256`` takes the new quotient
+alone and ``G = 0`` keeps the old ratio.
+
+6. Configuration
+================
+
+6.1 Configuration beats
+-----------------------
+
+A configuration beat carries one register write in lane 0. The address is
+``in_small[11:4]`` and the data is ``{in_small[3:0], in_large[11:0]}``. The
+other lanes are ignored, so the format is the same for either ``LANES`` value.
+
+A write goes to the shadow copy of the register. At every frame start (an
+accepted ``in_sof`` beat) all shadow values are copied to the active registers
+together, and they govern that frame. A write in any cycle before the
+``in_sof`` beat takes effect in that frame, and a later one in the next frame.
+Writes to unlisted addresses are ignored. Data bits above a field's width are
+ignored. There is no read access.
+
+6.2 Registers
+-------------
+
+The registers and their reset values are listed below.
+
++---------+--------------------+-------+---------+------------------------------------------+
+| Address | Name               | Bits  | Reset   | Meaning                                  |
++=========+====================+=======+=========+==========================================+
+| 0x00    | ``WIDTH``          | 10:0  | 1920    | Pixels a line, clamped to 8..1920, bits  |
+|         |                    |       |         | 1:0 read as zero                         |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x01    | ``HEIGHT``         | 10:0  | 1536    | Lines a frame, clamped to 2..1536        |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x02    | ``LOW_LEVEL``      | 11:0  | 0       | Low-light level (section 4.8)            |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x03    | ``SAT_LEVEL``      | 11:0  | 4095    | Saturation level                         |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x04    | ``NOISE_L_GAIN``   | 15:0  | 0x0100  | Large noise gain, 8.8                    |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x05    | ``NOISE_L_OFFSET`` | 15:0  | 16      | Large noise offset                       |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x06    | ``NOISE_S_GAIN``   | 15:0  | 0x0100  | Small noise gain, 8.8                    |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x07    | ``NOISE_S_OFFSET`` | 15:0  | 16      | Small noise offset                       |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x08    | ``CCM_RR``         | 11:0  | 0x400   | ``M[0][0]``, signed 2.10                 |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x09    | ``CCM_RG``         | 11:0  | 0       | ``M[0][1]``                              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x0A    | ``CCM_RB``         | 11:0  | 0       | ``M[0][2]``                              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x0B    | ``CCM_GR``         | 11:0  | 0       | ``M[1][0]``                              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x0C    | ``CCM_GG``         | 11:0  | 0x400   | ``M[1][1]``                              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x0D    | ``CCM_GB``         | 11:0  | 0       | ``M[1][2]``                              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x0E    | ``CCM_BR``         | 11:0  | 0       | ``M[2][0]``                              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x0F    | ``CCM_BG``         | 11:0  | 0       | ``M[2][1]``                              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x10    | ``CCM_BB``         | 11:0  | 0x400   | ``M[2][2]``                              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x11    | ``DEFAULT_RATIO_R``| 15:0  | 0x4000  | ``DEFAULT_RATIO[0]``, 6.10 (16.0)        |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x12    | ``DEFAULT_RATIO_GR``| 15:0 | 0x4000  | ``DEFAULT_RATIO[1]``                     |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x13    | ``DEFAULT_RATIO_GB``| 15:0 | 0x4000  | ``DEFAULT_RATIO[2]``                     |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x14    | ``DEFAULT_RATIO_B``| 15:0  | 0x4000  | ``DEFAULT_RATIO[3]``                     |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x15    | ``WIN_L_LO``       | 11:0  | 0       | Statistics window, large lower bound     |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x16    | ``WIN_L_HI``       | 11:0  | 4095    | Large upper bound                        |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x17    | ``WIN_S_LO``       | 11:0  | 0       | Corrected small lower bound              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x18    | ``WIN_S_HI``       | 11:0  | 4095    | Corrected small upper bound              |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x19    | ``MIN_COUNT``      | 12:0  | 64      | Fewest pairs for a new ratio             |
++---------+--------------------+-------+---------+------------------------------------------+
+| 0x1A    | ``FILTER_GAIN``    | 8:0   | 64      | Filter gain ``G`` in 1/256, above 256    |
+|         |                    |       |         | taken as 256                             |
++---------+--------------------+-------+---------+------------------------------------------+
+
+``WIDTH`` below 8 reads as 8 and above 1,920 as 1,920, after its two low bits
+are cleared. ``HEIGHT`` below 2 reads as 2 and above 1,536 as 1,536.
+
+7. Timing
+=========
+
+7.1 Throughput
+--------------
+
+A line sent in consecutive cycles gives an output row in consecutive cycles,
+so the block moves ``LANES`` pixels a cycle. The figure is measured as the
+output pixels of each row over the cycles from its first to its last output
+beat, inclusive.
+
+7.2 Latency
+-----------
+
+Each output pixel leaves at most one line period plus 32 cycles after its
+centre sample arrived. The line period is the time between the first beats of
+the centre's line and of the next line (for the last row, the period before
+it). The pipeline is budgeted in cycles from the arrival of the window's last
+sample to ``out_valid``.
+
++------------------------------------------------+--------+
+| Stage                                          | Cycles |
++================================================+========+
+| Input register, line-buffer read and window    | 4      |
++------------------------------------------------+--------+
+| Colour estimate                                | 1      |
++------------------------------------------------+--------+
+| Matrix multiply, sum, round and clamp          | 2      |
++------------------------------------------------+--------+
+| Ratio multiply (the ratio is ready in parallel)| 2      |
++------------------------------------------------+--------+
+| Variances                                      | 2      |
++------------------------------------------------+--------+
+| Weight divide, two quotient bits a stage       | 8      |
++------------------------------------------------+--------+
+| Weight round, merge and output register        | 3      |
++------------------------------------------------+--------+
+| Total (limit 31)                               | 22     |
++------------------------------------------------+--------+
+
+7.3 Last row
+------------
+
+The last row of a frame has no line below it. The line timer measures the
+line period ``P`` and starts the last row ``P`` cycles after the first beat of
+the last line, in consecutive cycles, so its latency is that of any other row.
+
+8. Reset
+========
+
+``rst_n`` is active low and asserted asynchronously. It clears the control
+state, every pipeline valid bit, the grid half marks and the estimator, and it
+sets every shadow and active configuration register to its reset value. SRAM
+contents are not cleared, and no SRAM word read before it is written reaches an
+output (sections 10.4 and 5.1).
+
+The release is synchronised by two flip-flops. The internal reset ends at the
+second rising edge of ``clk`` after ``rst_n`` rises, and the first beat that the
+block accepts is the one sampled at the third rising edge. Earlier beats are
+ignored. After the release the block waits for an ``in_sof`` (section 3.2).
+
+The minimum reset is ``rst_n`` low across two rising edges of a running
+``clk``. That clears the synchroniser's two stages and lets any SRAM access in
+flight end before the pipeline restarts. In test mode (``test_mode`` high) the
+synchroniser is bypassed and ``rst_n`` acts directly.
+
+9. Clocking and power
+=====================
+
+9.1 Clock
+---------
+
+One clock ``clk`` of 120 MHz (8.333 ns) drives the whole block. There are no
+other clocks and no crossings. In scan shift the same port runs at 25 MHz.
+
+9.2 Clock gating
+----------------
+
+Registers are clocked through ``hdrm_clock_gate`` at bank level, one gate for
+each enable of a pipeline stage and lane. The arithmetic banks of the
+correction, ratio and merge stages are enabled by the lane's valid bit and not
+low light, which holds their operands still for bypassed pixels. Tile position
+and other state carried from pixel to pixel is enabled by valid alone. Each
+unit is otherwise gated on its own pending work: a pipeline valid bit, a
+pending line-buffer write, the line timer's last row, the estimator's busy
+flag and a configuration strobe. In vertical blanking, once the last row has
+left and the estimator has finished, the clock reaches only the reset
+synchroniser, the line timer and the configuration decode, and every SRAM is
+deselected. At least 90% of the flip-flops are behind gates. The scan enable
+drives every gate's test enable.
+
+9.3 Power targets
+-----------------
+
+Standard-cell power is measured on three workloads at 120 MHz. Full load is a
+frame in which every pixel is merged, with 1,920-pixel lines at a 1,100-cycle
+period. Low light has the same timing with at least 80% of pixels below
+``LOW_LEVEL``, and must take at most 65% of full-load power. Idle is vertical
+blanking with the clock running, after the last row has left and the estimator
+has finished, and must take at most 15% of full-load power.
+
+10. Memories
+============
+
+10.1 Macros
+-----------
+
+Each memory is a kit macro in a wrapper, with ``A_DLY`` tied high, the BIST
+inputs low and every bit mask high, because every write is a whole word. Each
+read word is captured in a register at the macro's pins with no logic before
+it, because the 512x64 read takes about 6.8 ns of the 8.333 ns period at the
+slow corner with derates. ``A_MEN`` is low while ``scan_en`` is high.
+
++--------------------------------+----------------------------------+----------------------------------+
+| Instance                       | Macro                            | Contents                         |
++================================+==================================+==================================+
+| ``u_lb_small0``, ``u_lb_small1``| RM_IHPSG13_1P_512x64_c2_bm_bist | Small lines ``y - 1`` and        |
+|                                |                                  | ``y - 2``, roles swapped a line  |
++--------------------------------+----------------------------------+----------------------------------+
+| ``u_lb_large``                 | RM_IHPSG13_1P_512x64_c2_bm_bist  | Large line ``y - 1``             |
++--------------------------------+----------------------------------+----------------------------------+
+| ``u_grid_even``, ``u_grid_odd``| RM_IHPSG13_1P_256x64_c2_bm_bist  | Ratios of even and odd tile rows,|
+|                                |                                  | both halves                      |
++--------------------------------+----------------------------------+----------------------------------+
+| ``u_stats``                    | RM_IHPSG13_1P_256x64_c2_bm_bist  | Statistics of two tile rows      |
++--------------------------------+----------------------------------+----------------------------------+
+
+10.2 Line buffers
+-----------------
+
+A line-buffer word holds four 16-bit fields, one pixel each, so a 1,920-pixel
+line fills 480 words. With two lanes each macro makes one access every beat:
+a read of the old word on the first beat of a word and a write of the new word
+at the same address on the second. The small-line macros swap roles every
+line, so the new line overwrites line ``y - 2`` after it has been read.
+
+10.3 Ratio grid and statistics
+------------------------------
+
+A grid word holds the four channel ratios of one tile (R in bits 15:0, then
+Gr, Gb and B). ``u_grid_even`` holds even tile rows and ``u_grid_odd`` odd ones,
+at address ``{half, ty >> 1, tx}`` (1, 3 and 4 bits), so each half of a macro
+holds six tile rows of 16 words. Vertical interpolation reads the upper and
+the lower tile row in the same cycle from different macros.
+
+A statistics word holds ``SUM_L`` (bits 23:0), ``SUM_S`` (47:24) and ``COUNT``
+(60:48) of one tile and channel, at address ``{ty mod 2, tx, c}`` (1, 4 and 2
+bits). The first line of a tile row writes all four words of every tile it
+crosses, two with that line's sums and two with zeros, and later lines add to
+them. The estimator reads the finished tile row from the other half while the
+next one accumulates.
+
+An estimator pass over one tile row takes at least ``64 * TILES_X`` and at most
+``E = 100 * TILES_X + 32`` cycles.
+
+10.4 Grid halves
+----------------
+
+The grid has a current half, which the interpolator reads, and a next half,
+which the estimator writes. Each half carries a valid mark.
+
+- Reset marks both halves invalid.
+- A half becomes valid when the estimator finishes the pass of the frame's
+  last tile row into it.
+- At a frame start the halves swap if the next half is valid. The old current
+  half then becomes the next half and is marked invalid. Otherwise the
+  current half and its mark stay.
+- A frame start that changes ``WIDTH`` or ``HEIGHT`` marks both halves invalid
+  and does not swap.
+- A frame start abandons estimator passes that have not finished.
+
+So an incomplete half is never swapped in, and no unwritten SRAM word is ever
+read as a ratio.
+
+11. Floorplan
+=============
+
+The floorplan follows the data flow from the aggregator on the west edge to
+the formatter on the east edge. The two small-line buffers sandwich the window
+and correction logic at the west, the large-line buffer sits north-east of
+them, and the grid pair forms a back-to-back peninsula on the east edge. The
+statistics SRAM and the estimator fill the south-east. Macros stay at R0 or MX,
+so Metal5 straps cross their upright Metal4 supply pins, and their pin edges
+face the logic. A gap between the two south macros, west of the centre line,
+holds the clock, reset and test pins.
+
+The die is 1.5 times as wide as it is tall, and the core is the die less a
+uniform margin. Utilization is standard-cell and macro area over core area on
+the scan-inserted netlist before the clock tree, and starts at 53%. The
+outline is derived from the measured area in section 13 and fixed at RTL
+freeze.
+
+12. Test
+========
+
+12.1 Scan
+---------
+
+Full scan uses ten chains (``scan_in[9:0]`` to ``scan_out[9:0]``) of at most
+600 flip-flops each, stitched by placement. ``scan_en`` shifts, drives the clock
+gates' test enables and deselects the SRAMs. ``test_mode`` bypasses the reset
+synchroniser. Scan shift runs at 25 MHz.
+
+13. Sizing
+==========
+
+The sizing results are recorded here after the first synthesis.
