@@ -110,6 +110,11 @@ A line that starts before the previous line has all its beats is short. The
 pixel values of the rows whose windows include a short line are undefined.
 The block returns to the specified behaviour at the next ``in_sof``.
 
+A frame that is cut short by an ``in_sof`` before all its lines have arrived
+ends there. Each output row whose line below has arrived is sent, and the row
+of the last line that arrived is not, because the last-row timer runs only
+after line ``HEIGHT - 1``.
+
 A frame start that comes earlier than the vertical blanking rule allows has a
 defined outcome. The last row of the previous frame stops at that cycle and
 its remaining beats are not sent. Estimator passes of the previous frame that
@@ -218,7 +223,7 @@ A term with a zero fraction is zero, so a tile beyond the grid is never read.
 ``Sp = rnd(Sc r, 8)``
 
 ``Sp`` is 20 bits in 18.2, the output format (a ratio of 1.0 maps ``Sc`` to
-``4 Sc``). Its largest value is 1,048,316.
+``4 Sc``). Its largest value is 1,048,304.
 
 4.8 Classification
 ------------------
@@ -296,7 +301,8 @@ ratio for every tile ``tx`` and channel ``c`` of that row:
 - otherwise ``q = min(65535, div(SUM_L 2^10, SUM_S))`` and the new ratio is
   ``old + rnd(G (q - old), 8)`` with ``G = min(FILTER_GAIN, 256)``
 
-The new ratio goes to ``g(tx, ty, c)`` of the next half. It lies between
+The estimator uses the active registers of the frame whose statistics it
+reads. The new ratio goes to ``g(tx, ty, c)`` of the next half. It lies between
 ``old`` and ``q``, so it needs no clamp. ``G = 256`` takes the new quotient
 alone and ``G = 0`` keeps the old ratio.
 
@@ -552,8 +558,8 @@ which the estimator writes. Each half carries a valid mark.
 - At a frame start the halves swap if the next half is valid. The old current
   half then becomes the next half and is marked invalid. Otherwise the
   current half and its mark stay.
-- A frame start that changes ``WIDTH`` or ``HEIGHT`` marks both halves invalid
-  and does not swap.
+- A frame start that changes the effective (clamped) ``WIDTH`` or ``HEIGHT``
+  marks both halves invalid and does not swap.
 - A frame start abandons estimator passes that have not finished.
 
 So an incomplete half is never swapped in, and no unwritten SRAM word is ever

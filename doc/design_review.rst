@@ -1,0 +1,86 @@
+.. ============================================================================
+.. design_review.rst
+.. Findings against the plan and their fixes
+.. ============================================================================
+
+=============================
+Loei-HDRM design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it. Every finding below held for the plan, and its fix is in the
+specification. The last column names the bench run (``+case=NAME``) or the
+flow run that shows the fix.
+
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| No. | Failing case                        | Severity | Fix                                    | Covered by                 |
++=====+=====================================+==========+========================================+============================+
+| R1  | A low-light pair inside the         | major    | Only merged pairs inside the window    | ``multiframe`` (low-light  |
+|     | statistics window was counted with  |          | are counted, with the corrected small  | level inside the window,   |
+|     | the held correction result of the   |          | sample. Arithmetic banks are enabled   | frames 2 and 3 bit-exact)  |
+|     | pixel before, so the next frame's   |          | by valid and not low light, carried    |                            |
+|     | ratio was wrong.                    |          | state by valid alone.                  |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R2  | A blanket blanking clock gate       | minor    | Each unit is gated on its own pending  | ``workload`` and ``idle``  |
+|     | stopped the last row, the last tile |          | work. The idle window starts after the | (last row and grid writes  |
+|     | row's estimate and late line-buffer |          | estimator has finished.                | complete in blanking)      |
+|     | writes.                             |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R3  | The estimator filtered against      | major    | An invalid current half reads as       | ``lowcount``, and gate     |
+|     | unwritten grid words and added onto |          | ``DEFAULT_RATIO`` for the filter too,  | simulation from random     |
+|     | unwritten statistics words, so the  |          | and the first line of a tile row       | starts                     |
+|     | first frames depended on power-up   |          | writes its statistics words.           |                            |
+|     | contents.                           |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R4  | A dark tile gave a quotient above   | major    | The quotient saturates at the 6.10     | ``divide``                 |
+|     | the 6.10 range, which wrapped, and  |          | maximum. A zero small sum, like a low  |                            |
+|     | a zero small sum divided by zero.   |          | count, keeps the current ratio.        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R5  | A one-line last tile row finishes   | minor    | The minimum vertical blanking covers   | ``blanking`` (minimum and  |
+|     | while the previous pass still runs, |          | two estimator passes after the last    | shorter blanking)          |
+|     | so one pass of blanking was too     |          | line and the last row. An earlier      |                            |
+|     | short.                              |          | frame start abandons the passes and    |                            |
+|     |                                     |          | does not swap the halves.              |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R6  | An early clock tap on the SRAMs     | major    | No intended skew at the macros. Hold   | Post-route timing at both  |
+|     | spent half of the 0.6 ns skew       |          | padding is budgeted on the macro       | corners and the skew       |
+|     | budget.                             |          | inputs.                                | measurement                |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R7  | Short buffer spacing gave 2.5 to    | major    | A buf_16 trunk of 400 to 600 um        | Insertion-delay            |
+|     | 3.5 ns of insertion delay, and the  |          | segments to the die centre and an      | measurement after the tree |
+|     | clock pin lay under a macro.        |          | H-tree. A gap of at least 150 um       | and after routing          |
+|     |                                     |          | between the south macros holds the     |                            |
+|     |                                     |          | clock, reset and test pins.            |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R8  | Three quotient bits a stage need    | minor    | Two bits a stage, eight stages for     | Placed timing at the slow  |
+|     | 8.17 ns of the 8.333 ns period.     |          | the 16-bit weight.                     | corner                     |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R9  | 4,100 to 4,400 flip-flops in eight  | minor    | Ten chains.                            | Scan chain script          |
+|     | chains came too close to 600 a      |          |                                        |                            |
+|     | chain.                              |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R10 | A 1.5:1 core with a ring margin is  | minor    | The die is 1.5:1 and the core is the   | Floorplan check in CI      |
+|     | not a 1.5:1 die, and the pin        |          | die less a uniform margin. Pin         |                            |
+|     | position formula held for half the  |          | positions come from the LEF.           |                            |
+|     | bits.                               |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R11 | A line holds two Bayer channels, so | major    | The first line of a tile row writes    | ``blanking`` (one-line     |
+|     | clearing on each line's own         |          | all four channel words of every tile,  | last tile row) and every   |
+|     | channels left the other two adding  |          | with zeros for the two channels absent | multi-frame run            |
+|     | onto an old tile row, and a         |          | from it.                               |                            |
+|     | one-line last tile row never        |          |                                        |                            |
+|     | cleared them.                       |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R12 | The first frame start after reset,  | major    | A half becomes valid only when the     | ``frame_cut``              |
+|     | or one after a frame cut short,     |          | pass of the frame's last tile row has  |                            |
+|     | swapped in a half that the          |          | written it. A swap happens only to a   |                            |
+|     | estimator had not filled.           |          | valid half, and marks the old current  |                            |
+|     |                                     |          | half invalid.                          |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R13 | Pixel beats between a mid-frame     | minor    | After reset every pixel beat is        | ``reset``                  |
+|     | reset and the next frame start had  |          | ignored until the first ``in_sof``.    |                            |
+|     | no defined result.                  |          | Configuration beats are accepted.      |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
