@@ -1,0 +1,83 @@
+include = "signoff/hdrm.limits.toml"
+design  = "design.json"
+
+# Functional operation first; shift is the tester's mode
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/hdrm/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/hdrm/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/hdrm/base/6_final.gds"
+
+# Budgets for the ports and modes that the specification leaves open. Every
+# port is timed in every mode, so each gets an entry.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.75]
+driver    = "sg13g2_buf_4"
+load_ff   = 15
+
+[[timing.port]]
+name     = "in_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.3]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.75]
+load_ff   = 15
+
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches ten chains after placement, so scan_out no longer reads the RTL's constant"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through the two-stage hdrm_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchroniser and the tester holds rst_n high for the whole shift"
+
+# Signals end on Metal5; the supply pins are on TopMetal1 and TopMetal2 stays empty
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[power]
+mode = "func"
+
+# Kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
