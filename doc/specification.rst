@@ -33,28 +33,28 @@ frames per second with 1,100-cycle lines. Section 13 records the choice.
 
 The units are listed below in data-flow order.
 
-+---------------------+------------------------------------------------------------+
-| Module              | Function                                                   |
-+=====================+============================================================+
-| ``hdrm_input``      | Input registers, beat and frame tracking                   |
-+---------------------+------------------------------------------------------------+
-| ``hdrm_config``     | Configuration decode, shadow and active registers          |
-+---------------------+------------------------------------------------------------+
-| ``hdrm_line_buffer``| Three 512x64 SRAMs, 3x3 small window, large centre sample, |
-|                     | border mirroring                                           |
-+---------------------+------------------------------------------------------------+
-| ``hdrm_correction`` | Colour estimate and one row of the 3x3 correction matrix   |
-+---------------------+------------------------------------------------------------+
-| ``hdrm_ratio_interp``| Tile position, grid reads, bilinear ratio, small scaling  |
-+---------------------+------------------------------------------------------------+
-| ``hdrm_merge``      | Variances, pipelined weight divide, merge and bypasses     |
-+---------------------+------------------------------------------------------------+
-| ``hdrm_statistics`` | Per-tile sums and counts, read-modify-write of the SRAM    |
-+---------------------+------------------------------------------------------------+
-| ``hdrm_estimator``  | Serial ratio divide, first-order filter, grid half swap    |
-+---------------------+------------------------------------------------------------+
-| ``hdrm_output``     | Output registers, line timer for the last row              |
-+---------------------+------------------------------------------------------------+
++-----------------------+------------------------------------------------------------+
+| Module                | Function                                                   |
++=======================+============================================================+
+| ``hdrm_input``        | Input registers, beat and frame tracking                   |
++-----------------------+------------------------------------------------------------+
+| ``hdrm_config``       | Configuration decode, shadow and active registers          |
++-----------------------+------------------------------------------------------------+
+| ``hdrm_line_buffer``  | Three 512x64 SRAMs, 3x3 small window, large centre sample, |
+|                       | border mirroring, line timer for the last row              |
++-----------------------+------------------------------------------------------------+
+| ``hdrm_correction``   | Colour estimate and one row of the 3x3 correction matrix   |
++-----------------------+------------------------------------------------------------+
+| ``hdrm_ratio_interp`` | Tile position, grid reads, bilinear ratio, small scaling   |
++-----------------------+------------------------------------------------------------+
+| ``hdrm_merge``        | Variances, pipelined weight divide, merge and bypasses     |
++-----------------------+------------------------------------------------------------+
+| ``hdrm_statistics``   | Per-tile sums and counts, read-modify-write of the SRAM    |
++-----------------------+------------------------------------------------------------+
+| ``hdrm_estimator``    | Serial ratio divide, first-order filter, grid half swap    |
++-----------------------+------------------------------------------------------------+
+| ``hdrm_output``       | Output registers                                           |
++-----------------------+------------------------------------------------------------+
 
 The wrappers ``hdrm_sram_512x64``, ``hdrm_sram_256x64``, ``hdrm_clock_gate``
 and ``hdrm_reset_sync`` hold the kit's macros and cells.
@@ -328,65 +328,65 @@ ignored. There is no read access.
 
 The registers and their reset values are listed below.
 
-+---------+--------------------+-------+---------+------------------------------------------+
-| Address | Name               | Bits  | Reset   | Meaning                                  |
-+=========+====================+=======+=========+==========================================+
-| 0x00    | ``WIDTH``          | 10:0  | 1920    | Pixels a line, clamped to 8..1920, bits  |
-|         |                    |       |         | 1:0 read as zero                         |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x01    | ``HEIGHT``         | 10:0  | 1536    | Lines a frame, clamped to 2..1536        |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x02    | ``LOW_LEVEL``      | 11:0  | 0       | Low-light level (section 4.8)            |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x03    | ``SAT_LEVEL``      | 11:0  | 4095    | Saturation level                         |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x04    | ``NOISE_L_GAIN``   | 15:0  | 0x0100  | Large noise gain, 8.8                    |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x05    | ``NOISE_L_OFFSET`` | 15:0  | 16      | Large noise offset                       |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x06    | ``NOISE_S_GAIN``   | 15:0  | 0x0100  | Small noise gain, 8.8                    |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x07    | ``NOISE_S_OFFSET`` | 15:0  | 16      | Small noise offset                       |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x08    | ``CCM_RR``         | 11:0  | 0x400   | ``M[0][0]``, signed 2.10                 |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x09    | ``CCM_RG``         | 11:0  | 0       | ``M[0][1]``                              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x0A    | ``CCM_RB``         | 11:0  | 0       | ``M[0][2]``                              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x0B    | ``CCM_GR``         | 11:0  | 0       | ``M[1][0]``                              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x0C    | ``CCM_GG``         | 11:0  | 0x400   | ``M[1][1]``                              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x0D    | ``CCM_GB``         | 11:0  | 0       | ``M[1][2]``                              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x0E    | ``CCM_BR``         | 11:0  | 0       | ``M[2][0]``                              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x0F    | ``CCM_BG``         | 11:0  | 0       | ``M[2][1]``                              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x10    | ``CCM_BB``         | 11:0  | 0x400   | ``M[2][2]``                              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x11    | ``DEFAULT_RATIO_R``| 15:0  | 0x4000  | ``DEFAULT_RATIO[0]``, 6.10 (16.0)        |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x12    | ``DEFAULT_RATIO_GR``| 15:0 | 0x4000  | ``DEFAULT_RATIO[1]``                     |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x13    | ``DEFAULT_RATIO_GB``| 15:0 | 0x4000  | ``DEFAULT_RATIO[2]``                     |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x14    | ``DEFAULT_RATIO_B``| 15:0  | 0x4000  | ``DEFAULT_RATIO[3]``                     |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x15    | ``WIN_L_LO``       | 11:0  | 0       | Statistics window, large lower bound     |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x16    | ``WIN_L_HI``       | 11:0  | 4095    | Large upper bound                        |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x17    | ``WIN_S_LO``       | 11:0  | 0       | Corrected small lower bound              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x18    | ``WIN_S_HI``       | 11:0  | 4095    | Corrected small upper bound              |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x19    | ``MIN_COUNT``      | 12:0  | 64      | Fewest pairs for a new ratio             |
-+---------+--------------------+-------+---------+------------------------------------------+
-| 0x1A    | ``FILTER_GAIN``    | 8:0   | 64      | Filter gain ``G`` in 1/256, above 256    |
-|         |                    |       |         | taken as 256                             |
-+---------+--------------------+-------+---------+------------------------------------------+
++---------+----------------------+-------+---------+------------------------------------------+
+| Address | Name                 | Bits  | Reset   | Meaning                                  |
++=========+======================+=======+=========+==========================================+
+| 0x00    | ``WIDTH``            | 10:0  | 1920    | Pixels a line, clamped to 8..1920, bits  |
+|         |                      |       |         | 1:0 read as zero                         |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x01    | ``HEIGHT``           | 10:0  | 1536    | Lines a frame, clamped to 2..1536        |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x02    | ``LOW_LEVEL``        | 11:0  | 0       | Low-light level (section 4.8)            |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x03    | ``SAT_LEVEL``        | 11:0  | 4095    | Saturation level                         |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x04    | ``NOISE_L_GAIN``     | 15:0  | 0x0100  | Large noise gain, 8.8                    |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x05    | ``NOISE_L_OFFSET``   | 15:0  | 16      | Large noise offset                       |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x06    | ``NOISE_S_GAIN``     | 15:0  | 0x0100  | Small noise gain, 8.8                    |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x07    | ``NOISE_S_OFFSET``   | 15:0  | 16      | Small noise offset                       |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x08    | ``CCM_RR``           | 11:0  | 0x400   | ``M[0][0]``, signed 2.10                 |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x09    | ``CCM_RG``           | 11:0  | 0       | ``M[0][1]``                              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x0A    | ``CCM_RB``           | 11:0  | 0       | ``M[0][2]``                              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x0B    | ``CCM_GR``           | 11:0  | 0       | ``M[1][0]``                              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x0C    | ``CCM_GG``           | 11:0  | 0x400   | ``M[1][1]``                              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x0D    | ``CCM_GB``           | 11:0  | 0       | ``M[1][2]``                              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x0E    | ``CCM_BR``           | 11:0  | 0       | ``M[2][0]``                              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x0F    | ``CCM_BG``           | 11:0  | 0       | ``M[2][1]``                              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x10    | ``CCM_BB``           | 11:0  | 0x400   | ``M[2][2]``                              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x11    | ``DEFAULT_RATIO_R``  | 15:0  | 0x4000  | ``DEFAULT_RATIO[0]``, 6.10 (16.0)        |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x12    | ``DEFAULT_RATIO_GR`` | 15:0  | 0x4000  | ``DEFAULT_RATIO[1]``                     |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x13    | ``DEFAULT_RATIO_GB`` | 15:0  | 0x4000  | ``DEFAULT_RATIO[2]``                     |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x14    | ``DEFAULT_RATIO_B``  | 15:0  | 0x4000  | ``DEFAULT_RATIO[3]``                     |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x15    | ``WIN_L_LO``         | 11:0  | 0       | Statistics window, large lower bound     |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x16    | ``WIN_L_HI``         | 11:0  | 4095    | Large upper bound                        |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x17    | ``WIN_S_LO``         | 11:0  | 0       | Corrected small lower bound              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x18    | ``WIN_S_HI``         | 11:0  | 4095    | Corrected small upper bound              |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x19    | ``MIN_COUNT``        | 12:0  | 64      | Fewest pairs for a new ratio             |
++---------+----------------------+-------+---------+------------------------------------------+
+| 0x1A    | ``FILTER_GAIN``      | 8:0   | 64      | Filter gain ``G`` in 1/256, above 256    |
+|         |                      |       |         | taken as 256                             |
++---------+----------------------+-------+---------+------------------------------------------+
 
 ``WIDTH`` below 8 reads as 8 and above 1,920 as 1,920, after its two low bits
 are cleared. ``HEIGHT`` below 2 reads as 2 and above 1,536 as 1,536.
@@ -411,25 +411,29 @@ the centre's line and of the next line (for the last row, the period before
 it). The pipeline is budgeted in cycles from the arrival of the window's last
 sample to ``out_valid``.
 
-+------------------------------------------------+--------+
-| Stage                                          | Cycles |
-+================================================+========+
-| Input register, line-buffer read and window    | 4      |
-+------------------------------------------------+--------+
-| Colour estimate                                | 1      |
-+------------------------------------------------+--------+
-| Matrix multiply, sum, round and clamp          | 2      |
-+------------------------------------------------+--------+
-| Ratio multiply (the ratio is ready in parallel)| 2      |
-+------------------------------------------------+--------+
-| Variances                                      | 2      |
-+------------------------------------------------+--------+
-| Weight divide, two quotient bits a stage       | 8      |
-+------------------------------------------------+--------+
-| Weight round, merge and output register        | 3      |
-+------------------------------------------------+--------+
-| Total (limit 31)                               | 22     |
-+------------------------------------------------+--------+
++--------------------------------------------------+--------+
+| Stage                                            | Cycles |
++==================================================+========+
+| Input register, line-buffer read, window         | 3      |
++--------------------------------------------------+--------+
+| Colour estimate, matrix products, sum and clamp  | 3      |
++--------------------------------------------------+--------+
+| Ratio multiply and rounding (the ratio is ready  | 2      |
+| in parallel)                                     |        |
++--------------------------------------------------+--------+
+| Variances, partial products, first weight bit    | 3      |
++--------------------------------------------------+--------+
+| Weight divide, two quotient bits a stage         | 7      |
++--------------------------------------------------+--------+
+| Last weight bit, rounding, merge products, sum   | 2      |
++--------------------------------------------------+--------+
+| Output register                                  | 1      |
++--------------------------------------------------+--------+
+| Total (limit 31)                                 | 21     |
++--------------------------------------------------+--------+
+
+The last beat of a row takes one cycle more, because its right neighbour is
+mirrored from the window after the line's last beat.
 
 7.3 Last row
 ------------
@@ -504,19 +508,19 @@ read word is captured in a register at the macro's pins with no logic before
 it, because the 512x64 read takes about 6.8 ns of the 8.333 ns period at the
 slow corner with derates. ``A_MEN`` is low while ``scan_en`` is high.
 
-+--------------------------------+----------------------------------+----------------------------------+
-| Instance                       | Macro                            | Contents                         |
-+================================+==================================+==================================+
-| ``u_lb_small0``, ``u_lb_small1``| RM_IHPSG13_1P_512x64_c2_bm_bist | Small lines ``y - 1`` and        |
-|                                |                                  | ``y - 2``, roles swapped a line  |
-+--------------------------------+----------------------------------+----------------------------------+
-| ``u_lb_large``                 | RM_IHPSG13_1P_512x64_c2_bm_bist  | Large line ``y - 1``             |
-+--------------------------------+----------------------------------+----------------------------------+
-| ``u_grid_even``, ``u_grid_odd``| RM_IHPSG13_1P_256x64_c2_bm_bist  | Ratios of even and odd tile rows,|
-|                                |                                  | both halves                      |
-+--------------------------------+----------------------------------+----------------------------------+
-| ``u_stats``                    | RM_IHPSG13_1P_256x64_c2_bm_bist  | Statistics of two tile rows      |
-+--------------------------------+----------------------------------+----------------------------------+
++----------------------------------+----------------------------------+----------------------------------+
+| Instance                         | Macro                            | Contents                         |
++==================================+==================================+==================================+
+| ``u_lb_small0``, ``u_lb_small1`` | RM_IHPSG13_1P_512x64_c2_bm_bist  | Small lines ``y - 1`` and        |
+|                                  |                                  | ``y - 2``, roles swapped a line  |
++----------------------------------+----------------------------------+----------------------------------+
+| ``u_lb_large``                   | RM_IHPSG13_1P_512x64_c2_bm_bist  | Large line ``y - 1``             |
++----------------------------------+----------------------------------+----------------------------------+
+| ``u_grid_even``, ``u_grid_odd``  | RM_IHPSG13_1P_256x64_c2_bm_bist  | Ratios of even and odd tile      |
+|                                  |                                  | rows, both halves                |
++----------------------------------+----------------------------------+----------------------------------+
+| ``u_stats``                      | RM_IHPSG13_1P_256x64_c2_bm_bist  | Statistics of two tile rows      |
++----------------------------------+----------------------------------+----------------------------------+
 
 10.2 Line buffers
 -----------------
