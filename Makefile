@@ -1,0 +1,164 @@
+# ============================================================================
+# Makefile
+# Implementation flow of hdrm on ORFS
+# ============================================================================
+
+NUM_CORES     ?= 8
+BUILD_DIR     ?= build/flow
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+FLOW_HOME     ?= /opt/orfs/flow
+SIGNOFF       ?= signoff
+
+ROOT     := $(CURDIR)
+WORK     := $(abspath $(BUILD_DIR))
+RESULTS  := $(WORK)/results/ihp-sg13g2/hdrm/base
+STAMPS   := $(WORK)/stamps
+KIT      := $(WORK)/kit
+RUNS     := runs
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(ROOT)/flow/config.mk HDRM_ROOT=$(ROOT) HDRM_KIT=$(KIT) WORK_HOME=$(WORK) \
+       NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
+
+# An own script in the flow's environment: $(call run,SCRIPT,LOG)
+run = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: all kit synth floorplan place reports ci-flow check-flow check-floorplan \
+        early image clean-flow model-test cases cases-check bench ci
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+# A stage is rebuilt when the content of its inputs changes, not their dates,
+# because the build folder outlives the checkout. Its key hashes the inputs,
+# the settings and the previous stage's key.
+COMMON_INPUTS    = flow/config.mk flow/setup.tcl
+SYNTH_INPUTS     = $(VERILOG_FILES) flow/hdrm.sdc constraints/func.sdc $(addprefix $(KIT)/,$(SRAM_LIBS))
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
+                   flow/tracks.tcl flow/fastroute.tcl
+PLACE_INPUTS     = flow/scan.tcl flow/pins.tcl flow/place.tcl
+
+key = $(shell (cat $(COMMON_INPUTS) $(2); echo $(NUM_CORES) $(FLOW_HOME) $(abspath $(VERILOG_FILES)); \
+       cat $(STAMPS)/$(3).key 2>/dev/null) | sha256sum | cut -c1-16)
+
+# $(call stage,NAME,KEY,RESULT,COMMANDS)
+define stage
+	@mkdir -p $(STAMPS)
+	@if [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1).key 2>/dev/null)" = "$(2)" ]; then \
+	    echo "$(1): up to date ($(2))"; \
+	else \
+	    rm -f $(STAMPS)/$(1).key && start=$$(date +%s) && \
+	    $(4) && \
+	    echo "$(1) $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(STAMPS)/times.log && \
+	    echo $(2) > $(STAMPS)/$(1).key; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 against a unit of
+# 1 pF, which stops the resizer (RSZ-0169). The flow reads run-time copies
+# with the intended 64 fF.
+SRAM_LIBS := $(notdir $(wildcard $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_*.lib \
+                                 $(PLATFORM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_*.lib))
+
+$(KIT)/%.lib: $(PLATFORM_LIB)/%.lib
+	@mkdir -p $(KIT)
+	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+kit: $(addprefix $(KIT)/,$(SRAM_LIBS))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth: kit
+	$(call stage,synth,$(call key,synth,$(SYNTH_INPUTS),),$(RESULTS)/1_synth.odb,\
+	    $(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+# Scan replacement, outline, macros, rows and power grid
+floorplan: synth
+	$(call stage,floorplan,$(call key,floorplan,$(FLOORPLAN_INPUTS),synth),$(RESULTS)/2_floorplan.odb,\
+	    $(ORFS) do-floorplan)
+
+# Stitching, pins, global placement, repair and detailed placement
+place: floorplan
+	$(call stage,place,$(call key,place,$(PLACE_INPUTS),floorplan),$(RESULTS)/3_place.odb,\
+	    $(ORFS) do-place)
+
+# ----------------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------------
+reports: place
+	$(call run,flow/report_synth.tcl,hdrm_synth_report)
+	$(call run,flow/report_floorplan.tcl,hdrm_floorplan_report)
+	$(call run,flow/report_place.tcl,hdrm_place_report)
+
+CHECK_SDCS = constraints/func.sdc constraints/shift.sdc flow/hdrm.sdc
+
+check-flow: place
+	@for sdc in $(CHECK_SDCS); do \
+	    $(call run,flow/checks.tcl,hdrm_checks_$$(basename $$sdc .sdc)) HDRM_CHECK_SDC=$$sdc || exit 1; \
+	done
+
+check-floorplan: place
+	$(call run,flow/report_floorplan.tcl,hdrm_floorplan_report)
+	$(call run,scripts/check_floorplan.tcl,hdrm_check_floorplan)
+
+early: place
+	$(SIGNOFF) run signoff/hdrm.toml --early $(RESULTS)/3_place.odb
+
+# Placed layout for the run record, as a palette PNG of about 150 kB
+image: place
+	@mkdir -p $(RUNS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=hdrm_image \
+	    OPENROAD_ARGS="-no_init -gui -threads $(NUM_CORES)" HDRM_IMAGE=$(WORK)/hdrm_place_rgba.png
+	python3 flow/png_palette.py $(WORK)/hdrm_place_rgba.png $(RUNS)/hdrm_place.png
+
+# Synthesis to detailed placement, then the checks. Each check runs even
+# when another fails, and the target fails if any did.
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory place; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    for target in reports check-flow early check-floorplan; do \
+	        $(MAKE) --no-print-directory $$target || status=1; \
+	    done; \
+	fi; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+clean-flow:
+	rm -rf $(WORK)
+
+# ----------------------------------------------------------------------------
+# Model, cases and bench
+# ----------------------------------------------------------------------------
+model-test:
+	python3 model/test_model.py
+
+# The committed cases are generated files: rebuild them into a scratch
+# folder and compare, so that a stale case fails
+cases:
+	python3 model/generate_cases.py
+
+cases-check:
+	rm -rf build/cases-check && mkdir -p build/cases-check
+	python3 model/generate_cases.py --out build/cases-check
+	diff -r -q tests/cases build/cases-check
+
+bench:
+	$(SIGNOFF) run signoff/hdrm.toml --only lock,design,bench,mutants --out build/signoff/bench -j 4
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	@status=0; \
+	for target in model-test cases-check bench ci-flow; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "4 passed, 0 failed"; else echo "CI: a target failed"; fi; \
+	exit $$status
