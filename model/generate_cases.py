@@ -179,6 +179,7 @@ class Scene:
         self.colour = options.get("colour", (0.85, 1.0, 1.0, 0.7))
         self.ratio = options.get("ratio", (16.0, 16.0, 16.0, 16.0))
         self.ratio_variation = options.get("ratio_variation", 0.04)
+        self.column_ratio = options.get("column_ratio")
         self.noise_l = options.get("noise_l", 0.35)
         self.noise_s = options.get("noise_s", 0.35)
         self.large_range = options.get("large_range", (0, 4095))
@@ -221,6 +222,8 @@ class Scene:
                 variation = 1 + self.ratio_variation * math.sin(
                     2 * math.pi * (0.8 * x / self.width + 0.5 * y / max(self.height, 2)))
                 ratio = self.ratio[c] * variation
+                if self.column_ratio is not None:
+                    ratio *= self.column_ratio[x // m.TILE]
                 large = level + rng.gauss(0, self.noise_l * math.sqrt(level) + 1.0)
                 small = level / ratio + rng.gauss(
                     0, self.noise_s * math.sqrt(level / ratio) + 0.6)
@@ -389,16 +392,19 @@ def case_multiframe():
     stimulus = case.stimulus
     stimulus.idle(6)
     stimulus.configure(
-        ("WIDTH", 200), ("HEIGHT", 136), ("LOW_LEVEL", 256), ("SAT_LEVEL", 3900),
+        ("WIDTH", 392), ("HEIGHT", 130), ("LOW_LEVEL", 256), ("SAT_LEVEL", 3900),
         ("WIN_L_LO", 64), ("WIN_L_HI", 4000), ("WIN_S_LO", 1), ("WIN_S_HI", 3000),
         ("MIN_COUNT", 24), ("FILTER_GAIN", 160),
         ("CCM_RR", coeff(1.12)), ("CCM_RG", coeff(-0.08)), ("CCM_RB", coeff(-0.04)),
         ("CCM_GR", coeff(-0.03)), ("CCM_GG", coeff(1.06)), ("CCM_GB", coeff(-0.03)),
         ("CCM_BR", coeff(-0.02)), ("CCM_BG", coeff(-0.10)), ("CCM_BB", coeff(1.12)))
-    scene = Scene(200, 136, level=(40.0, 2600.0), ratio=(14.5, 16.8, 16.3, 18.2),
-                  spots=[(40, 30, 6, 40000), (150, 100, 8, 30000), (100, 131, 5, 50000)],
-                  dark=[(0, 60, 70, 110, 0.06), (120, 0, 200, 25, 0.12)])
-    period = 132
+
+    # Four tile columns with their own ratios, the last one 8 pixels wide
+    scene = Scene(392, 130, level=(40.0, 2600.0), ratio=(14.5, 16.8, 16.3, 18.2),
+                  column_ratio=(0.88, 1.0, 1.14, 1.27),
+                  spots=[(80, 30, 6, 40000), (300, 100, 8, 30000), (200, 126, 5, 50000)],
+                  dark=[(0, 60, 140, 110, 0.06), (240, 0, 392, 25, 0.12)])
+    period = 228
     first = send_frame(stimulus, scene.render(41), period, start=64)
 
     stimulus.idle(100)
@@ -435,6 +441,15 @@ def case_multiframe():
             "no low-light pixel inside the window")
     for frame in frames:
         require(min(frame.classes) > 0, "multiframe classes")
+    for frame in frames[1:]:
+        require(frame.config.tiles_x == 4 and frame.config.tiles_y == 2, "multiframe tiles")
+        for ty in range(2):
+            for tx in range(3):
+                require(all(frame.grid[(tx, ty)][c] != frame.grid[(tx + 1, ty)][c]
+                            for c in range(4)),
+                        "frame %d grid columns %d and %d, tile row %d: %s %s"
+                        % (frame.index, tx, tx + 1, ty, frame.grid[(tx, ty)],
+                           frame.grid[(tx + 1, ty)]))
     return case
 
 
@@ -553,12 +568,32 @@ def case_blanking():
                        start=second.last + period + beats + 80)
     fourth = send_frame(stimulus, scene.render(74, shift=6), period,
                         start=third.blanking_end() + 50)
-    model = case.simulate(fourth.blanking_end() + 32)
+
+    # Frame start between the last line and the last row of a long-period frame
+    short = Scene(200, 8, level=(40.0, 2800.0), ratio=(15.5, 17.0, 16.4, 14.8),
+                  spots=[(150, 5, 4, 30000)])
+    long_period = 400
+    stimulus.idle_until(fourth.blanking_end() + 20)
+    stimulus.configure(WIDTH=200, HEIGHT=8)
+    fifth = send_frame(stimulus, short.render(75), long_period, start=stimulus.cycle + 30)
+    early = fifth.last + 250
+
+    # Lines longer than the old period, so a last row that was not stopped
+    # would start inside the next frame
+    sixth = send_frame(stimulus, short.render(76, shift=2), long_period + 40, start=early)
+    model = case.simulate(sixth.blanking_end() + 32)
 
     frames = model.frames
-    require([f.swapped for f in frames] == [False, True, False, True], "blanking swaps")
+    require([f.swapped for f in frames] == [False, True, False, True, False, False],
+            "blanking swaps")
     require(frames[2].half_index == frames[1].half_index, "frame 3 half")
     require(frames[1].pass_state[1] == "abandoned", "frame 2 last pass")
+    last_beat = frames[4].times[-1][-1]
+    require(frames[4].period == long_period and frames[4].last_row_state == "dropped"
+            and early - last_beat > 100 and frames[4].last_start + long_period - early > 100,
+            "frame 5 early start")
+    require(not any(b.frame == 4 and b.row == 7 for b in model.beats), "frame 5 last row")
+    require(frames[5].last_row_state == "sent", "frame 6")
     return case
 
 
@@ -613,32 +648,55 @@ def case_reset():
     stimulus.configure(WIDTH=136, HEIGHT=130, MIN_COUNT=16, FILTER_GAIN=160)
     frame5 = send_frame(stimulus, large.render(86), 100, start=stimulus.cycle + 30)
 
+    # (f) reset 6 cycles after a line, as the next row's grid reads start
+    frame6 = send_frame(stimulus, large.render(89), 100, start=frame5.blanking_end() + 20,
+                        lines=68)
+    stimulus.idle(5)
+    reset_f = stimulus.cycle
+    stimulus.reset(2)
+    stimulus.idle(30)
+    stimulus.configure(WIDTH=136, HEIGHT=130, MIN_COUNT=16, FILTER_GAIN=160)
+    frame7 = send_frame(stimulus, large.render(90), 100, start=stimulus.cycle + 30)
+    frame8 = send_frame(stimulus, large.render(91), 100, start=frame7.blanking_end() + 20)
+
+    # (g) reset 60 beats into a line, so that some optional beats come out
+    frame9 = send_frame(stimulus, large.render(92), 100, start=frame8.blanking_end() + 20,
+                        cut=(3, 60))
+    reset_g = stimulus.cycle
+    stimulus.reset(2)
+
     # (e) long reset in mid-frame
-    stimulus.idle_until(frame5.blanking_end() + 20)
+    stimulus.idle(20)
     stimulus.configure(WIDTH=64, HEIGHT=12)
-    frame6 = send_frame(stimulus, small.render(87), period, start=stimulus.cycle + 30,
-                        cut=(7, 20))
+    frame10 = send_frame(stimulus, small.render(87), period, start=stimulus.cycle + 30,
+                         cut=(7, 20))
     reset_e = stimulus.cycle
     stimulus.reset(10)
     stimulus.idle(20)
     stimulus.configure(WIDTH=64, HEIGHT=12)
-    frame7 = send_frame(stimulus, small.render(88), period, start=stimulus.cycle + 30)
-    model = case.simulate(frame7.blanking_end() + 32)
+    frame11 = send_frame(stimulus, small.render(88), period, start=stimulus.cycle + 30)
+    model = case.simulate(frame11.blanking_end() + 32)
 
     frames = model.frames
-    require(len(frames) == 8, "reset frames %d" % len(frames))
+    require(len(frames) == 12, "reset frames %d" % len(frames))
     require(model.resets[1:] == [reset_a, frame2.blanking_end() + 20,
-                                 frame3.blanking_end() + 20, reset_d, reset_e],
+                                 frame3.blanking_end() + 20, reset_d, reset_f, reset_g,
+                                 reset_e],
             "reset cycles %s" % model.resets)
-    require(frames[1].swapped and frames[1].grid_valid, "frame 1 uses the estimate")
-    for frame in frames[2:]:
-        require(not frame.grid_valid, "frame %d after reset" % frame.index)
+    require(reset_f - frame6.line_start[-1] == 67 + 6, "reset (f) after the last beat")
+    require(reset_g - frame9.line_start[-1] == 60, "reset (g) in the line")
+    for frame in frames[1:]:
+        valid = frame.index in (1, 6, 8, 9)
+        require(frame.grid_valid == valid and frame.swapped == valid,
+                "frame %d grid" % frame.index)
     require(frames[2].config.low_level == 0 and frames[3].config.low_level == 0,
             "levels after reset")
     require(frames[3].width == 64 and frames[4].width == 136, "widths after reset")
     optional = [b for b in model.beats if b.optional]
-    require(optional and all(b.frame in (1, 6) for b in optional), "optional beats")
-    require(frames[5].next_valid and frames[5].last_row_state == "sent", "frame 5")
+    require(set(b.frame for b in optional) == {1, 6, 9, 10}, "optional beats")
+    for index in (5, 7, 8):
+        require(frames[index].next_valid and frames[index].last_row_state == "sent",
+                "frame %d" % index)
     return case
 
 
@@ -817,7 +875,13 @@ CASES = (case_workload, case_lowlight, case_idle, case_multiframe, case_lowcount
 
 
 def main(argv):
-    selected = set(argv[1:])
+    global CASE_DIR
+    names = list(argv[1:])
+    if "--out" in names:
+        index = names.index("--out")
+        CASE_DIR = os.path.abspath(names[index + 1])
+        del names[index:index + 2]
+    selected = set(names)
     rows = []
     for build in CASES:
         name = build.__name__[len("case_"):]
