@@ -150,7 +150,7 @@ cases-check:
 	diff -r -q tests/cases build/cases-check
 
 bench:
-	$(SIGNOFF) run signoff/hdrm.toml --only lock,design,bench,mutants --out build/signoff/bench -j 4
+	$(SIGNOFF) run signoff/hdrm.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -329,6 +329,25 @@ def coeff(value):
     return int(round(value * 1024)) & 0xFFF
 
 
+def correction_sum(frame, pixel):
+    above = frame.small[m.mirror(pixel.y - 1, frame.height)]
+    centre = frame.small[pixel.y]
+    below = frame.small[m.mirror(pixel.y + 1, frame.height)]
+    xm = m.mirror(pixel.x - 1, frame.width)
+    xp = m.mirror(pixel.x + 1, frame.width)
+    window = ((above[xm], above[pixel.x], above[xp]),
+              (centre[xm], centre[pixel.x], centre[xp]),
+              (below[xm], below[pixel.x], below[xp]))
+    rgb = m.colour_estimate(window, pixel.c)
+    row = frame.config.ccm[(pixel.c + 1) >> 1]
+    return sum(coefficient * value for coefficient, value in zip(row, rgb))
+
+
+def scaled_variance(config, pixel):
+    v_small = m.rnd(config.noise_s_gain * pixel.sc, 8) + config.noise_s_offset
+    return m.rnd(v_small * m.rnd(pixel.r * pixel.r, 10), 10)
+
+
 def power_markers(case, frame=0):
     beats = case.model.frames[frame].beats
     case.mark(POWER_START, case.beat(frame, 1, 0).window_time + OUTPUT_DELAY)
@@ -809,15 +828,78 @@ def case_config():
     third = send_frame(stimulus, Scene(8, 2, level=(100.0, 900.0)).render(103), 36,
                        start=second.blanking_end() + 10)
 
+    # Rows past the last tile row's centre, from a valid grid in the second frame
     stimulus.idle(60)
-    stimulus.configure(WIDTH=2000, HEIGHT=0x0803)
-    fourth = send_frame(stimulus, daylight_scene(1920, 3).render(104), 992,
-                        start=third.blanking_end() + 10)
-    model = case.simulate(fourth.blanking_end() + 32)
+    stimulus.configure(HEIGHT=72)
+    tall = Scene(8, 72, level=(300.0, 2200.0), ratio=(15.0, 17.0, 16.0, 15.5))
+    fourth = send_frame(stimulus, tall.render(105), 36, start=third.blanking_end() + 10)
+    fifth = send_frame(stimulus, tall.render(106, shift=1), 36,
+                       start=fourth.blanking_end() + 10)
+
+    # Clamped HEIGHT, both Sc clamps and a saturated vSp in a cut frame
+    stimulus.idle(60)
+    stimulus.configure(
+        ("WIDTH", 64), ("HEIGHT", 2000),
+        ("CCM_BR", 0), ("CCM_BG", 0x800), ("CCM_BB", 0x7FF),
+        ("NOISE_S_GAIN", 0xE000), ("NOISE_S_OFFSET", 0x0500),
+        ("DEFAULT_RATIO_R", 0xF000), ("DEFAULT_RATIO_GR", 0xEC00),
+        ("DEFAULT_RATIO_GB", 0xFFFF), ("DEFAULT_RATIO_B", 0xF400))
+
+    def blue_ramp(x, y, c, small, large):
+        if c == 3:
+            small = small * (40 + x) // 72
+            if 16 <= x < 28 and 1 <= y < 5:
+                small = 2000 + (37 * x + 11 * y) % 600
+        if 40 <= x < 48 and 1 <= y < 5:
+            small = 3900 + (5 * x + 11 * y) % 190
+        return small, large
+
+    cut_scene = Scene(64, 6, level=(500.0, 2200.0), colour=(0.85, 1.0, 1.0, 1.0),
+                      large_range=(120, 2950), adjust=blue_ramp)
+    send_frame(stimulus, cut_scene.render(107), 72,
+               start=fifth.blanking_end() + 10, lines=6)
+
+    # The run ends after the last row, while the estimator still runs
+    stimulus.idle(40)
+    stimulus.configure(
+        ("WIDTH", 2000), ("HEIGHT", 0x0803),
+        ("CCM_BR", 0x030), ("CCM_BG", 0xFE0), ("CCM_BB", 0x3F0),
+        ("NOISE_S_GAIN", 0x0300), ("NOISE_S_OFFSET", 11),
+        ("DEFAULT_RATIO_R", 0x3C00), ("DEFAULT_RATIO_GR", 0x4180),
+        ("DEFAULT_RATIO_GB", 0x3F40), ("DEFAULT_RATIO_B", 0x4300))
+    wide = send_frame(stimulus, daylight_scene(1920, 3).render(104), 992,
+                      start=stimulus.cycle + 10)
+    model = case.simulate(wide.last + wide.period + 960 + 2 * m.OPTIONAL_WINDOW,
+                          trace=True)
 
     frames = model.frames
     require([(f.width, f.height) for f in frames]
-            == [(128, 20), (128, 20), (8, 2), (1920, 3)], "config sizes")
+            == [(128, 20), (128, 20), (8, 2), (8, 72), (8, 72), (64, 1536), (1920, 3)],
+            "config sizes")
+    require(frames[4].swapped and frames[4].config.tiles_y == 1
+            and all(frames[4].grid[(0, 0)][c] != frames[4].config.default_ratio[c]
+                    for c in range(4))
+            and frames[4].last_row_state == "sent", "config tall frames")
+    require(sum(1 for p in frames[4].pixels if p.y >= 64 and p.pixel_class != m.LOW_LIGHT)
+            >= 64, "config rows past the last tile centre")
+
+    cut_frame = frames[5]
+    require(cut_frame.config.registers["HEIGHT"] == 2000
+            and len(cut_frame.line_start) == 6 and cut_frame.rows_done == 5
+            and not cut_frame.next_valid
+            and not any(b.frame == 5 and b.row == 5 for b in model.beats),
+            "config cut frame")
+    merged = [p for p in cut_frame.pixels if p.pixel_class == m.MERGED and p.c == 3]
+    sums = [correction_sum(cut_frame, p) for p in merged]
+    require(sum(1 for p, s in zip(merged, sums) if s < 0 and p.sc == 0) >= 8
+            and sum(1 for p, s in zip(merged, sums) if m.rnd(s, 10) > 4095
+                    and p.sc == 4095) >= 8
+            and any(0 < p.sc < 4095 for p in merged), "config Sc clamps")
+    merged = [p for p in cut_frame.pixels if p.pixel_class == m.MERGED]
+    saturated = [p for p in merged if scaled_variance(cut_frame.config, p) >= 1 << 23]
+    require(len(saturated) >= 8 and len(saturated) < len(merged),
+            "config vSp saturation")
+    require(wide.period == 992 and frames[6].last_row_state == "sent", "config wide frame")
     config = frames[0].config
     require(config.low_level == 0x064 and config.win_l == (80, 0xED8)
             and config.min_count == 20 and config.filter_gain == 256
@@ -831,7 +913,9 @@ def case_config():
         if count >= 20 and sum_s:
             q = min(65535, m.div(sum_l << 10, sum_s))
             require(frames[0].estimates[(0, 0)][c] == q, "gain 256 takes q")
-    require(frames[1].swapped and not frames[2].grid_valid, "config swaps")
+    require(frames[1].swapped and not frames[2].grid_valid
+            and not frames[3].grid_valid and not frames[5].grid_valid
+            and not frames[6].grid_valid, "config swaps")
     return case
 
 
