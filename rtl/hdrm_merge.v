@@ -306,10 +306,15 @@ module hdrm_merge #(
             end
 
             // ----------------------------------------------------------------
-            // Stages 4 to 10: restoring divide, two quotient bits a stage
+            // Stages 4 to 10: radix-4 restoring divide
             // ----------------------------------------------------------------
 
-            // Index 0 is stage 3, index i the register of stage 3 + i
+            // Each stage subtracts D, 2 D and 3 D from 4 R in parallel and keeps
+            // the largest multiple that fits, which gives two quotient bits.
+            // 3 D is not registered, to stay within the specification's scan
+            // chain length. Its trial 4 R - 2 D - D costs one carry-save row
+            // ahead of the carry chain.
+            // Index 0 is stage 3, index i the register of stage 3 + i.
             wire [24*(DIVIDE_STAGES+1)-1:0] divisor_chain;
             wire [24*(DIVIDE_STAGES+1)-1:0] remainder_chain;
             wire [16*(DIVIDE_STAGES+1)-1:0] quotient_chain;
@@ -324,21 +329,28 @@ module hdrm_merge #(
 
                 wire [23:0] divisor_in;
                 wire [23:0] remainder_in;
-                wire [25:0] trial_first;
-                wire        bit_first;
-                wire [23:0] remainder_first;
-                wire [25:0] trial_second;
-                wire        bit_second;
-                wire [23:0] remainder_second;
+                wire [26:0] trial_single;
+                wire [26:0] trial_double;
+                wire [26:0] trial_triple;
+                wire        fits_single;
+                wire        fits_double;
+                wire        fits_triple;
+                wire [1:0]  digit;
+                wire [23:0] remainder_next;
 
-                assign divisor_in       = divisor_chain[24*step +: 24];
-                assign remainder_in     = remainder_chain[24*step +: 24];
-                assign trial_first      = {1'b0, remainder_in, 1'b0} - {2'd0, divisor_in};
-                assign bit_first        = ~trial_first[25];
-                assign remainder_first  = bit_first ? trial_first[23:0] : {remainder_in[22:0], 1'b0};
-                assign trial_second     = {1'b0, remainder_first, 1'b0} - {2'd0, divisor_in};
-                assign bit_second       = ~trial_second[25];
-                assign remainder_second = bit_second ? trial_second[23:0] : {remainder_first[22:0], 1'b0};
+                assign divisor_in     = divisor_chain[24*step +: 24];
+                assign remainder_in   = remainder_chain[24*step +: 24];
+                assign trial_single   = {1'b0, remainder_in, 2'b00} - {3'd0, divisor_in};
+                assign trial_double   = {1'b0, remainder_in, 2'b00} - {2'd0, divisor_in, 1'b0};
+                assign trial_triple   = {1'b0, remainder_in, 2'b00} - {2'd0, divisor_in, 1'b0} - {3'd0, divisor_in};
+                assign fits_single    = ~trial_single[26];
+                assign fits_double    = ~trial_double[26];
+                assign fits_triple    = ~trial_triple[26];
+                assign digit          = {fits_double, fits_triple | (fits_single & ~fits_double)};
+                assign remainder_next = fits_triple ? trial_triple[23:0] :
+                                        fits_double ? trial_double[23:0] :
+                                        fits_single ? trial_single[23:0] :
+                                                      {remainder_in[21:0], 2'b00};
 
                 wire                     divide_clk;
                 reg [23:0]               divisor;
@@ -354,8 +366,8 @@ module hdrm_merge #(
 
                 always @(posedge divide_clk) begin
                     divisor   <= divisor_in;
-                    remainder <= remainder_second;
-                    quotient  <= {quotient_chain[16*step +: QUOTIENT_BITS-2], bit_first, bit_second};
+                    remainder <= remainder_next;
+                    quotient  <= {quotient_chain[16*step +: QUOTIENT_BITS-2], digit};
                 end
 
                 assign divisor_chain[24*(step+1) +: 24]   = divisor;
@@ -391,25 +403,27 @@ module hdrm_merge #(
             wire [23:0] divisor_10;
             wire [23:0] remainder_10;
             wire [14:0] quotient_10;
-            wire [25:0] last_trial;
+            wire        last_fits_single;
+            wire        last_fits_double;
+            wire        last_fits_triple;
             wire        last_bit;
-            wire [23:0] last_remainder;
-            wire [25:0] round_trial;
             wire        round_up;
             wire        divisor_zero;
             wire        weight_saturated;
             wire [1:0]  low_weight;
 
-            assign divisor_10     = divisor_chain[24*DIVIDE_STAGES +: 24];
-            assign remainder_10   = remainder_chain[24*DIVIDE_STAGES +: 24];
-            assign quotient_10    = quotient_chain[16*DIVIDE_STAGES +: 15];
-            assign last_trial     = {1'b0, remainder_10, 1'b0} - {2'd0, divisor_10};
-            assign last_bit       = ~last_trial[25];
-            assign last_remainder = last_bit ? last_trial[23:0] : {remainder_10[22:0], 1'b0};
+            assign divisor_10       = divisor_chain[24*DIVIDE_STAGES +: 24];
+            assign remainder_10     = remainder_chain[24*DIVIDE_STAGES +: 24];
+            assign quotient_10      = quotient_chain[16*DIVIDE_STAGES +: 15];
+            assign last_fits_single = {2'd0, remainder_10, 2'b00} >= {4'd0, divisor_10};
+            assign last_fits_double = {2'd0, remainder_10, 2'b00} >= {3'd0, divisor_10, 1'b0};
+            assign last_fits_triple = {2'd0, remainder_10, 2'b00} >= {3'd0, divisor_10, 1'b0} + {4'd0, divisor_10};
 
-            // Round half up: add one when twice the remainder reaches D
-            assign round_trial    = {1'b0, last_remainder, 1'b0} - {2'd0, divisor_10};
-            assign round_up       = ~round_trial[25];
+            // The last bit and the round-half-up increment form one more
+            // radix-4 digit. The increment is set when twice the final
+            // remainder reaches D, that is for an odd digit.
+            assign last_bit = last_fits_double;
+            assign round_up = last_fits_triple | (last_fits_single & ~last_fits_double);
 
             // The weight is split as k = 2 q + w, with q the upper 15 quotient
             // bits and w the last bit plus the rounding increment, so the
