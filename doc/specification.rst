@@ -601,4 +601,27 @@ synchroniser. Scan shift runs at 25 MHz.
 13. Sizing
 ==========
 
-The sizing results are recorded here after the first synthesis.
+``LANES`` was chosen after the first synthesis of the full RTL. Both values
+were synthesized with the project flow (``make synth``, hierarchy kept, the
+synthesis buffers removed from the count) at the commit that introduced the
+radix-4 weight divide. The table gives the counts.
+
++-----------+--------+------------------+-----------+----------------+
+| ``LANES`` | Cells  | Cell area (um2)  | Flops     | Pixels a cycle |
++===========+========+==================+===========+================+
+| 1         | 33,290 | 478,510          | 4,193     | 1              |
++-----------+--------+------------------+-----------+----------------+
+| 2         | 55,342 | 748,289          | 5,793     | 2              |
++-----------+--------+------------------+-----------+----------------+
+
+One lane comes nearer the planned 32,000 cells, but it moves one pixel a
+cycle, which gives 30 frames per second and misses the throughput of
+section 7.1 (two pixels a cycle), a sign-off goal of the block. Two lanes are
+therefore kept. They stay inside the sign-off ceiling of 64,000 cells. The
+merge takes 31,757 of the cells, because each lane has its own variance
+products and an eight-stage divide.
+
+At two lanes the scan-inserted netlist is 872,828 um2 of standard cells and
+729,849 um2 of macros. At 53% utilization that gives a core of
+2,145.12 x 1,409.94 um and a die of 2,205.60 x 1,470.42 um with a uniform
+30.24 um margin (``make floorplan``). The outline is fixed at RTL freeze.
