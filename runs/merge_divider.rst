@@ -10,7 +10,7 @@ Merge weight divide at global route
 1. Cause
 ========
 
-The first placed netlist (run place-1, record ``place_trial.rst``) met setup
+The first placed netlist (run place-1, in the record of the placement trial) met setup
 at the slow corner with placement parasitics by 0.062 ns, but read -0.997 ns
 once the same placement was globally routed. Every one of the 446 failing
 endpoints lay in the weight divide of ``hdrm_merge``. Each divide stage

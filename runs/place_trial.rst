@@ -3,9 +3,9 @@
 .. Trial netlist from synthesis to detailed placement
 .. ============================================================================
 
-=========================================================
-hdrm implementation flow: synthesis to detailed placement
-=========================================================
+===============
+Placement trial
+===============
 
 1. Run
 ======

@@ -10,7 +10,7 @@ Loei-HDRM runs
 1. Run table
 ============
 
-Each row is one run of the flow that decided something. The record named in
+Each row is one run of the flow that decided something. The record titled in
 the last column gives its cause, fix and figures. Timing is at the slow corner
 with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 
@@ -18,10 +18,10 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 | Run        | Stage reached    | WNS (ns) | TNS (ns) | Hold WNS | Overflow | DRC | Cell area   | Record               |
 |            |                  |          |          | (ns)     |          |     | (um2)       |                      |
 +============+==================+==========+==========+==========+==========+=====+=============+======================+
-| place-1    | detailed         | +0.062   | 0.000    | -0.287   | 0        | --  | 893,392     | place_trial.rst      |
+| place-1    | detailed         | +0.062   | 0.000    | -0.287   | 0        | --  | 893,392     | Placement trial      |
 |            | placement        |          |          |          |          |     |             |                      |
 +------------+------------------+----------+----------+----------+----------+-----+-------------+----------------------+
-| place-2    | detailed         | +0.572   | 0.000    | -0.288   | 0        | --  | 901,307     | merge_divider.rst    |
+| place-2    | detailed         | +0.572   | 0.000    | -0.288   | 0        | --  | 901,307     | Merge weight divide  |
 |            | placement        |          |          |          |          |     |             |                      |
 +------------+------------------+----------+----------+----------+----------+-----+-------------+----------------------+
 

@@ -16,7 +16,7 @@ the clock tree, routing, GDS and the full `signoff` run have not been made.
 ## Targets and results
 
 Every figure below comes from the run named beside it, on the RTL of commit
-`24b47b5` (run place-2 in `runs/runs.rst`).
+`24b47b5` (run place-2 of the run table in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
