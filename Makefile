@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 run = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: all kit synth floorplan place reports ci-flow check-flow check-floorplan \
-        early image clean-flow model-test cases cases-check bench ci
+        early image clean-flow model-test cases cases-check bench ci cts grt clock-report
 
 all: place
 
@@ -40,6 +40,8 @@ SYNTH_INPUTS     = $(VERILOG_FILES) flow/hdrm.sdc constraints/func.sdc $(addpref
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS     = flow/scan.tcl flow/pins.tcl flow/place.tcl
+CTS_INPUTS       = flow/clock.tcl
+GRT_INPUTS       = flow/fastroute.tcl
 
 key = $(shell (cat $(COMMON_INPUTS) $(2); echo $(NUM_CORES) $(FLOW_HOME) $(abspath $(VERILOG_FILES)); \
        cat $(STAMPS)/$(3).key 2>/dev/null) | sha256sum | cut -c1-16)
@@ -89,6 +91,16 @@ place: floorplan
 	$(call stage,place,$(call key,place,$(PLACE_INPUTS),floorplan),$(RESULTS)/3_place.odb,\
 	    $(ORFS) do-place)
 
+# Stock clock tree, then port budgets, repair and legalisation in clock.tcl
+cts: place
+	$(call stage,cts,$(call key,cts,$(CTS_INPUTS),place),$(RESULTS)/4_cts.odb,\
+	    $(ORFS) do-cts)
+
+# Global route with repair on its parasitics
+grt: cts
+	$(call stage,grt,$(call key,grt,$(GRT_INPUTS),cts),$(RESULTS)/5_1_grt.odb,\
+	    $(ORFS) do-grt)
+
 # ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
@@ -107,6 +119,11 @@ check-flow: place
 check-floorplan: place
 	$(call run,flow/report_floorplan.tcl,hdrm_floorplan_report)
 	$(call run,scripts/check_floorplan.tcl,hdrm_check_floorplan)
+
+# Clock tree and routed timing, one corner a session
+clock-report: grt
+	$(call run,scripts/clock_report.tcl,hdrm_clock_report_slow) CORNERS=slow
+	$(call run,scripts/clock_report.tcl,hdrm_clock_report_fast) CORNERS=fast
 
 early: place
 	$(SIGNOFF) run signoff/hdrm.toml --early $(RESULTS)/3_place.odb

@@ -24,11 +24,17 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 | place-2    | detailed         | +0.572   | 0.000    | -0.288   | 0        | --  | 901,307     | Merge weight divide  |
 |            | placement        |          |          |          |          |     |             |                      |
 +------------+------------------+----------+----------+----------+----------+-----+-------------+----------------------+
+| cts-1      | global route     | -0.030   | -0.038   | -0.002   | 0        | --  | 1,028,491   | Clock tree trial     |
++------------+------------------+----------+----------+----------+----------+-----+-------------+----------------------+
 
 Hold is not repaired before the clock tree, and detailed routing has not
-been run, so no DRC count exists yet. The overflow is from a global route of
-the placed database in the report session, whose parasitics give a WNS of
--0.997 ns for place-1 and -0.284 ns for place-2.
+been run, so no DRC count exists yet. For the placed runs the overflow is
+from a global route of the placed database in the report session, whose
+parasitics give a WNS of -0.997 ns for place-1 and -0.284 ns for place-2.
+Run cts-1 is read after the flow's global route and repair, with
+propagated clocks and one corner loaded per session. Its stock clock tree
+misses the insertion delay and skew limits (4.634 ns and 1.606 ns at the
+slow corner).
 
 2. Checks of the flow
 =====================

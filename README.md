@@ -31,10 +31,11 @@ Every figure below comes from the run named beside it, on the RTL of commit
 | Placed setup WNS, slow corner | no worse than -0.42 ns | +0.572 ns (-0.284 ns with global-route parasitics) | `make place` |
 | Global-route overflow | 0 | 0 | `make place` report |
 | Scan chains | 10, at most 600 flops | 10 of 573 to 574 | `make place` |
-| Clock insertion delay, skew | 2.7 ns, 0.6 ns | not run | |
+| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 4.634 ns, 1.606 ns at the slow corner after global route (stock tree, missed) | `make clock-report` (run cts-1) |
+| Setup and hold after global route | no negative slack | setup -0.030 ns slow, hold -0.002 ns fast | `make clock-report` (run cts-1) |
 | Static IR drop | 3% | 0.60% VDD, 0.39% VSS (OpenROAD at place-1, estimate) | `make place` |
 | Idle and low-light power | 15% and 65% of full load | not run | |
-| Setup and hold, every mode and corner | no negative slack | not run | |
+| Setup and hold at sign-off, every mode and corner | no negative slack | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Tools
@@ -77,9 +78,12 @@ eight threads). `make place` alone builds the placed database under
   (31,757). One lane comes nearest the plan (33,290 cells), but it halves
   the throughput below the 2.0 pixels a cycle that the sign-off goal and the
   specification require, so two lanes are kept (specification, section 13).
-- With global-route parasitics the slow corner reads -0.284 ns (27
-  endpoints, in the estimator and the merge's stage 11). The clock tree,
-  routing, hold repair, GDS and the full `signoff` run have not been made.
+- The stock clock tree (run cts-1) misses both clock limits: 4.634 ns of
+  insertion delay and 1.606 ns of skew at the slow corner after global
+  route. Two clock gates were placed on the far side of the grid macros from
+  their registers, and the tree is nine `buf_16` levels deep. The planned
+  trunk and H-tree are not built yet.
+- Detailed routing, GDS and the full `signoff` run have not been made.
 - One control mutant survives: the interpolator's `odd_valid` without its
   reset. It follows a reset flag one cycle later and only loads registers
   that are reloaded before use, so no bench run can see it. This rests on
