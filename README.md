@@ -10,8 +10,9 @@ IHP SG13G2 at 120 MHz with six single-port SRAMs.
 
 ![Placed layout](runs/hdrm_place.png)
 
-The block is **not signed off**. It has been taken through detailed placement;
-the clock tree, routing, GDS and the full `signoff` run have not been made.
+The block is **not signed off**. It has been taken through detailed placement
+and a first trial of the stock clock tree and global route. Detailed routing,
+GDS and the full `signoff` run have not been made.
 
 ## Targets and results
 
