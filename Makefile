@@ -174,8 +174,43 @@ bench:
 # ----------------------------------------------------------------------------
 ci:
 	@status=0; \
-	for target in model-test cases-check bench ci-flow; do \
+	for target in model-test cases-check xcheck bench ci-flow; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "4 passed, 0 failed"; else echo "CI: a target failed"; fi; \
+	if [ $$status -eq 0 ]; then echo "5 passed, 0 failed"; else echo "CI: a target failed"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Unknown-state check after reset
+# ----------------------------------------------------------------------------
+# Every register starts unknown in Icarus. XCHECK_FILES can swap in a changed
+# copy of an RTL file to show that the check fails.
+XCHECK_DIR    ?= build/xcheck
+XCHECK_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_LIBS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+XCHECK_MODELS := $(XCHECK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(XCHECK_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(XCHECK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                 $(XCHECK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                 $(XCHECK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: xcheck
+
+# Icarus reports every edge-sensitive ifnone path of the cell models as
+# unsupported. Those lines are dropped from the compile log shown.
+xcheck:
+	@test -n "$(PDK_ROOT)" || { echo "XCHECK FAIL: PDK_ROOT is not set"; exit 1; }
+	@test -n "$(XCHECK_FILES)" || { echo "XCHECK FAIL: no RTL files from design.json"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	@start=$$(date +%s); \
+	iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o $(XCHECK_DIR)/xcheck.vvp \
+	    tb/xcheck_tb.v $(XCHECK_FILES) $(XCHECK_MODELS) 2> $(XCHECK_DIR)/compile.log; \
+	status=$$?; \
+	grep -v 'sorry: ifnone with an edge-sensitive path' $(XCHECK_DIR)/compile.log; \
+	if [ $$status -ne 0 ]; then echo "XCHECK FAIL: compile, exit $$status"; exit 1; fi; \
+	timeout 300 vvp -n $(XCHECK_DIR)/xcheck.vvp > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	status=$$?; \
+	cat $(XCHECK_DIR)/xcheck.log; \
+	grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/xcheck.log || status=1; \
+	echo "xcheck: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
