@@ -25,6 +25,7 @@ Every figure below comes from the run named beside it, on the RTL of commit
 | Throughput | 2.0 pixels a cycle | 2.000 | bench run `case=workload` |
 | Latency from centre sample | line period + 32 cycles | line period + 23 | every bench run |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | `signoff run --only mutants` |
+| Control outputs known after reset | no X (four-state) | none unknown | `make xcheck` (Icarus) |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff run --only coverage` |
 | Cells (without ABC buffers) | about 32,000 planned, 64,000 ceiling | 55,342 | `make synth` |
 | Utilization at the floorplan | 53% | 52.99% | `make floorplan` |
@@ -52,7 +53,7 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model's own test, regenerates the bench cases and compares them
-with the committed ones, runs `signoff run signoff/hdrm.toml --only
+with the committed ones, runs the four-state reset check (`make xcheck`), runs `signoff run signoff/hdrm.toml --only
 lock,design,bench,mutants`, and takes the flow through detailed placement with
 the early sign-off and the floorplan check (`make ci-flow`, about six minutes on
 eight threads). `make place` alone builds the placed database under
