@@ -174,10 +174,10 @@ bench:
 # ----------------------------------------------------------------------------
 ci:
 	@status=0; \
-	for target in model-test cases-check xcheck bench ci-flow; do \
+	for target in model-test cases-check xcheck bench ci-flow scan-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "5 passed, 0 failed"; else echo "CI: a target failed"; fi; \
+	if [ $$status -eq 0 ]; then echo "6 passed, 0 failed"; else echo "CI: a target failed"; fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -214,3 +214,12 @@ xcheck:
 	grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/xcheck.log || status=1; \
 	echo "xcheck: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Flush of every chain in the placed netlist
+.PHONY: scan-check
+scan-check:
+	python3 scripts/scan_flush.py --odb $(RESULTS)/3_place.odb \
+	    --chains $(RESULTS)/hdrm_scan_chains.txt --out build/scan --threads 4

@@ -32,7 +32,7 @@ Every figure below comes from the run named beside it, on the RTL of commit
 | Die aspect | 1.5 | 1.4999 (2205.60 x 1470.42 um) | `make floorplan` |
 | Placed setup WNS, slow corner | no worse than -0.42 ns | +0.572 ns (-0.284 ns with global-route parasitics) | `make place` |
 | Global-route overflow | 0 | 0 | `make place` report |
-| Scan chains | 10, at most 600 flops | 10 of 573 to 574 | `make place` |
+| Scan chains | 10, at most 600 flops | 10 of 573 to 574, each flushed | `make scan-check` (Verilator, placed netlist) |
 | Clock insertion delay, skew | 2.7 ns, 0.6 ns | 4.634 ns, 1.606 ns at the slow corner after global route (stock tree, missed) | `make clock-report` (run cts-1) |
 | Setup and hold after global route | no negative slack | setup -0.030 ns slow, hold -0.002 ns fast | `make clock-report` (run cts-1) |
 | Static IR drop | 3% | 0.60% VDD, 0.39% VSS (OpenROAD at place-1, estimate) | `make place` |
@@ -55,8 +55,9 @@ The test command, which `.ci/run` calls, is
 It runs the model's own test, regenerates the bench cases and compares them
 with the committed ones, runs the four-state reset check (`make xcheck`), runs `signoff run signoff/hdrm.toml --only
 lock,design,bench,mutants`, and takes the flow through detailed placement with
-the early sign-off and the floorplan check (`make ci-flow`, about six minutes on
-eight threads). `make place` alone builds the placed database under
+the early sign-off and the floorplan check (`make ci-flow`, about seven minutes on
+eight threads), then flushes a pattern through every scan chain of the placed
+netlist (`make scan-check`). `make place` alone builds the placed database under
 `build/flow`.
 
 ## Layout of the repository
@@ -91,7 +92,7 @@ eight threads). `make place` alone builds the placed database under
   that are reloaded before use, so no bench run can see it. This rests on
   reasoning, not a proof.
 - The bench never raises `test_mode`, so the reset synchroniser's test
-  bypass is the one uncovered branch. A scan shift simulation is not written
-  yet.
+  bypass is the one uncovered branch of the RTL. The scan flush runs in test
+  mode on the netlist, but without delays, so it shows connectivity only.
 - The SRAM Liberty views give `A_DOUT` a maximum capacitance of 6.4e-14 pF,
   which the flow corrects in a run-time copy. Sign-off reads the kit's view.
