@@ -3,6 +3,7 @@
 # Implementation flow of hdrm on ORFS
 # ============================================================================
 
+# Runs repeat exactly only at one thread count, and every stage key holds it
 NUM_CORES     ?= 8
 BUILD_DIR     ?= build/flow
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -25,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 run = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: all kit synth floorplan place reports ci-flow check-flow check-floorplan \
-        early image clean-flow model-test cases cases-check bench ci cts grt clock-report
+        early image clean-flow model-test cases cases-check bench ci cts grt route final gds clock-report signoff eco
 
 all: place
 
@@ -40,8 +41,10 @@ SYNTH_INPUTS     = $(VERILOG_FILES) flow/hdrm.sdc constraints/func.sdc $(addpref
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS     = flow/scan.tcl flow/pins.tcl flow/place.tcl
-CTS_INPUTS       = flow/clock.tcl
-GRT_INPUTS       = flow/fastroute.tcl
+CTS_INPUTS       = flow/clock.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock.tcl
+GRT_INPUTS       = flow/route.mk flow/fastroute.tcl
+ROUTE_INPUTS     = flow/route.mk
+ECO_INPUTS       = flow/eco.mk flow/eco.tcl
 
 key = $(shell (cat $(COMMON_INPUTS) $(2); echo $(NUM_CORES) $(FLOW_HOME) $(abspath $(VERILOG_FILES)); \
        cat $(STAMPS)/$(3).key 2>/dev/null) | sha256sum | cut -c1-16)
@@ -100,6 +103,27 @@ cts: place
 grt: cts
 	$(call stage,grt,$(call key,grt,$(GRT_INPUTS),cts),$(RESULTS)/5_1_grt.odb,\
 	    $(ORFS) do-grt)
+
+# Detailed route with antenna repair, then fill cells
+route: grt
+	$(call stage,route,$(call key,route,$(ROUTE_INPUTS),grt),$(RESULTS)/5_route.odb,\
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Repair on extracted parasitics of the routed database. It reads the route
+# stage's own result and writes the one that finishing reads.
+eco: route
+	$(call stage,eco,$(call key,eco,$(ECO_INPUTS),route),$(RESULTS)/5_4_eco_after.spef,\
+	    $(call run,flow/eco.tcl,5_4_eco))
+
+# Final database, netlist, DEF and the flow's extraction
+final: eco
+	$(call stage,final,$(call key,final,,eco),$(RESULTS)/6_final.odb,\
+	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+# GDS streamed from the final database
+gds: final
+	$(call stage,gds,$(call key,gds,,final),$(RESULTS)/6_final.gds,\
+	    $(ORFS) do-gds)
 
 # ----------------------------------------------------------------------------
 # Reports and checks
@@ -218,8 +242,39 @@ xcheck:
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Flush of every chain in the placed netlist
+# Flush of every chain, in the placed netlist for CI and in the final one
+# for sign-off (SCAN_STAGE=6_final)
+SCAN_STAGE ?= 3_place
+
 .PHONY: scan-check
 scan-check:
-	python3 scripts/scan_flush.py --odb $(RESULTS)/3_place.odb \
-	    --chains $(RESULTS)/hdrm_scan_chains.txt --out build/scan --threads 4
+	python3 scripts/scan_flush.py --odb $(RESULTS)/$(SCAN_STAGE).odb \
+	    --chains $(RESULTS)/hdrm_scan_chains.txt --out build/scan/$(SCAN_STAGE) --threads 4
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Clock tree, clock gating and power checks of the final layout
+include scripts/checks.mk scripts/power.mk
+
+# Every stage to GDS, the sign-off command on both modes and all corners, then
+# the project's own checks of what the command does not measure. Each part
+# runs even when another fails, and the target fails if any did. The
+# command's verdict is OPEN (exit 0) while every miss stands in
+# signoff/pending.
+SIGNOFF_OUT ?= build/signoff/hdrm
+OWN_CHECKS  := clock-check gating-check xcheck check-floorplan power
+
+.PHONY: signoff
+signoff:
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory gds || failed="gds"; \
+	if [ -z "$$failed" ]; then \
+	    $(SIGNOFF) run signoff/hdrm.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff-run"; \
+	    $(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final || failed="$$failed scan-check"; \
+	    for target in $(OWN_CHECKS); do \
+	        $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    done; \
+	fi; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
+	test -z "$$failed"

@@ -486,7 +486,47 @@ synchroniser, the line timer and the configuration decode, and every SRAM is
 deselected. At least 90% of the flip-flops are behind gates. The scan enable
 drives every gate's test enable.
 
-9.3 Power targets
+9.3 Clock tree
+--------------
+
+The tree is built in three parts ahead of the tree builder. A trunk of
+``sg13g2_buf_16`` buffers runs from the ``clk`` pin up the gap between the
+south macros and across to the die centre, with one buffer at the pin and one
+every 500 um at most. From the centre an H-tree of four levels reaches 16
+taps. Each level splits the sinks below it at their weighted median across
+the longer side of their bounding box, and a gate weighs as many as the
+registers behind it. A set of sinks that lies on both sides of a macro is
+split at the macro instead, so that no branch routes round one. Each node's
+buffer sits at the centroid of its sinks. The tree builder then buffers each
+tap net and each gated net down to the registers, in clusters of at most
+eight sinks because of the Liberty fanout limit.
+
+Clock gates are placed among their registers. A bank with more than 64
+registers, or with registers spread over more than 350 um, gets one copy of
+its gate for each cluster of registers, with the same enable and test enable.
+The copies are made by the flow, so the RTL keeps one gate for each bank.
+
+Registers and SRAM clock pins that hang on a tap without a gate, and small
+banks, arrive earlier than the rest. Each such branch gets a chain of clock
+buffers at its root, until its latency is within 80 ps of the latency that
+nine gated branches in ten reach. The latencies are read with global-route
+parasitics. The SRAM clock pins get no intended skew, so they are padded to
+the same target as the registers.
+
+The table gives the clock limits. They hold at every corner and in both
+modes, over all registers and the six SRAM clock pins.
+
++----------------------------+--------+
+| Figure                     | Limit  |
++============================+========+
+| Insertion delay            | 2.7 ns |
++----------------------------+--------+
+| Skew                       | 0.6 ns |
++----------------------------+--------+
+| Clock-pin slew, typical    | 150 ps |
++----------------------------+--------+
+
+9.4 Power targets
 -----------------
 
 Standard-cell power is measured on three workloads at 120 MHz. Full load is a

@@ -74,14 +74,10 @@ export GPL_TIMING_DRIVEN             = 1
 # usage, while the placer's own estimate never converged; it is left out.
 export GPL_ROUTABILITY_DRIVEN        = 0
 
-# ----------------------------------------------------------------------------
-# Clock tree and repair
-# ----------------------------------------------------------------------------
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(HDRM_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
-
 export SKIP_REPORT_METRICS = 1
+
+# Settings of the later stages are kept apart, so that their stage keys do not
+# reach back to synthesis.
+include $(HDRM_FLOW)/clock.mk
+include $(HDRM_FLOW)/route.mk
+include $(HDRM_FLOW)/eco.mk

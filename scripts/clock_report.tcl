@@ -1,36 +1,121 @@
 # ============================================================================
 # clock_report.tcl
-# Clock tree figures and routed timing at one corner
+# Clock tree figures and timing at one mode and corner
 # ============================================================================
 
-# One corner is loaded per session (make CORNERS=slow or CORNERS=fast), so
-# that latencies and port budgets are not mixed between corners.
+# One corner is loaded per session (make CORNERS=slow, typ or fast), so that
+# latencies and port budgets are not mixed between corners.
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
     utl::error FLW 970 "Load exactly one corner, not '$corner'."
 }
 set stage [expr {[info exists ::env(HDRM_STAGE)] ? $::env(HDRM_STAGE) : "5_1_grt"}]
+set mode  [expr {[info exists ::env(HDRM_MODE)] ? $::env(HDRM_MODE) : "flow"}]
+set spef  [expr {[info exists ::env(HDRM_SPEF)] ? $::env(HDRM_SPEF) : ""}]
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $stage.odb $stage.sdc
+set insertion_limit 2.7
+set skew_limit      0.6
 
-# Port budgets against this corner's mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(HDRM_FLOW)/hdrm.sdc
-set_propagated_clock [all_clocks]
-
-if {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    set parasitics "global route"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement"
+set mode_sdcs {
+    func  constraints/func.sdc
+    shift constraints/shift.sdc
+    flow  flow/hdrm.sdc
 }
+if {![dict exists $mode_sdcs $mode]} {
+    utl::error FLW 974 "Unknown mode '$mode', expected one of [dict keys $mode_sdcs]."
+}
+set sdc $::env(HDRM_ROOT)/[dict get $mode_sdcs $mode]
+
+# ----------------------------------------------------------------------------
+# Liberty and database
+# ----------------------------------------------------------------------------
+# The kit's SRAM views give A_DOUT's max_capacitance in the wrong unit. Every
+# corner must read the run-time copies instead.
+source $::env(SCRIPTS_DIR)/util.tcl
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match "RM_IHPSG13_*" [file tail $lib]] && [file dirname $lib] ne $::env(HDRM_KIT)} {
+        utl::error FLW 977 "SRAM view $lib is not the corrected copy in $::env(HDRM_KIT)."
+    }
+}
+# read_liberty.tcl unsets a global named corner, so it is set again after it.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    if {[llength [get_lib_cells -quiet */$macro]] != 1} {
+        utl::error FLW 978 "No Liberty view of $macro at the $corner corner."
+    }
+}
+
+read_db {*}[hier_options] $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+if {$spef ne ""} {
+    if {![file readable $spef]} {
+        utl::error FLW 975 "SPEF $spef not found."
+    }
+    set parasitics "SPEF $spef"
+} elseif {[grt::have_routes]} {
+    set parasitics "global route estimates"
+} else {
+    set parasitics "placement estimates"
+}
+
+proc annotate {spef} {
+    if {$spef ne ""} {
+        read_spef $spef
+    } elseif {[grt::have_routes]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# The SDC picks its port reference pin on the annotated tree, so parasitics
+# come first. They are loaded again after it, because a set_load that
+# follows read_spef is timed wrongly until the SPEF is read again.
+annotate $spef
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+annotate $spef
 sta::find_timing
 
-set report_name $::env(REPORTS_DIR)/hdrm_clock_${stage}_$corner.rpt
+# Drivers without a load (clkload outputs, unused SRAM outputs) carry no
+# parasitics and are left out.
+if {$spef ne ""} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set sections 0
+    set unannotated {}
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found \d+ } $line]} {
+            incr sections
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || [llength [sta::net_load_pins [get_nets -quiet -of_objects $pin]]] > 0} {
+            lappend unannotated $name
+        }
+    }
+    if {$sections != 2} {
+        utl::error FLW 979 "Unreadable parasitic annotation report."
+    }
+    if {[llength $unannotated] > 0} {
+        utl::error FLW 980 "[llength $unannotated] loaded drivers have no parasitics in $spef,\
+            first [lindex $unannotated 0]."
+    }
+}
+
+set report_name $::env(REPORTS_DIR)/hdrm_clock_${stage}_${mode}_$corner.rpt
 set report [open $report_name w]
-puts $report "# Generated by scripts/clock_report.tcl from $stage.odb, $corner corner, $parasitics parasitics"
+puts $report "# Generated by scripts/clock_report.tcl from $stage.odb"
+puts $report "# Mode $mode ([dict get $mode_sdcs $mode]), $corner corner, $parasitics"
 
 # ----------------------------------------------------------------------------
 # Sinks
@@ -56,6 +141,8 @@ foreach pin $macro_pins {
 # ----------------------------------------------------------------------------
 # Latency is the rising edge's arrival at the pin, late and early, with the
 # SDC's derates. Skew is the spread of the late latencies over all sinks.
+# OpenSTA reports an arrival of 0 at a pin that no clock reaches, so a sink
+# counts only where clk is among its clocks.
 proc spread {values} {
     set sum 0.0
     foreach value $values { set sum [expr {$sum + $value}] }
@@ -66,40 +153,42 @@ proc spread {values} {
 set late {}
 set early {}
 set macro_late {}
-set slews {}
-set unclocked 0
+set unclocked {}
 dict for {name pin} $sinks {
+    set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
     set rise_late [get_property $pin arrival_max_rise]
     set rise_early [get_property $pin arrival_min_rise]
-    if {$rise_late eq "" || $rise_early eq "" || abs($rise_late) > 1e6} {
-        incr unclocked
+    if {"clk" ni $clocks || $rise_late eq "" || $rise_early eq "" || abs($rise_late) > 1e6 || abs($rise_early) > 1e6} {
+        lappend unclocked $name
         continue
     }
     lappend late [list $rise_late $name]
     lappend early $rise_early
-    lappend slews [list [get_property $pin slew_max] $name]
     if {[string match "*u_macro/A_CLK" $name]} {
         lappend macro_late [list $rise_late $name]
     }
 }
-if {$unclocked > 0} {
-    utl::error FLW 972 "$unclocked sinks have no clock arrival."
+if {[llength $unclocked] > 0} {
+    close $report
+    utl::error FLW 972 "[llength $unclocked] of [dict size $sinks] sinks have no clock arrival,\
+        first [lindex $unclocked 0]."
 }
 
 set late_values [lmap item $late {lindex $item 0}]
 lassign [spread $late_values] late_min late_max late_mean
 lassign [spread $early] early_min early_max early_mean
 set skew [expr {$late_max - $late_min}]
+set insertion_met [expr {$late_max <= $insertion_limit}]
+set skew_met [expr {$skew <= $skew_limit}]
 
-puts $report "\nClock clk, $corner corner, [dict size $sinks] sinks ([llength $macro_pins] SRAM), $unclocked without arrival"
+puts $report "\nClock clk, [dict size $sinks] sinks ([llength $macro_pins] SRAM), all with an arrival"
 puts $report [format "%-26s %8s %8s %8s" "latency (ns)" min max mean]
 puts $report [format "%-26s %8.3f %8.3f %8.3f" late $late_min $late_max $late_mean]
 puts $report [format "%-26s %8.3f %8.3f %8.3f" early $early_min $early_max $early_mean]
-puts $report [format "%-26s %8.3f  %s" "slowest clock-pin slew" {*}[lindex [lsort -real -index 0 $slews] end]]
-puts $report [format "%-26s %8.3f   limit 2.700  %s" "insertion delay" $late_max \
-    [expr {$late_max <= 2.7 ? "met" : "MISSED"}]]
-puts $report [format "%-26s %8.3f   limit 0.600  %s" "skew, all sinks" $skew \
-    [expr {$skew <= 0.6 ? "met" : "MISSED"}]]
+puts $report [format "%-26s %8.3f   limit %5.3f  %s" "insertion delay" $late_max $insertion_limit \
+    [expr {$insertion_met ? "met" : "MISSED"}]]
+puts $report [format "%-26s %8.3f   limit %5.3f  %s" "skew, all sinks" $skew $skew_limit \
+    [expr {$skew_met ? "met" : "MISSED"}]]
 
 puts $report "\nSRAM clock pins, late latency (ns)"
 foreach item [lsort -real -index 0 $macro_late] {
@@ -126,7 +215,8 @@ foreach bin [lsort -integer [dict keys $bins]] {
 # Tree structure
 # ----------------------------------------------------------------------------
 # Walk the clock net from the port through buffers, inverters and gates.
-# Depth counts every cell between the port and a sink.
+# Depth counts every cell between the port and a sink. Every input pin met
+# on the way, except antenna diodes, is a tree pin for the slew figure.
 set block [ord::get_db_block]
 set frontier [list [list [[$block findBTerm clk] getNet] 0 ""]]
 set buffers {}
@@ -137,6 +227,7 @@ set sink_depths {}
 set sink_gated 0
 set sink_kinds {}
 set sink_gate {}
+set tree_pins {}
 while {[llength $frontier] > 0} {
     set next {}
     foreach item $frontier {
@@ -145,6 +236,9 @@ while {[llength $frontier] > 0} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            # odb escapes the brackets that STA names leave bare
+            set raw_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin_name [string map {\\ ""} $raw_name]
             set output ""
             foreach candidate [$inst getITerms] {
                 if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
@@ -154,7 +248,12 @@ while {[llength $frontier] > 0} {
             # The tree builder balances branches with dummy loads (clkload*)
             # and delays macro branches with buffer chains (delaybuf*).
             # Antenna diodes load the tree too.
-            if {[string match "clkload*" [$inst getName]] || [string match "*antenna*" $master]} {
+            if {[string match "*antenna*" $master]} {
+                dict incr loads $master
+                continue
+            }
+            dict set tree_pins $pin_name [sta::find_pin $raw_name]
+            if {[string match "clkload*" [$inst getName]]} {
                 dict incr loads $master
             } elseif {[regexp {^sg13g2_(buf|inv)} $master] && $output ne ""} {
                 dict incr buffers $master
@@ -169,9 +268,7 @@ while {[llength $frontier] > 0} {
                 lappend sink_depths $depth
                 if {$gate ne ""} {
                     incr sink_gated
-                    # odb escapes the brackets that STA names leave bare
-                    set sink_name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
-                    dict set sink_gate $sink_name $gate
+                    dict set sink_gate $pin_name $gate
                 }
                 dict incr sink_kinds "$master/[[$iterm getMTerm] getName]"
             }
@@ -195,6 +292,14 @@ puts $report [format "Sinks reached %d, behind a clock gate %d" [llength $sink_d
 dict for {kind count} $sink_kinds {
     puts $report [format "  %-40s %6d" $kind $count]
 }
+set off_tree {}
+foreach name [dict keys $sinks] {
+    if {![dict exists $tree_pins $name]} { lappend off_tree $name }
+}
+puts $report [format "Sinks not reached from the clk port: %d" [llength $off_tree]]
+foreach name [lrange $off_tree 0 9] {
+    puts $report "  $name"
+}
 
 # Late latency behind each clock gate, latest branches first
 set branches {}
@@ -212,6 +317,31 @@ puts $report "\nLatest branches by clock gate, late latency (ns)"
 puts $report [format "%-50s %6s %8s %8s" gate sinks min max]
 foreach row [lrange [lsort -real -decreasing -index 3 $rows] 0 11] {
     puts $report [format "%-50s %6d %8.3f %8.3f" {*}$row]
+}
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+# Every tree pin: buffer and inverter inputs, gate clock pins, register and
+# SRAM clock pins
+set slews {}
+set tree_pins [dict merge $tree_pins $sinks]
+dict for {name pin} $tree_pins {
+    if {$pin eq "NULL" || $pin eq ""} {
+        close $report
+        utl::error FLW 981 "Tree pin $name is not in the timing graph."
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+        close $report
+        utl::error FLW 982 "Tree pin $name has no slew."
+    }
+    lappend slews [list $slew $name]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+puts $report "\nSlowest clock-pin slews of [llength $slews] tree pins (ns)"
+foreach item [lrange $slews 0 4] {
+    puts $report [format "%8.3f  %s" {*}$item]
 }
 
 # ----------------------------------------------------------------------------
@@ -239,8 +369,8 @@ proc slacks {corner delay} {
 puts $report ""
 foreach {delay check} {max setup min hold} {
     lassign [slacks $corner $delay] worst total failing
-    puts $report [format "%-5s %-5s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %6d" \
-        $corner $check $worst $total $failing]
+    puts $report [format "%-5s %-5s %-5s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %6d" \
+        $mode $corner $check $worst $total $failing]
 }
 
 foreach {delay check} {max setup min hold} {
@@ -256,22 +386,31 @@ foreach {delay check} {max setup min hold} {
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
-# Only the stage's first global route prints a congestion summary. The
-# incremental routes after repair print none.
-if {$stage eq "5_1_grt"} {
-    set log [open $::env(LOG_DIR)/$stage.log]
+# Only the first global route prints a congestion summary. The incremental
+# routes after repair print none.
+set log_name $::env(LOG_DIR)/5_1_grt.log
+if {[file exists $log_name]} {
+    set log [open $log_name]
     set text [read $log]
     close $log
     if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+\d+ /\s*\d+ /\s*(\d+)} $text -> usage overflow]} {
-        utl::error FLW 973 "No congestion summary in the global route's log."
+        close $report
+        utl::error FLW 973 "No congestion summary in $log_name."
     }
     puts $report "\nGlobal route: overflow $overflow, usage $usage%"
+} else {
+    puts $report "\nGlobal route: no log, congestion not reported"
 }
 close $report
 
-sta::redirect_file_begin $::env(REPORTS_DIR)/hdrm_clock_${stage}_${corner}_paths.rpt
+sta::redirect_file_begin $::env(REPORTS_DIR)/hdrm_clock_${stage}_${mode}_${corner}_paths.rpt
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 sta::redirect_file_end
 
 puts [exec cat $report_name]
+
+if {!$insertion_met || !$skew_met} {
+    utl::error FLW 976 [format "Clock limits missed in mode %s at the %s corner: insertion %.3f ns, skew %.3f ns." \
+        $mode $corner $late_max $skew]
+}

@@ -1,6 +1,12 @@
 include = "signoff/hdrm.limits.toml"
 design  = "design.json"
 
+# Bench case that gives the power activity (-D power_case=lowlight or idle),
+# and the flow's result folder (-D results=... judges a copy of a run)
+[vars]
+power_case = "workload"
+results    = "build/flow/results/ihp-sg13g2/hdrm/base"
+
 # Functional operation first; shift is the tester's mode
 [[mode]]
 name = "func"
@@ -11,9 +17,9 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/hdrm/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/hdrm/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/hdrm/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # Budgets for the ports and modes that the specification leaves open. Every
 # port is timed in every mode, so each gets an entry.
@@ -73,7 +79,10 @@ top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [power]
-mode = "func"
+mode     = "func"
+workload = "case=$power_case"
+from_ns  = "power_start_ns"
+to_ns    = "power_end_ns"
 
 # Kit SRAMs
 [[macro]]

@@ -1,0 +1,89 @@
+# ============================================================================
+# eco.tcl
+# Repair on extracted parasitics of the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(HDRM_FLOW)/setup.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(HDRM_FLOW)/hdrm.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+# One nominal extraction serves both corners. Sign-off scales capacitance by
+# 1.12 and 0.88 for them, which the repair margins below cover.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc report_state {label} {
+    puts "ECO $label"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+extract 5_4_eco_before
+report_state "before repair"
+
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design -slew_margin $::env(HDRM_ECO_SLEW_MARGIN) -cap_margin $::env(HDRM_ECO_CAP_MARGIN) \
+    -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(HDRM_ECO_SETUP_MARGIN) -repair_tns 100 \
+    -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HDRM_ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route again
+# ----------------------------------------------------------------------------
+# The router cannot take up a routed database: it reads back its own off-grid
+# jogs at the macro and block pins as non-orthogonal wires (DRT-1010), and an
+# incremental route of the changed nets alone ended with 400,000 markers.
+# Every signal wire is therefore removed, and the nets are routed afresh on
+# the repaired netlist.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+utl::info FLW 960 "ECO: wires of $removed nets removed."
+
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna repair as in the route stage
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract 5_4_eco_after
+report_state "after repair"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
