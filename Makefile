@@ -152,12 +152,13 @@ clock-report: grt
 early: place
 	$(SIGNOFF) run signoff/hdrm.toml --early $(RESULTS)/3_place.odb
 
-# Placed layout for the run record, as a palette PNG of about 150 kB
-image: place
+# Final layout for the README, as a palette PNG of about 150 kB
+image: final
 	@mkdir -p $(RUNS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=hdrm_image \
-	    OPENROAD_ARGS="-no_init -gui -threads $(NUM_CORES)" HDRM_IMAGE=$(WORK)/hdrm_place_rgba.png
-	python3 flow/png_palette.py $(WORK)/hdrm_place_rgba.png $(RUNS)/hdrm_place.png
+	    OPENROAD_ARGS="-no_init -gui -threads $(NUM_CORES)" HDRM_IMAGE_STAGE=6_final \
+	    HDRM_IMAGE=$(WORK)/hdrm_final_rgba.png
+	python3 flow/png_palette.py $(WORK)/hdrm_final_rgba.png $(RUNS)/hdrm_final.png
 
 # Synthesis to detailed placement, then the checks. Each check runs even
 # when another fails, and the target fails if any did.
@@ -278,3 +279,24 @@ signoff:
 	fi; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC in
+# build/handoff. Each timing model is written in a session of its own,
+# because with several corners loaded the fast model gets the slow corner's
+# clock-to-output. The SPEF files are sign-off's own extraction.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: gds
+	@mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	    $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	    cp $(RESULTS)/hdrm_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp $(RESULTS)/hdrm.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
+	ls -l $(HANDOFF)

@@ -661,7 +661,52 @@ therefore kept. They stay inside the sign-off ceiling of 64,000 cells. The
 merge takes 31,757 of the cells, because each lane has its own variance
 products and an eight-stage divide.
 
-At two lanes the scan-inserted netlist is 872,828 um2 of standard cells and
-729,849 um2 of macros. At 53% utilization that gives a core of
-2,145.12 x 1,409.94 um and a die of 2,205.60 x 1,470.42 um with a uniform
-30.24 um margin (``make floorplan``). The outline is fixed at RTL freeze.
+At two lanes the outline follows from the measured area as section 14
+derives it.
+
+14. RTL freeze
+==============
+
+The RTL is frozen from the commit that adds this section. After freeze an
+RTL change needs a reason from a report, a review or a failing test, and the
+change is recorded with that reason in the run records. No report of the
+first full pass to GDS called for an RTL change, so the frozen RTL is that of
+the radix-4 weight divide (section 13).
+
+The outline follows from the scan-inserted netlist before the clock tree,
+measured by ``make floorplan`` on the frozen RTL. The table gives the
+measured areas.
+
++------------------------------+----------------+
+| Item                         | Area (um2)     |
++==============================+================+
+| Standard cells, scan flops   | 872,755        |
+| included                     |                |
++------------------------------+----------------+
+| Six SRAM macros              | 729,849        |
++------------------------------+----------------+
+| Core area at 53%             | 3,023,781      |
++------------------------------+----------------+
+
+The die is 1.5 times as wide as it is tall, and the core is the die less a
+uniform margin ``m`` of 30.24 um (eight rows, and a whole number of both
+track pitches). For a die height ``H`` the core area is
+(1.5 H - 2m)(H - 2m), which equals 3,023,781 um2 at H = 1,470.3 um. The core
+height is then rounded to whole rows of 3.78 um and the core width to whole
+sites of 0.48 um, and the nearer of the two row counts is kept. The table
+gives the outline that follows.
+
++-----------------+----------------------+-----------------------+
+| Item            | Size (um)            | Note                  |
++=================+======================+=======================+
+| Core            | 2,145.12 x 1,409.94  | 373 rows, 4,469 sites |
++-----------------+----------------------+-----------------------+
+| Die             | 2,205.60 x 1,470.42  | aspect 1.49998        |
++-----------------+----------------------+-----------------------+
+| Utilization     | 52.99%               | cells and macros over |
+|                 |                      | the core              |
++-----------------+----------------------+-----------------------+
+
+The outline is fixed at these figures. The floorplan check in CI fails when
+the die differs from them.
+

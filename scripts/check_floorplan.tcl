@@ -47,6 +47,12 @@ check [expr {[dict get $figures core_um] eq [format "%.2f %.2f" [hdrm_um [$core 
     "core of the placed design equals the floorplan's ([dict get $figures core_um] um)"
 check [expr {abs($die_w / $die_h - $::env(HDRM_ASPECT)) <= 0.001 * $::env(HDRM_ASPECT)}] \
     [format "die %.2f x %.2f um, aspect %.4f" $die_w $die_h [expr {$die_w / $die_h}]]
+
+# The outline was fixed at RTL freeze. A change of the netlist's area that
+# would move it shows here first.
+set frozen_die {2205.60 1470.42}
+check [expr {[format "%.2f %.2f" $die_w $die_h] eq $frozen_die}] \
+    [format "die %.2f x %.2f um equals the outline fixed at RTL freeze (%s um)" $die_w $die_h [join $frozen_die " x "]]
 set margins [lmap margin [list $core_x0 $core_y0 [expr {$die_w - $core_x1}] [expr {$die_h - $core_y1}]] {
     format %.2f $margin
 }]

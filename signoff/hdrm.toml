@@ -73,6 +73,11 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchroniser and the tester holds rst_n high for the whole shift"
 
+# The kit's extra rules take over an hour at this size, and a release of a
+# block over 10,000 cells leaves them out, so routine runs do too.
+[decks]
+extra_rules = false
+
 # Signals end on Metal5; the supply pins are on TopMetal1 and TopMetal2 stays empty
 [routing]
 top_layer        = "Metal5"
