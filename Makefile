@@ -140,7 +140,7 @@ check-flow: place
 	    $(call run,flow/checks.tcl,hdrm_checks_$$(basename $$sdc .sdc)) HDRM_CHECK_SDC=$$sdc || exit 1; \
 	done
 
-check-floorplan: place
+check-floorplan:
 	$(call run,flow/report_floorplan.tcl,hdrm_floorplan_report)
 	$(call run,scripts/check_floorplan.tcl,hdrm_check_floorplan)
 
@@ -271,7 +271,7 @@ signoff:
 	@start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory gds || failed="gds"; \
 	if [ -z "$$failed" ]; then \
-	    $(SIGNOFF) run signoff/hdrm.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff-run"; \
+	    $(SIGNOFF) run signoff/hdrm.toml -D results=$(RESULTS) -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record || failed="$$failed signoff-run"; \
 	    $(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final || failed="$$failed scan-check"; \
 	    for target in $(OWN_CHECKS); do \
 	        $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \

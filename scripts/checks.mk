@@ -9,6 +9,10 @@ CLOCK_CORNERS ?= slow typ fast
 CLOCK_MODES   ?= func shift
 SIGNOFF_SPEFS ?= $(or $(SIGNOFF_OUT),build/signoff/hdrm)/parasitics
 
+# The checks read the final database as it stands and build nothing, so that
+# they never start a stage under a running sign-off; make signoff builds the
+# database first.
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -16,7 +20,7 @@ SIGNOFF_SPEFS ?= $(or $(SIGNOFF_OUT),build/signoff/hdrm)/parasitics
 # each, on sign-off's own extraction of that corner. Without a sign-off run
 # there is none, and the corner fails. Every session runs even when another
 # fails, and the target fails if any did.
-clock-check: final
+clock-check:
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    spef=$$(ls $(abspath $(SIGNOFF_SPEFS))/$$corner*.spef 2>/dev/null | head -n 1); \
@@ -35,5 +39,5 @@ clock-check: final
 # ----------------------------------------------------------------------------
 # Clock gating
 # ----------------------------------------------------------------------------
-gating-check: final
+gating-check:
 	$(call run,scripts/gating_report.tcl,hdrm_gating_check) HDRM_STAGE=6_final CORNERS=slow

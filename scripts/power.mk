@@ -6,7 +6,7 @@
 SIGNOFF      ?= signoff
 RUNS         ?= runs
 POWER_CASES  := workload lowlight idle
-POWER_OUT    := build/signoff/power
+POWER_OUT    ?= build/signoff/power
 POWER_REPORT := $(RUNS)/power.rst
 
 .PHONY: power
@@ -17,7 +17,7 @@ power:
 	@status=0; \
 	for case in $(POWER_CASES); do \
 	    echo "power: case $$case"; \
-	    $(SIGNOFF) run signoff/hdrm.toml --only power -D power_case=$$case \
+	    $(SIGNOFF) run signoff/hdrm.toml --only power -D power_case=$$case -D results=$(RESULTS) \
 	        --out $(POWER_OUT)-$$case -j 2 || status=1; \
 	done; \
 	mkdir -p $(RUNS); \

@@ -298,8 +298,15 @@ def write_report(path, runs, folders, activity_header, activity_rows, power_head
                         for run in runs.values()
                         for source, digest in run["report"].get("inputs", {}).items()
                         if source.endswith(".odb")})
-    commands = ["signoff run signoff/hdrm.toml --only power -D power_case=%s --out %s -j 2"
-                % (case, folders[name]) for name, case, _, _ in WORKLOADS]
+    # As scripts/power.mk runs them, with the result folder of the database
+    results = sorted({str(Path(source).parent)
+                      for run in runs.values()
+                      for source in run["report"].get("inputs", {})
+                      if source.endswith(".odb")})
+    commands = ["signoff run signoff/hdrm.toml --only power -D power_case=%s"
+                " -D results=%s --out %s -j 2"
+                % (case, ",".join(results) or "unknown", folders[name])
+                for name, case, _, _ in WORKLOADS]
 
     text = []
 
