@@ -14,27 +14,38 @@ Each row is one run of the flow that decided something. The record titled in
 the last column gives its cause, fix and figures. Timing is at the slow corner
 with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 
-+------------+------------------+----------+----------+----------+----------+-----+-------------+----------------------+
-| Run        | Stage reached    | WNS (ns) | TNS (ns) | Hold WNS | Overflow | DRC | Cell area   | Record               |
-|            |                  |          |          | (ns)     |          |     | (um2)       |                      |
-+============+==================+==========+==========+==========+==========+=====+=============+======================+
-| place-1    | detailed         | +0.062   | 0.000    | -0.287   | 0        | --  | 893,392     | Placement trial      |
-|            | placement        |          |          |          |          |     |             |                      |
-+------------+------------------+----------+----------+----------+----------+-----+-------------+----------------------+
-| place-2    | detailed         | +0.572   | 0.000    | -0.288   | 0        | --  | 901,307     | Merge weight divide  |
-|            | placement        |          |          |          |          |     |             |                      |
-+------------+------------------+----------+----------+----------+----------+-----+-------------+----------------------+
-| cts-1      | global route     | -0.030   | -0.038   | -0.002   | 0        | --  | 1,028,491   | Clock tree trial     |
-+------------+------------------+----------+----------+----------+----------+-----+-------------+----------------------+
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| Run        | Stage reached    | WNS (ns) | TNS (ns) | Hold WNS | Overflow | DRC   | Cell area   | Record               |
+|            |                  |          |          | (ns)     |          |       | (um2)       |                      |
++============+==================+==========+==========+==========+==========+=======+=============+======================+
+| place-1    | detailed         | +0.062   | 0.000    | -0.287   | 0        | --    | 893,392     | Placement trial      |
+|            | placement        |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| place-2    | detailed         | +0.572   | 0.000    | -0.288   | 0        | --    | 901,307     | Merge weight divide  |
+|            | placement        |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| cts-1      | global route     | -0.030   | -0.038   | -0.002   | 0        | --    | 1,028,491   | Clock tree trial     |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| route-1    | GDS, sign-off    | -0.856   | -8.680   | -0.200   | 0        | 0     | 1,030,521   | First pass to GDS    |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| tree-5     | global route     | -0.018   | -0.027   | +0.049   | 0        | --    | --          | Clock tree with      |
+|            |                  |          |          |          |          |       |             | trunk and H-tree     |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| route-2    | GDS, sign-off    | -0.661   | -4.052   | +0.022   | 0        | 3     | 1,009,162   | Repair on the routed |
+|            |                  |          |          |          |          |       |             | database             |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| route-3    | GDS, sign-off    | -0.590   | -1.799   | -0.032   | 0        | 0     | 1,008,984   | Repair on the routed |
+|            |                  |          |          |          |          |       |             | database             |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
-Hold is not repaired before the clock tree, and detailed routing has not
-been run, so no DRC count exists yet. For the placed runs the overflow is
-from a global route of the placed database in the report session, whose
-parasitics give a WNS of -0.997 ns for place-1 and -0.284 ns for place-2.
-Run cts-1 is read after the flow's global route and repair, with
-propagated clocks and one corner loaded per session. Its stock clock tree
-misses the insertion delay and skew limits (4.634 ns and 1.606 ns at the
-slow corner).
+Timing up to cts-1 and tree-5 is read after the flow's own repair with
+global-route or placement parasitics, one corner a session. The routed runs
+are read by the sign-off command on its own extraction, with hold the worst
+of every corner and both modes. Their DRC column counts the markers of the
+kit's decks, and route-1 was also held to the kit's extra rules. Run route-1
+used the stock clock tree; route-2 and route-3 use the trunk and H-tree and
+differ in the repair on the routed database. The overflow of the routed runs
+is that of their global route.
 
 2. Checks of the flow
 =====================
