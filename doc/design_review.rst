@@ -45,21 +45,21 @@ flow run that shows the fix.
 |     | short.                              |          | frame start abandons the passes and    |                            |
 |     |                                     |          | does not swap the halves.              |                            |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
-| R6  | An early clock tap on the SRAMs     | major    | No intended skew at the macros. Hold   | Post-route timing at both  |
-|     | spent half of the 0.6 ns skew       |          | padding is budgeted on the macro       | corners and the skew       |
-|     | budget.                             |          | inputs.                                | measurement                |
+| R6  | An early clock tap on the SRAMs     | major    | No intended skew at the macros. Hold   | ``make clock-check`` and   |
+|     | spent half of the 0.6 ns skew       |          | padding is budgeted on the macro       | sign-off timing of the     |
+|     | budget.                             |          | inputs.                                | routed layout (route-3)    |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
-| R7  | Short buffer spacing gave 2.5 to    | major    | A buf_16 trunk of 400 to 600 um        | Insertion-delay            |
-|     | 3.5 ns of insertion delay, and the  |          | segments to the die centre and an      | measurement after the tree |
-|     | clock pin lay under a macro.        |          | H-tree. A gap of at least 150 um       | and after routing          |
+| R7  | Short buffer spacing gave 2.5 to    | major    | A buf_16 trunk of 400 to 600 um        | ``make clock-check`` at    |
+|     | 3.5 ns of insertion delay, and the  |          | segments to the die centre and an      | three corners on the       |
+|     | clock pin lay under a macro.        |          | H-tree. A gap of at least 150 um       | routed layout (route-3)    |
 |     |                                     |          | between the south macros holds the     |                            |
 |     |                                     |          | clock, reset and test pins.            |                            |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
 | R8  | Three quotient bits a stage need    | minor    | Two bits a stage, eight stages for     | Placed timing at the slow  |
 |     | 8.17 ns of the 8.333 ns period.     |          | the 16-bit weight.                     | corner                     |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
-| R9  | 4,100 to 4,400 flip-flops in eight  | minor    | Ten chains.                            | Scan chain script          |
-|     | chains came too close to 600 a      |          |                                        |                            |
+| R9  | 4,100 to 4,400 flip-flops in eight  | minor    | Ten chains.                            | ``make scan-check`` on the |
+|     | chains came too close to 600 a      |          |                                        | final netlist              |
 |     | chain.                              |          |                                        |                            |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
 | R10 | A 1.5:1 core with a ring margin is  | minor    | The die is 1.5:1 and the core is the   | Floorplan check in CI      |

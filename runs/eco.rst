@@ -1,0 +1,91 @@
+.. ============================================================================
+.. eco.rst
+.. Repair on the routed database
+.. ============================================================================
+
+=======================================
+Repair on the routed database
+=======================================
+
+1. Cause
+========
+
+After detailed routing, sign-off's extraction puts slew and load above
+Liberty's limits on nets that the flow's global-route estimates had passed
+(record "First pass to GDS"). The nets either run round the grid pair, which
+blocks Metal1 to Metal4 across 250 um of height, or end on the SRAM pins,
+whose input slew limit is 0.595 ns at the slow corner. The repair stage
+``make eco`` (``flow/eco.tcl``) reads the route stage's result, extracts it,
+repairs slew, load, setup and hold, routes the design again and writes the
+database that finishing reads.
+
+2. Runs
+=======
+
+Run route-2 (commit ``ff913ae``) repaired with the annotated parasitics read
+from its own extraction. The resizer ignored them:
+
+::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+It therefore repaired on wire-load models, and the estimator's nets kept
+their slew (4.973 ns at ``u_estimator/_4523_/B`` in sign-off). The stage
+also extracted once more after the route and only then wrote the database.
+Extraction drops the router's patches, so sign-off's routing check found
+17,233 Min_Area markers on Metal2, 1,541 on Metal3, 596 on Metal4 and 5
+spacing markers, and the kit's deck found 3 of rule M2.b.
+
+Run route-3 (commit ``2a96ed9``) marks the annotated parasitics as those of
+routed wires (``est::set_parasitics_src detailed_routing``). The resizer
+then needs a global route for the nets it buffers, and a global route over
+the old wires stopped with
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+                    'u_merge/_71499_/Y' and net 'u_merge/_28688_' ...
+                    found route to 1 pins, expected 2
+
+so the stage removes every signal wire first, routes globally, repairs with
+the incremental global route kept up to date, and routes along it. The
+database is written before the last extraction. The table compares both
+runs as sign-off read them.
+
++-----------------------------------+-----------------------+-----------------------+
+| Figure                            | route-2               | route-3               |
++===================================+=======================+=======================+
+| Repairs (slew, load, fanout)      | 77, 75, 16 found;     | 59, 57, 16 found;     |
+|                                   | 49 buffers, 42 sized  | 52 buffers, 22 sized  |
++-----------------------------------+-----------------------+-----------------------+
+| Setup WNS slow, endpoints         | -0.661 ns, 13         | -0.590 ns, 5          |
++-----------------------------------+-----------------------+-----------------------+
+| Hold WNS, worst corner            | +0.022 ns             | -0.032 ns (fast)      |
++-----------------------------------+-----------------------+-----------------------+
+| Slew misses, slow corner          | 84 pins, worst 4.973  | 65 pins, worst 2.052  |
+|                                   | ns (estimator)        | ns (SRAM A_DIN)       |
++-----------------------------------+-----------------------+-----------------------+
+| Load misses, slow corner          | 61 pins               | 63 pins               |
++-----------------------------------+-----------------------+-----------------------+
+| Router markers, DRC markers       | 19,375 and 3          | 0 and 0               |
++-----------------------------------+-----------------------+-----------------------+
+
+3. Diagnosis
+============
+
+The repair in route-3 sees the routed wires, but the route that follows it
+is a new route, so nets the repair left alone can come out longer. Its own
+reading after the route was -0.156 ns of setup with nominal extraction,
+while sign-off read -0.590 ns at the slow corner on the path through
+``u_estimator/place21493``, a ``sg13g2_buf_1`` from placement that drives
+371 fF round the grid pair. The SRAM data pins of ``u_grid_even`` and
+``u_grid_odd`` are reached from north and south of the pair, so some of
+their nets are long whichever way the router turns.
+
+4. Open
+=======
+
+The remaining misses stand in ``signoff/pending``. A repair that changes
+only cell sizes, and so keeps the routes, has not been tried, and neither
+has a global-route repair with wider margins before the first detailed
+route.

@@ -8,43 +8,59 @@ per-tile grid, and merges both samples with noise-optimal weights into a
 that refreshes the grid every frame. The block is one flat hardened level in
 IHP SG13G2 at 120 MHz with six single-port SRAMs.
 
-![Placed layout](runs/hdrm_place.png)
+![Final layout](runs/hdrm_final.png)
 
-The block is **not signed off**. It has been taken through detailed placement
-and a first trial of the stock clock tree and global route. Detailed routing,
-GDS and the full `signoff` run have not been made.
+The block is **not signed off**. `make signoff` takes it from a clean
+checkout through every stage to GDS and runs the `signoff` command in both
+modes at the slow, typical and fast corners, and the project's own checks.
+The last such run (route-3) passed 27 of the command's checks, DRC and LVS
+included, and every own check, and missed setup at the slow corner, hold at
+the fast corner and Liberty's slew and load limits on nets round the grid
+macros. Each miss stands in `signoff/pending` with its figure and cause.
+
+The RTL is frozen (specification, section 14), with the die fixed at
+2,205.60 x 1,470.42 um.
 
 ## Targets and results
 
-Every figure below comes from the run named beside it, on the RTL of commit
-`24b47b5` (run place-2 of the run table in `runs/`).
+Every figure below comes from run route-3 of the run table in
+`runs/runs.rst` (`make signoff` at commit `2a96ed9`), unless the row names
+another run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Bench, bit-exact against the model | 11 runs pass | 11 of 11 pass | `signoff run --only lock,design,bench` |
+| Bench, bit-exact against the model | 11 runs pass | 11 of 11 pass, on RTL and on both netlists | `signoff` bench, gatesim |
 | Throughput | 2.0 pixels a cycle | 2.000 | bench run `case=workload` |
 | Latency from centre sample | line period + 32 cycles | line period + 23 | every bench run |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | `signoff run --only mutants` |
+| Coverage, all runs | 90% lines and branches | 100% lines, 99.7% branches (one branch, below) | `signoff` coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | `signoff` mutants |
 | Control outputs known after reset | no X (four-state) | none unknown | `make xcheck` (Icarus) |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff run --only coverage` |
-| Cells (without ABC buffers) | about 32,000 planned, 64,000 ceiling | 55,342 | `make synth` |
-| Utilization at the floorplan | 53% | 52.99% | `make floorplan` |
-| Die aspect | 1.5 | 1.4999 (2205.60 x 1470.42 um) | `make floorplan` |
-| Placed setup WNS, slow corner | no worse than -0.42 ns | +0.572 ns (-0.284 ns with global-route parasitics) | `make place` |
-| Global-route overflow | 0 | 0 | `make place` report |
-| Scan chains | 10, at most 600 flops | 10 of 573 to 574, each flushed | `make scan-check` (Verilator, placed netlist) |
-| Clock insertion delay, skew | 2.7 ns, 0.6 ns | 4.634 ns, 1.606 ns at the slow corner after global route (stock tree, missed) | `make clock-report` (run cts-1) |
-| Setup and hold after global route | no negative slack | setup -0.030 ns slow, hold -0.002 ns fast | `make clock-report` (run cts-1) |
-| Static IR drop | 3% | 0.60% VDD, 0.39% VSS (OpenROAD at place-1, estimate) | `make place` |
-| Idle and low-light power | 15% and 65% of full load | not run | |
-| Setup and hold at sign-off, every mode and corner | no negative slack | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Cells | about 32,000 planned, 64,000 ceiling | 63,815 in the synthesized netlist as `signoff` counts them; 55,342 without synthesis buffers | `signoff` size; `make synth` |
+| Utilization at the floorplan | 53% | 52.99% | `make check-floorplan` |
+| Outline | 1.5:1, fixed at RTL freeze | 2,205.60 x 1,470.42 um, aspect 1.49998 | `make check-floorplan` |
+| Setup, slow corner, both modes | no negative slack | -0.590 ns func (5 endpoints), shift met | `signoff` slack (missed) |
+| Hold, every corner and mode | no negative slack | -0.032 ns func fast (5 endpoints), -0.015 ns shift fast (1) | `signoff` slack (missed) |
+| Slew, load and fanout | Liberty's limits | slew over on 65 pins, load on 63, at the slow corner; fanout met | `signoff` electrical (missed) |
+| Clock insertion delay | 2.7 ns | 2.306 slow, 1.478 typical, 1.015 fast | `make clock-check` |
+| Clock skew, all sinks | 0.6 ns | 0.502 slow, 0.325 typical, 0.216 fast | `make clock-check` |
+| Clock-pin slew, typical corner | 150 ps | 125 ps (SRAM clock pin of `u_grid_odd`) | `signoff` clocks, `make clock-check` |
+| Flops behind clock gates | 90% | 99.11% (5,688 of 5,739) | `make gating-check` |
+| Scan chains | 10, at most 600 flops | 10 of 573 to 574, each flushed in the final netlist | `make scan-check SCAN_STAGE=6_final` |
+| DRC, LVS, antennas, routing | clean | clean (DRC without the kit's extra rules; route-1 also passed those) | `signoff` drc, lvs, antenna, routing |
+| Static IR drop | 3% per rail | 0.04% (0.46 mV), fed at the TopMetal1 pins | `signoff` ir |
+| Idle power | 15% of full load | 11.7% (7.34 mW) | `make power` |
+| Low-light power | 65% of full load | 52.3% (32.68 mW) | `make power` |
+
+The power figures are standard-cell power at the typical corner from each
+workload's own gate-level run on the final netlist with extracted parasitics
+(`runs/power.rst`, with the activity behind each). Full load is 62.48 mW of standard-cell power and 79.69 mW in all.
 
 ## Tools
 
 The project needs the `signoff` command (its sign-off), OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Python 3 (standard library only) and the IHP SG13G2 kit in `$PDK_ROOT`.
+Icarus Verilog, KLayout, Python 3 (standard library only) and the IHP SG13G2
+kit in `$PDK_ROOT`.
 
 ## Use
 
@@ -53,12 +69,29 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model's own test, regenerates the bench cases and compares them
-with the committed ones, runs the four-state reset check (`make xcheck`), runs `signoff run signoff/hdrm.toml --only
-lock,design,bench,mutants`, and takes the flow through detailed placement with
-the early sign-off and the floorplan check (`make ci-flow`, about seven minutes on
-eight threads), then flushes a pattern through every scan chain of the placed
-netlist (`make scan-check`). `make place` alone builds the placed database under
-`build/flow`.
+with the committed ones, runs the four-state reset check (`make xcheck`),
+runs `signoff run signoff/hdrm.toml --only lock,design,bench,coverage,mutants`,
+takes the flow through detailed placement with the early sign-off and the
+floorplan check (`make ci-flow`), and flushes a pattern through every scan
+chain of the placed netlist (`make scan-check`).
+
+    make signoff
+
+builds every stage to GDS under `build/flow` (synthesis, floorplan,
+placement, clock tree, global and detailed route, the repair on the routed
+database, finishing and GDS), runs `signoff run signoff/hdrm.toml` with
+`--record`, and then the own checks: scan flush of the final netlist, clock
+insertion delay and skew at three corners in both modes (`make
+clock-check`), gated-flop share (`make gating-check`), the four-state reset
+check, the floorplan check and the three power workloads with their ratios
+(`make power`). In run route-3 the stages took 85 minutes on eight threads,
+most of it in detailed routing and the repair, and the sign-off with the own
+checks about 30 minutes more; other runs shared the machine. `make handoff`
+gathers GDS, abstract LEF, a timing model for each corner, netlist, SPEF and
+SDC in `build/handoff`, and `make image` draws the layout picture.
+
+A stage is rebuilt when the content of its inputs changes. The thread count
+is part of every stage key, because runs repeat exactly only at one count.
 
 ## Layout of the repository
 
@@ -77,16 +110,28 @@ netlist (`make scan-check`). `make place` alone builds the placed database under
 
 ## Open items
 
-- Cell count is 55,342 against the planned 32,000, mostly in the merge
-  (31,757). One lane comes nearest the plan (33,290 cells), but it halves
-  the throughput below the 2.0 pixels a cycle that the sign-off goal and the
-  specification require, so two lanes are kept (specification, section 13).
-- The stock clock tree (run cts-1) misses both clock limits: 4.634 ns of
-  insertion delay and 1.606 ns of skew at the slow corner after global
-  route. Two clock gates were placed on the far side of the grid macros from
-  their registers, and the tree is nine `buf_16` levels deep. The planned
-  trunk and H-tree are not built yet.
-- Detailed routing, GDS and the full `signoff` run have not been made.
+- Setup at the slow corner misses by 0.590 ns on five endpoints of the
+  estimator's ratio subtraction. A `sg13g2_buf_1` left from placement drives
+  371 fF round the grid pair. Hold at the fast corner misses by 0.032 ns on
+  five SRAM data inputs and by 0.015 ns on one scan input in shift mode.
+- Slew exceeds Liberty's limit on 65 pins and load on 63 at the slow corner.
+  Most are SRAM data pins of the grid pair (limit 0.595 ns), which are reached
+  from both sides of the pair, and the output registers south of the pair,
+  whose output buffers stand at the east pins north of it. The repair on the
+  routed database fixes what it sees, but the route after it is a new route
+  (record "Repair on the routed database").
+- Cell count is 55,342 without synthesis buffers (63,815 as `signoff`
+  counts the synthesized netlist, against its ceiling of 64,000), mostly in
+  the merge. One lane comes nearest the planned 32,000 (33,290 cells), but it
+  halves the throughput below the 2.0 pixels a cycle that the sign-off goal
+  and the specification require, so two lanes are kept (specification,
+  section 13).
+- Routine sign-off runs leave out the kit's extra DRC rules, as a release of
+  a block over 10,000 cells does. Run route-1 passed them; route-3 was not
+  held to them.
+- The IR drop is fed at every TopMetal1 supply pin of the block, which is
+  how the chip's TopMetal2 will reach it; the drop inside the chip's grid is
+  not included.
 - One control mutant survives: the interpolator's `odd_valid` without its
   reset. It follows a reset flag one cycle later and only loads registers
   that are reloaded before use, so no bench run can see it. This rests on
@@ -95,4 +140,7 @@ netlist (`make scan-check`). `make place` alone builds the placed database under
   bypass is the one uncovered branch of the RTL. The scan flush runs in test
   mode on the netlist, but without delays, so it shows connectivity only.
 - The SRAM Liberty views give `A_DOUT` a maximum capacitance of 6.4e-14 pF,
-  which the flow corrects in a run-time copy. Sign-off reads the kit's view.
+  which the flow corrects in a run-time copy. Sign-off reads the kit's view
+  and reported no miss on those pins.
+- The power figures rest on a zero-delay simulation, so glitch power is not
+  counted, and only the typical corner is reported.
