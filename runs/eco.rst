@@ -70,6 +70,28 @@ runs as sign-off read them.
 | Router markers, DRC markers       | 19,375 and 3          | 0 and 0               |
 +-----------------------------------+-----------------------+-----------------------+
 
+A third trial, eco-3, repeated route-3 with wider margins (30% on slew and
+load, 0.3 ns on setup, 0.1 ns on hold), from the same routed database in a
+separate build folder. It was judged by ``signoff run --only
+slack,electrical`` only and was not adopted. The table gives its figures
+beside route-3.
+
++-----------------------------------+-----------------------+-----------------------+
+| Figure                            | route-3               | eco-3                 |
++===================================+=======================+=======================+
+| Own reading after the route       | -0.156 ns setup,      | -0.025 ns setup,      |
+| (nominal extraction)              | -0.015 ns hold        | -0.022 ns hold        |
++-----------------------------------+-----------------------+-----------------------+
+| Setup WNS slow, endpoints         | -0.590 ns, 5          | -0.542 ns, 7          |
++-----------------------------------+-----------------------+-----------------------+
+| Hold WNS fast, func and shift     | -0.032, -0.015 ns     | -0.034, -0.022 ns     |
++-----------------------------------+-----------------------+-----------------------+
+| Slew misses, slow corner          | 65 pins, worst 2.052  | 67 pins, worst 4.092  |
+|                                   | ns (SRAM A_DIN)       | ns (estimator)        |
++-----------------------------------+-----------------------+-----------------------+
+| Load misses, slow corner          | 63 pins               | 44 pins               |
++-----------------------------------+-----------------------+-----------------------+
+
 3. Diagnosis
 ============
 
@@ -85,7 +107,11 @@ their nets are long whichever way the router turns.
 4. Open
 =======
 
-The remaining misses stand in ``signoff/pending``. A repair that changes
-only cell sizes, and so keeps the routes, has not been tried, and neither
-has a global-route repair with wider margins before the first detailed
-route.
+Three repairs, on wire-load models, on the extracted parasitics and on the
+extracted parasitics with wider margins, each left setup, hold, slew and
+load misses of the same kind, because each is followed by a new route. The
+remaining misses of route-3 stand in ``signoff/pending``. A repair that
+changes only cell sizes, and so keeps the routes, has not been tried, and
+neither has a global-route repair with wider margins before the first
+detailed route, or a placement that keeps the estimator and the output
+registers on one side of the grid pair.

@@ -45,7 +45,8 @@ of every corner and both modes. Their DRC column counts the markers of the
 kit's decks, and route-1 was also held to the kit's extra rules. Run route-1
 used the stock clock tree; route-2 and route-3 use the trunk and H-tree and
 differ in the repair on the routed database. The overflow of the routed runs
-is that of their global route.
+is that of their global route. The sign-off figures of route-3 are also in
+``runs/signoff.csv``, which ``signoff run --record`` writes.
 
 2. Checks of the flow
 =====================

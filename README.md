@@ -16,7 +16,9 @@ modes at the slow, typical and fast corners, and the project's own checks.
 The last such run (route-3) passed 27 of the command's checks, DRC and LVS
 included, and every own check, and missed setup at the slow corner, hold at
 the fast corner and Liberty's slew and load limits on nets round the grid
-macros. Each miss stands in `signoff/pending` with its figure and cause.
+macros. Each miss stands in `signoff/pending` with its figure and cause, so
+the command's verdict is SIGNOFF OPEN. `runs/signoff.csv` holds the figures
+that the command wrote with `--record` in that run.
 
 The RTL is frozen (specification, section 14), with the die fixed at
 2,205.60 x 1,470.42 um.
