@@ -90,7 +90,14 @@ check, the floorplan check and the three power workloads with their ratios
 most of it in detailed routing and the repair, and the sign-off with the own
 checks about 30 minutes more; other runs shared the machine. `make handoff`
 gathers GDS, abstract LEF, a timing model for each corner, netlist, SPEF and
-SDC in `build/handoff`, and `make image` draws the layout picture.
+SDC in `build/handoff`, and `make image` draws the layout picture. The
+timing models are written one corner a session from the flow's SDC and the
+flow's nominal extraction, and the SPEF files are sign-off's.
+
+The stages of run route-3 were built by `make` in one build folder from the
+committed files, with the repair stage redone in a copy of that folder and
+moved back. One `make signoff` from an empty build folder has not been run
+end to end.
 
 A stage is rebuilt when the content of its inputs changes. The thread count
 is part of every stage key, because runs repeat exactly only at one count.
