@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 run = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: all kit synth floorplan place reports ci-flow check-flow check-floorplan \
-        early image clean-flow model-test cases cases-check bench ci cts grt route final gds clock-report signoff eco
+        early image clean-flow model-test cases cases-check bench ci cts grt route final gds clock-report signoff eco grt-correlation
 
 all: place
 
@@ -42,7 +42,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
                    flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS     = flow/scan.tcl flow/pins.tcl flow/place.tcl
 CTS_INPUTS       = flow/clock.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock.tcl
-GRT_INPUTS       = flow/route.mk flow/fastroute.tcl
+GRT_INPUTS       = flow/route.mk flow/fastroute.tcl flow/global_route.tcl
 ROUTE_INPUTS     = flow/route.mk
 ECO_INPUTS       = flow/eco.mk flow/eco.tcl
 
@@ -148,6 +148,13 @@ check-floorplan:
 clock-report: grt
 	$(call run,scripts/clock_report.tcl,hdrm_clock_report_slow) CORNERS=slow
 	$(call run,scripts/clock_report.tcl,hdrm_clock_report_fast) CORNERS=fast
+
+# Global route's load estimate against the extraction of the detailed route,
+# net by net. It reads the built stages and builds none.
+grt-correlation:
+	test -f $(RESULTS)/5_1_grt.odb && test -f $(RESULTS)/5_4_eco_before.spef
+	$(call run,scripts/grt_correlation.tcl,hdrm_grt_correlation) HDRM_GRT_SPEF=$(WORK)/grt_estimate.spef
+	python3 scripts/cap_ratio.py $(WORK)/grt_estimate_slow.spef $(RESULTS)/5_4_eco_before.spef
 
 early: place
 	$(SIGNOFF) run signoff/hdrm.toml --early $(RESULTS)/3_place.odb
