@@ -115,3 +115,8 @@ changes only cell sizes, and so keeps the routes, has not been tried, and
 neither has a global-route repair with wider margins before the first
 detailed route, or a placement that keeps the estimator and the output
 registers on one side of the grid pair.
+
+Run route-4 then gave the global-route stage margins from the measured
+ratio of extracted to estimated load, so that the detailed route starts
+nearly clean and the repair stage has little to do (record "Global-route
+margins"). Setup and slew then met at every corner.

@@ -37,6 +37,10 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 | route-3    | GDS, sign-off    | -0.590   | -1.799   | -0.032   | 0        | 0     | 1,008,984   | Repair on the routed |
 |            |                  |          |          |          |          |       |             | database             |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| clean-1    | GDS, sign-off    | -0.590   | -1.799   | -0.032   | 0        | 0     | 1,008,984   | Run table, section 3 |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| route-4    | GDS, sign-off    | +0.125   | 0.000    | -0.030   | 0        | 0     | 1,013,511   | Global-route margins |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -44,8 +48,9 @@ are read by the sign-off command on its own extraction, with hold the worst
 of every corner and both modes. Their DRC column counts the markers of the
 kit's decks, and route-1 was also held to the kit's extra rules. Run route-1
 used the stock clock tree; route-2 and route-3 use the trunk and H-tree and
-differ in the repair on the routed database. The overflow of the routed runs
-is that of their global route. The sign-off figures of route-3 are also in
+differ in the repair on the routed database; route-4 adds repair margins to
+the global-route stage. The overflow of the routed runs is that of their
+global route. The sign-off figures of the newest routed run are in
 ``runs/signoff.csv``, which ``signoff run --record`` writes.
 
 2. Checks of the flow
@@ -56,3 +61,22 @@ utilization target set to 60% on the place-2 database. It failed on the
 utilization item and passed the other 37, which shows that it fails on a bad
 input. A clean clone with an empty home folder ran ``.ci/run`` to the end,
 with every target passing and ``make ci-flow`` taking 386 s.
+
+3. Run from an empty build folder
+=================================
+
+Run clean-1 is one ``make signoff`` at commit ``a58e811`` in a fresh clone
+with an empty build folder, on eight threads. It built every stage from
+synthesis to GDS, ran the sign-off command in both modes at the three
+corners and the own checks, and ended with exit status 0 after 100 minutes:
+
+::
+
+   synth 70 s, floorplan 10 s, place 174 s, cts 123 s, grt 340 s,
+   route 1502 s, eco 2138 s, final 153 s, gds 10 s
+   SIGNOFF OPEN hdrm (not signed off): 27 passed; open: slack, electrical
+
+Its sign-off figures, the records that ``make signoff`` writes
+(``runs/signoff.csv``, ``runs/power.rst``) and every own check's result
+equal those of run route-3, which was built in steps in one build folder:
+the flow repeats exactly at a fixed thread count.

@@ -13,20 +13,21 @@ IHP SG13G2 at 120 MHz with six single-port SRAMs.
 The block is **not signed off**. `make signoff` takes it from a clean
 checkout through every stage to GDS and runs the `signoff` command in both
 modes at the slow, typical and fast corners, and the project's own checks.
-The last such run (route-3) passed 27 of the command's checks, DRC and LVS
-included, and every own check, and missed setup at the slow corner, hold at
-the fast corner and Liberty's slew and load limits on nets round the grid
-macros. Each miss stands in `signoff/pending` with its figure and cause, so
-the command's verdict is SIGNOFF OPEN. `runs/signoff.csv` holds the figures
-that the command wrote with `--record` in that run.
+The last such run (route-4) passed 27 of the command's checks, DRC and LVS
+included, and every own check. It met setup at every corner and Liberty's
+slew limits, and missed hold at the fast corner by 0.030 ns on six SRAM data
+inputs and the load limits on four pins at the grid SRAMs. Each miss stands
+in `signoff/pending` with its figure and cause, so the command's verdict is
+SIGNOFF OPEN. `runs/signoff.csv` holds the figures that the command wrote
+with `--record` in that run.
 
 The RTL is frozen (specification, section 14), with the die fixed at
 2,205.60 x 1,470.42 um.
 
 ## Targets and results
 
-Every figure below comes from run route-3 of the run table in
-`runs/runs.rst` (`make signoff` at commit `2a96ed9`), unless the row names
+Every figure below comes from run route-4 of the run table in
+`runs/runs.rst` (`make signoff` at commit `c5cab59`), unless the row names
 another run.
 
 | Target | Limit | Measured | Check |
@@ -40,22 +41,22 @@ another run.
 | Cells | about 32,000 planned, 64,000 ceiling | 63,815 in the synthesized netlist as `signoff` counts them; 55,342 without synthesis buffers | `signoff` size; `make synth` |
 | Utilization at the floorplan | 53% | 52.99% | `make check-floorplan` |
 | Outline | 1.5:1, fixed at RTL freeze | 2,205.60 x 1,470.42 um, aspect 1.49998 | `make check-floorplan` |
-| Setup, slow corner, both modes | no negative slack | -0.590 ns func (5 endpoints), shift met | `signoff` slack (missed) |
-| Hold, every corner and mode | no negative slack | -0.032 ns func fast (5 endpoints), -0.015 ns shift fast (1) | `signoff` slack (missed) |
-| Slew, load and fanout | Liberty's limits | slew over on 65 pins, load on 63, at the slow corner; fanout met | `signoff` electrical (missed) |
-| Clock insertion delay | 2.7 ns | 2.306 slow, 1.478 typical, 1.015 fast | `make clock-check` |
-| Clock skew, all sinks | 0.6 ns | 0.502 slow, 0.325 typical, 0.216 fast | `make clock-check` |
-| Clock-pin slew, typical corner | 150 ps | 125 ps (SRAM clock pin of `u_grid_odd`) | `signoff` clocks, `make clock-check` |
+| Setup, every corner, both modes | no negative slack | +0.125 ns func slow; met everywhere | `signoff` slack |
+| Hold, every corner and mode | no negative slack | -0.030 ns func fast (6 endpoints, SRAM `A_DIN`); shift met | `signoff` slack (missed) |
+| Slew, load and fanout | Liberty's limits | slew and fanout met; load over on 4 pins at the slow corner, 2 typical, 1 fast | `signoff` electrical (missed) |
+| Clock insertion delay | 2.7 ns | 2.310 slow, 1.476 typical, 1.011 fast | `make clock-check` |
+| Clock skew, all sinks | 0.6 ns | 0.491 slow, 0.311 typical, 0.205 fast | `make clock-check` |
+| Clock-pin slew, typical corner | 150 ps | 121 ps (clock branch of `u_grid_odd`) | `signoff` clocks, `make clock-check` |
 | Flops behind clock gates | 90% | 99.11% (5,688 of 5,739) | `make gating-check` |
 | Scan chains | 10, at most 600 flops | 10 of 573 to 574, each flushed in the final netlist | `make scan-check SCAN_STAGE=6_final` |
 | DRC, LVS, antennas, routing | clean | clean (DRC without the kit's extra rules; route-1 also passed those) | `signoff` drc, lvs, antenna, routing |
 | Static IR drop | 3% per rail | 0.04% (0.46 mV), fed at the TopMetal1 pins | `signoff` ir |
-| Idle power | 15% of full load | 11.7% (7.34 mW) | `make power` |
-| Low-light power | 65% of full load | 52.3% (32.68 mW) | `make power` |
+| Idle power | 15% of full load | 11.8% (7.36 mW) | `make power` |
+| Low-light power | 65% of full load | 52.3% (32.75 mW) | `make power` |
 
 The power figures are standard-cell power at the typical corner from each
 workload's own gate-level run on the final netlist with extracted parasitics
-(`runs/power.rst`, with the activity behind each). Full load is 62.48 mW of standard-cell power and 79.69 mW in all.
+(`runs/power.rst`, with the activity behind each). Full load is 62.59 mW of standard-cell power and 79.80 mW in all.
 
 ## Tools
 
@@ -86,18 +87,18 @@ database, finishing and GDS), runs `signoff run signoff/hdrm.toml` with
 insertion delay and skew at three corners in both modes (`make
 clock-check`), gated-flop share (`make gating-check`), the four-state reset
 check, the floorplan check and the three power workloads with their ratios
-(`make power`). In run route-3 the stages took 85 minutes on eight threads,
-most of it in detailed routing and the repair, and the sign-off with the own
-checks about 30 minutes more; other runs shared the machine. `make handoff`
+(`make power`). From an empty build folder (run clean-1) the whole of it
+took 100 minutes on eight threads, 61 of them in detailed routing and the
+repair on the routed database. `make handoff`
 gathers GDS, abstract LEF, a timing model for each corner, netlist, SPEF and
 SDC in `build/handoff`, and `make image` draws the layout picture. The
 timing models are written one corner a session from the flow's SDC and the
 flow's nominal extraction, and the SPEF files are sign-off's.
 
-The stages of run route-3 were built by `make` in one build folder from the
-committed files, with the repair stage redone in a copy of that folder and
-moved back. One `make signoff` from an empty build folder has not been run
-end to end.
+Run clean-1 was one `make signoff` in a fresh clone with an empty build
+folder (commit `a58e811`); it reproduced run route-3's figures exactly. Run
+route-4 rebuilt the stages from the global route on in the build folder of
+route-3.
 
 A stage is rebuilt when the content of its inputs changes. The thread count
 is part of every stage key, because runs repeat exactly only at one count.
@@ -119,16 +120,17 @@ is part of every stage key, because runs repeat exactly only at one count.
 
 ## Open items
 
-- Setup at the slow corner misses by 0.590 ns on five endpoints of the
-  estimator's ratio subtraction. A `sg13g2_buf_1` left from placement drives
-  371 fF round the grid pair. Hold at the fast corner misses by 0.032 ns on
-  five SRAM data inputs and by 0.015 ns on one scan input in shift mode.
-- Slew exceeds Liberty's limit on 65 pins and load on 63 at the slow corner.
-  Most are SRAM data pins of the grid pair (limit 0.595 ns), which are reached
-  from both sides of the pair, and the output registers south of the pair,
-  whose output buffers stand at the east pins north of it. The repair on the
-  routed database fixes what it sees, but the route after it is a new route
-  (record "Repair on the routed database").
+- Hold at the fast corner misses by 0.030 ns on six data inputs of
+  `u_lb_small1`. The repair on the routed database reaches +0.015 ns in its
+  own view, and the route after it and the fast corner's lower extraction
+  take the rest (record "Global-route margins").
+- Load exceeds the limits on four pins at the slow corner: two outputs of
+  the grid capture registers (335 and 330 fF against 300) and two `A_DOUT`
+  pins of `u_grid_even` (83 and 74 fF against the SRAM's 64 fF). Placement
+  left some capture registers up to 320 um from their SRAM pins.
+- The global-route stage repairs with margins of 45% on slew and load,
+  taken from the measured ratio of extracted to estimated load on long nets
+  (`make grt-correlation`). Its hold margin stays at 0.05 ns.
 - Cell count is 55,342 without synthesis buffers (63,815 as `signoff`
   counts the synthesized netlist, against its ceiling of 64,000), mostly in
   the merge. One lane comes nearest the planned 32,000 (33,290 cells), but it
@@ -136,8 +138,8 @@ is part of every stage key, because runs repeat exactly only at one count.
   and the specification require, so two lanes are kept (specification,
   section 13).
 - Routine sign-off runs leave out the kit's extra DRC rules, as a release of
-  a block over 10,000 cells does. Run route-1 passed them; route-3 was not
-  held to them.
+  a block over 10,000 cells does. Run route-1 passed them; route-3 and
+  route-4 were not held to them.
 - The IR drop is fed at every TopMetal1 supply pin of the block, which is
   how the chip's TopMetal2 will reach it; the drop inside the chip's grid is
   not included.
@@ -149,7 +151,7 @@ is part of every stage key, because runs repeat exactly only at one count.
   bypass is the one uncovered branch of the RTL. The scan flush runs in test
   mode on the netlist, but without delays, so it shows connectivity only.
 - The SRAM Liberty views give `A_DOUT` a maximum capacitance of 6.4e-14 pF,
-  which the flow corrects in a run-time copy. Sign-off reads the kit's view
-  and reported no miss on those pins.
+  which the flow corrects in a run-time copy to 64 fF. Sign-off holds the
+  pins to 64 fF as well (two misses in route-4, above).
 - The power figures rest on a zero-delay simulation, so glitch power is not
   counted, and only the typical corner is reported.
