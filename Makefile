@@ -40,13 +40,13 @@ COMMON_INPUTS    = flow/config.mk flow/setup.tcl
 SYNTH_INPUTS     = $(VERILOG_FILES) flow/hdrm.sdc constraints/func.sdc $(addprefix $(KIT)/,$(SRAM_LIBS))
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS     = flow/scan.tcl flow/pins.tcl flow/place.tcl
+PLACE_INPUTS     = flow/scan.tcl flow/pins.tcl flow/capture.tcl flow/place.tcl
 CTS_INPUTS       = flow/clock.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock.tcl
 GRT_INPUTS       = flow/route.mk flow/fastroute.tcl flow/global_route.tcl
 ROUTE_INPUTS     = flow/route.mk
 ECO_INPUTS       = flow/eco.mk flow/eco.tcl
 
-key = $(shell (cat $(COMMON_INPUTS) $(2); echo $(NUM_CORES) $(FLOW_HOME) $(abspath $(VERILOG_FILES)); \
+key = $(shell (cat $(COMMON_INPUTS) $(2); echo $(NUM_CORES) $(FLOW_HOME) $(VERILOG_FILES); \
        cat $(STAMPS)/$(3).key 2>/dev/null) | sha256sum | cut -c1-16)
 
 # $(call stage,NAME,KEY,RESULT,COMMANDS)

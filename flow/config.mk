@@ -67,6 +67,7 @@ export TIE_SEPARATION      = 5
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HDRM_FLOW)/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = $(HDRM_FLOW)/pins.tcl
+export PRE_RESIZE_TCL                = $(HDRM_FLOW)/capture.tcl
 export POST_RESIZE_TCL               = $(HDRM_FLOW)/place.tcl
 export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1

@@ -14,7 +14,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(HDRM_FLOW)/global_route.tcl
 export HDRM_GRT_CAP_MARGIN   = 45
 export HDRM_GRT_SLEW_MARGIN  = 45
 export HDRM_GRT_SETUP_MARGIN = 0.2
-export HDRM_GRT_HOLD_MARGIN  = 0.05
+export HDRM_GRT_HOLD_MARGIN  = 0.1
 
 # ----------------------------------------------------------------------------
 # Detailed route
