@@ -41,6 +41,12 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 | route-4    | GDS, sign-off    | +0.125   | 0.000    | -0.030   | 0        | 0     | 1,013,511   | Global-route margins |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| route-5    | repair stage     | +0.420   | 0.000    | -0.202   | 0        | --    | --          | Capture registers at |
+|            | (GRT-0116)       |          |          |          |          |       |             | the SRAM pins        |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| route-5b   | GDS, sign-off    | -0.436   | -1.430   | -0.027   | 0        | 0     | --          | Capture registers at |
+|            |                  |          |          |          |          |       |             | the SRAM pins        |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -50,8 +56,11 @@ kit's decks, and route-1 was also held to the kit's extra rules. Run route-1
 used the stock clock tree; route-2 and route-3 use the trunk and H-tree and
 differ in the repair on the routed database; route-4 adds repair margins to
 the global-route stage. The overflow of the routed runs is that of their
-global route. The sign-off figures of the newest routed run are in
-``runs/signoff.csv``, which ``signoff run --record`` writes.
+global route. Route-5 and route-5b tried capture registers moved to their
+SRAM pins and were not adopted; route-5's figures are the flow's extraction
+before the repair stage, where it stopped. The sign-off figures of route-4,
+the adopted run, are in ``runs/signoff.csv``, which ``signoff run --record``
+writes.
 
 2. Checks of the flow
 =====================

@@ -127,7 +127,10 @@ is part of every stage key, because runs repeat exactly only at one count.
 - Load exceeds the limits on four pins at the slow corner: two outputs of
   the grid capture registers (335 and 330 fF against 300) and two `A_DOUT`
   pins of `u_grid_even` (83 and 74 fF against the SRAM's 64 fF). Placement
-  left some capture registers up to 320 um from their SRAM pins.
+  left some capture registers up to 320 um from their SRAM pins. Moving
+  them to their pins after global placement cured those two pins but lost
+  setup, slew and clock-pin slew elsewhere (runs route-5 and route-5b,
+  record "Capture registers at the SRAM pins"), so it was not adopted.
 - The global-route stage repairs with margins of 45% on slew and load,
   taken from the measured ratio of extracted to estimated load on long nets
   (`make grt-correlation`). Its hold margin stays at 0.05 ns.
