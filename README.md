@@ -91,7 +91,9 @@ check, the floorplan check and the three power workloads with their ratios
 took 100 minutes on eight threads, 61 of them in detailed routing and the
 repair on the routed database. `make handoff`
 gathers GDS, abstract LEF, a timing model for each corner, netlist, SPEF and
-SDC in `build/handoff`, and `make image` draws the layout picture. The
+SDC in `build/handoff`, `make image` draws the layout picture, and `make grt-correlation` compares
+each net's global-route load estimate with the extraction of the detailed
+route (record "Global-route margins"). The
 timing models are written one corner a session from the flow's SDC and the
 flow's nominal extraction, and the SPEF files are sign-off's.
 
