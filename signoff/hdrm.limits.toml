@@ -53,7 +53,8 @@ driver    = "sg13g2_buf_4"
 load_ff   = 15
 against   = "mean"
 
-# sustained output rate of the workload run, two lanes
+# sustained output rate of the workload run, one lane (the lane count whose
+# trial synthesis came nearest the planned 32,000 cells)
 [[goal]]
 figure = "bench_pixels_per_cycle"
-min    = 2.0
+min    = 1.0
