@@ -3,25 +3,38 @@
 # Standard-cell power on the three bench workloads
 # ============================================================================
 
-SIGNOFF      ?= signoff
-RUNS         ?= runs
-POWER_CASES  := workload lowlight idle
-POWER_OUT    ?= build/signoff/power
-POWER_REPORT := $(RUNS)/power.rst
+SIGNOFF       ?= signoff
+RUNS          ?= runs
+POWER_CASES   := workload lowlight idle
+POWER_CORNERS := typ_1p20V_25C slow_1p08V_125C
+POWER_OUT     ?= build/signoff/power
+POWER_REPORT  := $(RUNS)/power.rst
 
 .PHONY: power
 
-# Every case runs even when one fails, so that the summary shows all three.
-# The ratio script rejects a run whose power check did not pass.
+# Every run goes ahead even when another fails, so that the summary shows all
+# six. The ratio script rejects a run whose power check did not pass.
+# Signoff takes activity only from a gate-level run of its own, so each corner
+# repeats the run of its case. The two corners of a case run side by side, two
+# threads each, and each keeps its output in a log beside its folder.
 power:
 	@status=0; \
+	mkdir -p $(dir $(POWER_OUT)) $(RUNS); \
 	for case in $(POWER_CASES); do \
-	    echo "power: case $$case"; \
-	    $(SIGNOFF) run signoff/hdrm.toml --only power -D power_case=$$case -D results=$(RESULTS) \
-	        --out $(POWER_OUT)-$$case -j 2 || status=1; \
+	    pids=""; \
+	    for corner in $(POWER_CORNERS); do \
+	        echo "power: case $$case, corner $$corner"; \
+	        $(SIGNOFF) run signoff/hdrm.toml --only power -D power_case=$$case \
+	            -D power_corner=$$corner -D results=$(RESULTS) \
+	            --out $(POWER_OUT)-$$corner-$$case -j 2 \
+	            > $(POWER_OUT)-$$corner-$$case.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    for corner in $(POWER_CORNERS); do \
+	        sed "s/^/power $$case $$corner: /" $(POWER_OUT)-$$corner-$$case.log; \
+	    done; \
 	done; \
-	mkdir -p $(RUNS); \
-	python3 scripts/power_ratios.py --full $(POWER_OUT)-workload \
-	    --lowlight $(POWER_OUT)-lowlight --idle $(POWER_OUT)-idle \
-	    --report $(POWER_REPORT) || status=1; \
+	python3 scripts/power_ratios.py --out $(POWER_OUT) $(addprefix --corner ,$(POWER_CORNERS)) \
+	    --results $(RESULTS) --report $(POWER_REPORT) || status=1; \
 	exit $$status

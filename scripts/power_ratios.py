@@ -5,6 +5,7 @@
 # ============================================================================
 import argparse
 import contextlib
+import hashlib
 import io
 import json
 import re
@@ -30,16 +31,26 @@ TOLERANCE_MW = 0.01
 
 LOW_LIGHT_MIN = 0.80
 
+ROLES = {"slow": "slow", "typ": "typical", "fast": "fast"}
+
 
 class InputError(Exception):
     pass
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
 
 
 # ----------------------------------------------------------------------------
 # One signoff power run
 # ----------------------------------------------------------------------------
 
-def read_run(folder, case):
+def read_run(folder, case, corner_name):
     folder = Path(folder)
     report_path = folder / "report.json"
     if not report_path.is_file():
@@ -69,9 +80,19 @@ def read_run(folder, case):
         "notes": check.get("notes", []),
         "figures": figures,
     }
+    # The database as the check read it, since report.json names no file
+    # outside the project
+    database_path = folder / "layout" / "final.odb"
+    if not database_path.is_file():
+        raise InputError("%s: no layout/final.odb" % folder)
+    run["database"] = digest(database_path)
+
     run.update(read_activity(folder, case))
     run["mode"], run["corner"] = corner(run)
     run["annotated"] = annotated(run)
+    if run["corner"] != corner_name:
+        raise InputError("%s: the power check ran at corner %s, not %s"
+                         % (report_path, run["corner"], corner_name))
 
     window_ns = run["to_ns"] - run["from_ns"]
     if abs(figures["workload_ns"] - window_ns) > 2 * run["period_ns"]:
@@ -107,8 +128,15 @@ def read_activity(folder, case):
                              % (folder, option, arguments[option], figure, printed[figure]))
         window.append(float(arguments[option]))
 
+    # Gate-level runs without delays repeat exactly, so a digest tells whether
+    # two corners counted the same activity
+    activity_path = folder / "activity" / "activity.tcl"
+    if not activity_path.is_file():
+        raise InputError("%s: no activity/activity.tcl" % folder)
+
     return {
         "case": case,
+        "activity": digest(activity_path),
         "period_ns": float(arguments["period_ns"]),
         "from_ns": window[0],
         "to_ns": window[1],
@@ -145,6 +173,14 @@ def corner(run):
     if match is None:
         raise InputError("%s: no mode and corner in the power check" % run["folder"])
     return match.groups()
+
+
+def corner_conditions(name):
+    match = re.match(r"(slow|typ|fast)_(\d+)p(\d+)V_(m?\d+)C$", name)
+    if match is None:
+        raise InputError("corner %s gives no supply and temperature" % name)
+    role, volts, fraction, temperature = match.groups()
+    return ROLES[role], "%s.%s" % (volts, fraction), temperature.replace("m", "-")
 
 
 # ----------------------------------------------------------------------------
@@ -185,40 +221,68 @@ def rst_table(header, rows):
 
 def main(argv):
     parser = argparse.ArgumentParser(description="Standard-cell power ratios of the power runs")
-    parser.add_argument("--full", required=True, help="signoff --out folder of case workload")
-    parser.add_argument("--lowlight", required=True, help="signoff --out folder of case lowlight")
-    parser.add_argument("--idle", required=True, help="signoff --out folder of case idle")
+    parser.add_argument("--out", required=True,
+                        help="signoff --out folders, less -CORNER-CASE, as scripts/power.mk names them")
+    parser.add_argument("--corner", action="append", required=True,
+                        help="power corner, as signoff names it (once for each corner)")
+    parser.add_argument("--results", required=True,
+                        help="flow result folder that the runs judged (-D results)")
     parser.add_argument("--report", help="reStructuredText summary to write")
     options = parser.parse_args(argv)
+    corners = list(dict.fromkeys(options.corner))
 
     # Runs
-    folders = {"full": options.full, "lowlight": options.lowlight, "idle": options.idle}
+    folders = {}
     runs = {}
     errors = []
-    for name, case, _, _ in WORKLOADS:
+    for corner_name in corners:
+        for name, case, _, _ in WORKLOADS:
+            folder = "%s-%s-%s" % (options.out, corner_name, case)
+            folders[corner_name, name] = folder
+            try:
+                run = read_run(folder, case, corner_name)
+                run["cell_mw"] = standard_cell_mw(run)
+                runs[corner_name, name] = run
+            except InputError as error:
+                errors.append(str(error))
+    conditions = {}
+    for corner_name in corners:
         try:
-            run = read_run(folders[name], case)
-            run["cell_mw"] = standard_cell_mw(run)
-            runs[name] = run
+            conditions[corner_name] = corner_conditions(corner_name)
         except InputError as error:
             errors.append(str(error))
+    results_path = Path(options.results).absolute()
+    if results_path.is_relative_to(ROOT):
+        results_path = results_path.relative_to(ROOT)
+    database = {"path": results_path / "6_final.odb"}
+    if (ROOT / database["path"]).is_file():
+        database["digest"] = digest(ROOT / database["path"])
+    else:
+        errors.append("%s: no such database" % database["path"])
     if errors:
         for error in errors:
             print("power_ratios: ERROR %s" % error, file=sys.stderr)
         return 2
 
-    for name, _, _, _ in WORKLOADS:
-        if runs[name]["status"] != "pass":
-            errors.append("%s: the power check reports %s" % (runs[name]["folder"], runs[name]["status"]))
-    databases = set()
+    # Agreement between runs
     for run in runs.values():
-        inputs = run["report"].get("inputs", {})
-        databases.add(tuple(sorted((path, digest) for path, digest in inputs.items()
-                                   if path.endswith(".odb"))))
-    if len(databases) != 1:
-        errors.append("the three runs read different databases")
-    if len({(run["mode"], run["corner"], run["period_ns"]) for run in runs.values()}) != 1:
-        errors.append("the three runs differ in mode, corner or clock period")
+        if run["status"] != "pass":
+            errors.append("%s: the power check reports %s" % (run["folder"], run["status"]))
+    if len({run["database"] for run in runs.values()}) != 1:
+        errors.append("the runs read different databases")
+    for run in runs.values():
+        for source, stated in run["report"].get("inputs", {}).items():
+            if source.endswith(".odb") and stated != database["digest"]:
+                errors.append("%s: read %s with sha256 %s, not the database now at %s"
+                              % (run["folder"], source, stated[:16], database["path"]))
+    if len({(run["mode"], run["period_ns"]) for run in runs.values()}) != 1:
+        errors.append("the runs differ in mode or clock period")
+    for name, case, _, _ in WORKLOADS:
+        counted = {(run["activity"], run["from_ns"], run["to_ns"], run["annotated"])
+                   for (_, workload), run in runs.items() if workload == name}
+        if len(counted) != 1:
+            errors.append("case %s gives different activity at the corners %s"
+                          % (case, ", ".join(corners)))
 
     # Pixel classes
     shares = {name: class_shares(case) for name, case, _, _ in WORKLOADS}
@@ -228,24 +292,27 @@ def main(argv):
         errors.append("case lowlight has only %.1f%% low-light pixels" % (100 * shares["lowlight"][0]))
 
     # Ratios
-    full_mw = runs["full"]["cell_mw"]
     results = []
-    for name, case, limit, _ in WORKLOADS:
-        if limit is None:
-            continue
-        ratio = runs[name]["cell_mw"] / full_mw if full_mw > 0 else float("inf")
-        results.append((name, case, ratio, limit, ratio <= limit))
+    for corner_name in corners:
+        full_mw = runs[corner_name, "full"]["cell_mw"]
+        for name, case, limit, _ in WORKLOADS:
+            if limit is None:
+                continue
+            ratio = runs[corner_name, name]["cell_mw"] / full_mw if full_mw > 0 else float("inf")
+            results.append((corner_name, name, ratio, limit, ratio <= limit))
 
     # Tables
+    corner_rows = [[corner_name] + list(conditions[corner_name]) for corner_name in corners]
+    corner_header = ["Corner", "Role", "Supply (V)", "Temperature (C)"]
+
     activity_rows = []
     for name, case, _, pixels in WORKLOADS:
-        run = runs[name]
-        figures = run["figures"]
+        run = runs[corners[0], name]
         classes = "%.1f / %.1f / %.1f" % tuple(100 * share for share in shares[name])
         activity_rows.append([
             name, case,
             "%.3f" % run["from_ns"], "%.3f" % run["to_ns"],
-            "%.1f" % figures["workload_ns"],
+            "%.1f" % run["figures"]["workload_ns"],
             classes if pixels else "none in the window",
             run["annotated"],
         ])
@@ -253,59 +320,70 @@ def main(argv):
                        "Low light / saturated / merged (%)", "Pins annotated"]
 
     power_rows = []
-    for name, case, _, _ in WORKLOADS:
-        figures = runs[name]["figures"]
-        power_rows.append([name] + ["%.3f" % figures[key] for key in
-                                    ("power_mw", "macro_power_mw", "clock_power_mw",
-                                     "sequential_power_mw", "combinational_power_mw",
-                                     "leakage_power_mw")]
-                          + ["%.3f" % runs[name]["cell_mw"]])
-    power_header = ["Workload", "Total (mW)", "Macro (mW)", "Clock (mW)", "Sequential (mW)",
-                    "Combinational (mW)", "Leakage (mW)", "Standard cell (mW)"]
+    for corner_name in corners:
+        for name, _, _, _ in WORKLOADS:
+            run = runs[corner_name, name]
+            power_rows.append([corner_name, name]
+                              + ["%.3f" % run["figures"][key] for key in
+                                 ("power_mw", "macro_power_mw", "clock_power_mw",
+                                  "sequential_power_mw", "combinational_power_mw",
+                                  "leakage_power_mw")]
+                              + ["%.3f" % run["cell_mw"]])
+    power_header = ["Corner", "Workload", "Total (mW)", "Macro (mW)", "Clock (mW)",
+                    "Sequential (mW)", "Combinational (mW)", "Leakage (mW)",
+                    "Standard cell (mW)"]
 
-    ratio_rows = [[name + " / full", "%.1f %%" % (100 * ratio), "%.0f %%" % (100 * limit),
-                   "met" if met else "MISSED"] for name, case, ratio, limit, met in results]
     ratio_header = ["Ratio", "Standard-cell power", "Limit", "Result"]
+    ratio_tables = {}
+    for corner_name, name, ratio, limit, met in results:
+        ratio_tables.setdefault(corner_name, []).append(
+            [name + " / full", "%.1f %%" % (100 * ratio), "%.0f %%" % (100 * limit),
+             "met" if met else "MISSED"])
 
-    for header, rows in ((activity_header, activity_rows), (power_header, power_rows),
-                         (ratio_header, ratio_rows)):
-        print(rst_table(header, rows))
+    print(rst_table(corner_header, corner_rows))
+    print()
+    print(rst_table(activity_header, activity_rows))
+    print()
+    print(rst_table(power_header, power_rows))
+    print()
+    for corner_name in corners:
+        print("Corner %s" % corner_name)
+        print(rst_table(ratio_header, ratio_tables[corner_name]))
         print()
 
     missed = [row for row in results if not row[4]]
     for error in errors:
         print("power_ratios: ERROR %s" % error, file=sys.stderr)
-    for name, case, ratio, limit, _ in missed:
-        print("power_ratios: FAIL %s at %.1f%% of full load, limit %.0f%%"
-              % (name, 100 * ratio, 100 * limit), file=sys.stderr)
+    for corner_name, name, ratio, limit, _ in missed:
+        print("power_ratios: FAIL %s at %.1f%% of full load at corner %s, limit %.0f%%"
+              % (name, 100 * ratio, corner_name, 100 * limit), file=sys.stderr)
 
     if options.report:
-        write_report(Path(options.report), runs, folders, activity_header, activity_rows,
-                     power_header, power_rows, ratio_header, ratio_rows, errors, missed)
+        tables = {
+            "corners": (corner_header, corner_rows),
+            "activity": (activity_header, activity_rows),
+            "power": (power_header, power_rows),
+            "ratios": {corner_name: (ratio_header, ratio_tables[corner_name])
+                       for corner_name in corners},
+        }
+        write_report(Path(options.report), runs, corners, folders, database, tables,
+                     errors, missed)
 
     if errors:
         return 2
     if missed:
         return 1
-    print("power_ratios: PASS, idle and low light within the specification's limits")
+    print("power_ratios: PASS, idle and low light within the specification's limits "
+          "at every corner")
     return 0
 
 
-def write_report(path, runs, folders, activity_header, activity_rows, power_header,
-                 power_rows, ratio_header, ratio_rows, errors, missed):
-    full = runs["full"]["report"]
-    databases = sorted({"%s (sha256 %s)" % (source, digest[:16])
-                        for run in runs.values()
-                        for source, digest in run["report"].get("inputs", {}).items()
-                        if source.endswith(".odb")})
-    # As scripts/power.mk runs them, with the result folder of the database
-    results = sorted({str(Path(source).parent)
-                      for run in runs.values()
-                      for source in run["report"].get("inputs", {})
-                      if source.endswith(".odb")})
+def write_report(path, runs, corners, folders, database, tables, errors, missed):
+    first = runs[corners[0], "full"]
     commands = ["signoff run signoff/hdrm.toml --only power -D power_case=%s"
-                " -D results=%s --out %s -j 2"
-                % (case, ",".join(results) or "unknown", folders[name])
+                " -D power_corner=%s -D results=%s --out %s -j 2"
+                % (case, corner_name, database["path"].parent, folders[corner_name, name])
+                for corner_name in corners
                 for name, case, _, _ in WORKLOADS]
 
     text = []
@@ -316,6 +394,10 @@ def write_report(path, runs, folders, activity_header, activity_rows, power_head
 
     def heading(title, rule="="):
         text.extend([title, rule * len(title), ""])
+
+    def table(header, rows):
+        text.append(rst_table(header, rows))
+        text.append("")
 
     # Banner
     text.append(".. " + "=" * 76)
@@ -331,47 +413,54 @@ def write_report(path, runs, folders, activity_header, activity_rows, power_head
     # Method
     heading("1. Method")
     paragraph("Power is given by the signoff power check on the final netlist with "
-              "extracted parasitics, in mode %s at corner %s with the clock at %.3f ns. "
-              "Glitches are not counted. Each workload "
-              "takes its activity from its own gate-level run of the testbench, counted "
-              "between the power_start_ns and power_end_ns figures that its case prints. "
-              "Standard-cell power is the total less the macro and pad groups, which is "
-              "the sum of the clock, sequential and combinational groups. The six SRAMs "
-              "form the macro group." % (runs["full"]["mode"], runs["full"]["corner"],
-                                          runs["full"]["period_ns"]))
+              "extracted parasitics, in mode %s with the clock at %.3f ns, at each corner "
+              "of the following table." % (first["mode"], first["period_ns"]))
+    table(*tables["corners"])
+    paragraph("Glitches are not counted. Each workload takes its activity from a "
+              "gate-level run of the testbench without cell delays, counted between the "
+              "power_start_ns and power_end_ns figures that its case prints. Signoff "
+              "repeats that run for every corner, and the activity of a workload is "
+              "required to be the same at each. Standard-cell power is the total less "
+              "the macro and pad groups, which is the sum of the clock, sequential and "
+              "combinational groups. The six SRAMs form the macro group.")
     paragraph("The database is %s, checked by signoff %s. The runs are listed below."
-              % (", ".join(databases) or "not stated", full.get("version", "unknown")))
+              % ("%s (sha256 %s)" % (database["path"], database["digest"][:16]),
+                 first["report"].get("version", "unknown")))
     for command in commands:
         text.append("- ``%s``" % command)
     text.append("")
 
     # Activity
     heading("2. Activity")
-    paragraph("The activity behind each figure is given in the following table. Pixel "
+    paragraph("The activity behind each workload is given in the following table. Pixel "
               "classes are those of the reference model over the case's frame. The idle "
               "window starts at the end of the vertical blanking that the specification "
               "requires after the last line, by which the estimator has finished its "
               "passes.")
-    text.append(rst_table(activity_header, activity_rows))
-    text.append("")
+    table(*tables["activity"])
 
     # Power
     heading("3. Power")
-    paragraph("The power groups of each run are given in the following table. Leakage "
-              "covers every instance, macros included.")
-    text.append(rst_table(power_header, power_rows))
-    text.append("")
-    paragraph("The ratios to full load are compared with the specification's limits in "
-              "the following table.")
-    text.append(rst_table(ratio_header, ratio_rows))
-    text.append("")
+    paragraph("The power groups of each corner and workload are given in the following "
+              "table. Leakage covers every instance, macros included.")
+    table(*tables["power"])
+
+    # Ratios
+    heading("4. Ratios")
+    paragraph("Both ratios to full load must meet the specification's limits at every "
+              "corner.")
+    for corner_name in corners:
+        role = corner_conditions(corner_name)[0]
+        paragraph("At the %s corner (%s) the ratios are compared with the limits in the "
+                  "following table." % (role, corner_name))
+        table(*tables["ratios"][corner_name])
     if errors or missed:
         paragraph("The following items failed.")
         for error in errors:
             text.append("- %s" % error)
-        for name, case, ratio, limit, _ in missed:
-            text.append("- %s takes %.1f%% of full-load power, over the limit of %.0f%%"
-                        % (name, 100 * ratio, 100 * limit))
+        for corner_name, name, ratio, limit, _ in missed:
+            text.append("- %s takes %.1f%% of full-load power at corner %s, over the "
+                        "limit of %.0f%%" % (name, 100 * ratio, corner_name, 100 * limit))
         text.append("")
 
     path.parent.mkdir(parents=True, exist_ok=True)

@@ -2,10 +2,12 @@ include = "signoff/hdrm.limits.toml"
 design  = "design.json"
 
 # Bench case that gives the power activity (-D power_case=lowlight or idle),
-# and the flow's result folder (-D results=... judges a copy of a run)
+# the corner of the power check (-D power_corner=slow_1p08V_125C), and the
+# flow's result folder (-D results=... judges a copy of a run)
 [vars]
-power_case = "workload"
-results    = "build/flow/results/ihp-sg13g2/hdrm/base"
+power_case   = "workload"
+power_corner = "typ_1p20V_25C"
+results      = "build/flow/results/ihp-sg13g2/hdrm/base"
 
 # Functional operation first; shift is the tester's mode
 [[mode]]
@@ -85,6 +87,7 @@ top_supply_layer = "TopMetal1"
 
 [power]
 mode     = "func"
+corner   = "$power_corner"
 workload = "case=$power_case"
 from_ns  = "power_start_ns"
 to_ns    = "power_end_ns"
