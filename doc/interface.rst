@@ -11,8 +11,8 @@ Loei-HDRM interface
 ========
 
 The block has one clock, one reset, an input stream from the aggregator, an
-output stream to the formatter and the test ports. The widths below are for
-``LANES`` = 2.
+output stream to the formatter and the test ports. It is built and verified
+with ``LANES`` = 1, one pixel a beat, and the widths below are for that value.
 
 +---------------+-----+-------+-------+-----------------------------------------------+
 | Port          | Dir | Width | Edge  | Meaning                                       |
@@ -29,9 +29,9 @@ output stream to the formatter and the test ports. The widths below are for
 +---------------+-----+-------+-------+-----------------------------------------------+
 | ``in_cfg``    | in  | 1     | west  | The beat is a configuration write             |
 +---------------+-----+-------+-------+-----------------------------------------------+
-| ``in_large``  | in  | 24    | west  | Large samples, 12 bits a lane                 |
+| ``in_large``  | in  | 12    | west  | Large sample                                  |
 +---------------+-----+-------+-------+-----------------------------------------------+
-| ``in_small``  | in  | 24    | west  | Small samples, 12 bits a lane                 |
+| ``in_small``  | in  | 12    | west  | Small sample                                  |
 +---------------+-----+-------+-------+-----------------------------------------------+
 | ``out_valid`` | out | 1     | east  | Output beat qualifier                         |
 +---------------+-----+-------+-------+-----------------------------------------------+
@@ -39,7 +39,7 @@ output stream to the formatter and the test ports. The widths below are for
 +---------------+-----+-------+-------+-----------------------------------------------+
 | ``out_sol``   | out | 1     | east  | First beat of every row                       |
 +---------------+-----+-------+-------+-----------------------------------------------+
-| ``out_pixel`` | out | 40    | east  | Merged pixels, unsigned 18.2, 20 bits a lane  |
+| ``out_pixel`` | out | 20    | east  | Merged pixel, unsigned 18.2                   |
 +---------------+-----+-------+-------+-----------------------------------------------+
 | ``scan_en``   | in  | 1     | south | Scan shift enable                             |
 +---------------+-----+-------+-------+-----------------------------------------------+
@@ -49,6 +49,10 @@ output stream to the formatter and the test ports. The widths below are for
 +---------------+-----+-------+-------+-----------------------------------------------+
 | ``scan_out``  | out | 10    | south | Scan chain outputs                            |
 +---------------+-----+-------+-------+-----------------------------------------------+
+
+With ``LANES`` = 2, ``in_large`` and ``in_small`` are 24 bits and
+``out_pixel`` is 40 bits, one field a lane with lane 0 in the low bits
+(specification, section 3.4). No other port depends on ``LANES``.
 
 In functional use ``scan_en`` and ``test_mode`` are low. Inputs are sampled on
 the rising edge of ``clk`` and outputs change after it. Every output comes
@@ -72,17 +76,20 @@ the flags as shown below.
 | 0            | 0          | 0          | Next pixel beat of the line              |
 +--------------+------------+------------+------------------------------------------+
 
-The frame, line and blanking rules, and the outcome where they are broken, are
-given in the specification, section 3.2. The block never stalls the stream.
+A pixel beat carries the next pixel of its line, so a line of ``WIDTH`` pixels
+takes ``WIDTH`` beats. A configuration beat carries one register write in the
+format of the specification, section 6.1. The frame, line and blanking rules,
+and the outcome where they are broken, are given in the specification,
+section 3.2. The block never stalls the stream.
 
 3. Output stream
 ================
 
 The output stream has the format of the specification, section 3.3. The
 formatter must accept a beat in every cycle. A row of a line sent in
-consecutive cycles comes out in consecutive cycles. Between rows and frames
-``out_valid`` is low, ``out_sof`` and ``out_sol`` are low, and ``out_pixel``
-holds its last value.
+consecutive cycles comes out in consecutive cycles, one pixel a cycle. Between
+rows and frames ``out_valid`` is low, ``out_sof`` and ``out_sol`` are low, and
+``out_pixel`` holds its last value.
 
 4. Registers
 ============
@@ -130,9 +137,10 @@ below.
 | Frame start that changes the     | Both halves are marked invalid, so the new frame and the |
 | frame size                       | estimator use ``DEFAULT_RATIO``.                         |
 +----------------------------------+----------------------------------------------------------+
-| Line-buffer word read and write  | The old word is read on the first beat of each word and  |
-|                                  | the new word written on the second, so no read sees a new|
-|                                  | value.                                                   |
+| Line-buffer word read and write  | A word holds four pixels. The old word is read on its    |
+|                                  | first beat and the new word written on its last, the     |
+|                                  | fourth (the second with ``LANES`` = 2), so no read sees  |
+|                                  | a new value.                                             |
 +----------------------------------+----------------------------------------------------------+
 
 6. Reset

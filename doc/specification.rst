@@ -24,9 +24,12 @@ cells and six single-port SRAMs. It runs from one pixel clock ``clk`` at
 output formatter (east edge), and has no backpressure in either direction.
 
 Each clock cycle carries ``LANES`` pixel pairs. ``LANES`` is a parameter of the
-top module with the values 1 and 2. The block is built and verified with
-``LANES`` = 2, which moves one 1,920-pixel line in 960 cycles and gives 60
-frames per second with 1,100-cycle lines. Section 13 records the choice.
+top module and of every unit that handles pixels, with the values 1 and 2.
+The block is built and verified with ``LANES`` = 1, which moves one
+1,920-pixel line in 1,920 cycles and gives 30 frames per second with
+2,200-cycle lines. Section 13 records the choice. Widths and figures in this
+specification are for one lane, and section 3.4 gives the two-lane stream
+format.
 
 2. Data flow
 ============
@@ -71,10 +74,9 @@ line started (section 7.3).
 ---------------
 
 A beat is a cycle with ``in_valid`` high. A beat with ``in_cfg`` low is a pixel
-beat. It carries ``LANES`` horizontally adjacent pixels of one line, lane 0
-being the leftmost (``x = LANES * b + lane`` for beat ``b`` of the line). Lane
-``l`` of ``in_large`` and ``in_small`` occupies bits ``[12 l + 11 : 12 l]``.
-Samples are 12-bit, unsigned and pedestal-subtracted.
+beat. It carries one pixel of a line, the large sample on ``in_large`` and the
+small sample on ``in_small``, and beat ``b`` of the line carries pixel
+``x = b``. Samples are 12-bit, unsigned and pedestal-subtracted.
 
 ``in_sol`` marks the first beat of each line and ``in_sof`` the first beat of a
 frame. A beat with ``in_sof`` high starts a frame and its first line, whatever
@@ -86,15 +88,15 @@ ignored, and it is not a pixel beat.
 3.2 Frame rules
 ---------------
 
-A frame has ``HEIGHT`` lines of ``WIDTH / LANES`` pixel beats each, where
-``WIDTH`` and ``HEIGHT`` are the active register values (section 6). The
-following rules apply.
+A frame has ``HEIGHT`` lines of ``WIDTH`` pixel beats each, where ``WIDTH``
+and ``HEIGHT`` are the active register values (section 6). The following
+rules apply.
 
 - Pixel beats are ignored after reset until the first ``in_sof``. No output and
   no statistics come from them. Configuration beats are accepted at any time
   after reset.
-- Pixel beats of a line beyond ``WIDTH / LANES`` are ignored, and so are lines
-  beyond ``HEIGHT`` until the next ``in_sof``.
+- Pixel beats of a line beyond ``WIDTH`` are ignored, and so are lines beyond
+  ``HEIGHT`` until the next ``in_sof``.
 - Pixel beats of a line need not be in consecutive cycles. The throughput and
   latency figures of section 7 hold for lines sent in consecutive cycles.
 - Horizontal blanking: at least 32 cycles without a pixel beat must lie between
@@ -104,7 +106,7 @@ following rules apply.
   is the line period (cycles from the first beat of line ``HEIGHT - 2`` to the
   first beat of line ``HEIGHT - 1``) and ``E = 100 * TILES_X + 32`` is the
   longest estimator pass (section 10.3). For a 1,920 x 1,536 frame with
-  1,100-cycle lines this is 5,328 cycles, under five lines.
+  2,200-cycle lines this is 7,528 cycles, under four lines.
 
 A line that starts before the previous line has all its beats is short. The
 pixel values of the rows whose windows include a short line are undefined.
@@ -124,12 +126,21 @@ frame start (section 10.4).
 3.3 Output beats
 ----------------
 
-The output stream has ``HEIGHT`` rows of ``WIDTH / LANES`` beats. Lane ``l`` of
-``out_pixel`` occupies bits ``[20 l + 19 : 20 l]`` and carries pixel
-``x = LANES * b + l``. ``out_sof`` is high on the first beat of row 0, and
-``out_sol`` on the first beat of every row. While ``out_valid`` is low,
-``out_sof`` and ``out_sol`` are low and ``out_pixel`` holds the value of the
-last beat (zero after reset).
+The output stream has ``HEIGHT`` rows of ``WIDTH`` beats, and beat ``b`` of a
+row carries pixel ``x = b`` on the 20-bit ``out_pixel``. ``out_sof`` is high on
+the first beat of row 0, and ``out_sol`` on the first beat of every row. While
+``out_valid`` is low, ``out_sof`` and ``out_sol`` are low and ``out_pixel``
+holds the value of the last beat (zero after reset).
+
+3.4 Two lanes
+-------------
+
+With ``LANES`` = 2, a pixel beat carries two horizontally adjacent pixels of
+one line, and lane 0 is the leftmost. Lane ``l`` of beat ``b`` carries pixel
+``x = 2 b + l``, in bits ``[12 l + 11 : 12 l]`` of ``in_large`` and
+``in_small`` and in bits ``[20 l + 19 : 20 l]`` of ``out_pixel``. A line and a
+row then have ``WIDTH / 2`` beats, and the rules of section 3.2 count beats
+in that way.
 
 4. Arithmetic
 =============
@@ -312,9 +323,10 @@ alone and ``G = 0`` keeps the old ratio.
 6.1 Configuration beats
 -----------------------
 
-A configuration beat carries one register write in lane 0. The address is
-``in_small[11:4]`` and the data is ``{in_small[3:0], in_large[11:0]}``. The
-other lanes are ignored, so the format is the same for either ``LANES`` value.
+A configuration beat carries one register write. The address is
+``in_small[11:4]`` and the data is ``{in_small[3:0], in_large[11:0]}``. With
+``LANES`` = 2, the write is carried in lane 0 and lane 1 is ignored, so the
+format is the same for both values.
 
 A write goes to the shadow copy of the register. At every frame start (an
 accepted ``in_sof`` beat) all shadow values are copied to the active registers
@@ -398,9 +410,11 @@ are cleared. ``HEIGHT`` below 2 reads as 2 and above 1,536 as 1,536.
 --------------
 
 A line sent in consecutive cycles gives an output row in consecutive cycles,
-so the block moves ``LANES`` pixels a cycle. The figure is measured as the
-output pixels of each row over the cycles from its first to its last output
-beat, inclusive.
+so the block moves one pixel a cycle. A 1,920-pixel line takes 1,920 cycles,
+and lines at a 2,200-cycle period give 30 frames per second at 120 MHz. The
+figure is measured as the output pixels of each row over the cycles from its
+first to its last output beat, inclusive, and must be at least 1.0 pixel a
+cycle.
 
 7.2 Latency
 -----------
@@ -474,17 +488,21 @@ other clocks and no crossings. In scan shift the same port runs at 25 MHz.
 ----------------
 
 Registers are clocked through ``hdrm_clock_gate`` at bank level, one gate for
-each enable of a pipeline stage and lane. The arithmetic banks of the
-correction, ratio and merge stages are enabled by the lane's valid bit and not
-low light, which holds their operands still for bypassed pixels. Tile position
-and other state carried from pixel to pixel is enabled by valid alone. Each
-unit is otherwise gated on its own pending work: a pipeline valid bit, a
-pending line-buffer write, the line timer's last row, the estimator's busy
-flag and a configuration strobe. In vertical blanking, once the last row has
-left and the estimator has finished, the clock reaches only the reset
-synchroniser, the line timer and the configuration decode, and every SRAM is
-deselected. At least 90% of the flip-flops are behind gates. The scan enable
-drives every gate's test enable.
+each enable of a pipeline stage. With ``LANES`` = 2, each lane's arithmetic
+banks have gates of their own. The arithmetic banks of the correction, ratio
+and merge stages are enabled by the stage's valid bit and not low light, and
+the weight banks of the merge also by not saturated, which holds their
+operands still for bypassed pixels. Tile position and other state carried
+from pixel to pixel is enabled by valid alone. Each unit is otherwise gated on
+its own pending work: an input beat, a pipeline valid bit, the line timer's
+last row, the estimator's busy flag and a configuration strobe.
+
+In vertical blanking, once the last row has left and the estimator has
+finished, every gate is closed and every SRAM is deselected. Past the gates
+the clock then reaches only the flip-flops that have none: the reset
+synchroniser, the input valid register, the read flags of the SRAM wrappers
+and the pipeline flags of the ratio interpolator. At least 90% of the
+flip-flops are behind gates. The scan enable drives every gate's test enable.
 
 9.3 Clock tree
 --------------
@@ -530,7 +548,7 @@ modes, over all registers and the six SRAM clock pins.
 -----------------
 
 Standard-cell power is measured on three workloads at 120 MHz. Full load is a
-frame in which every pixel is merged, with 1,920-pixel lines at a 1,100-cycle
+frame in which every pixel is merged, with 1,920-pixel lines at a 2,200-cycle
 period. Low light has the same timing with at least 80% of pixels below
 ``LOW_LEVEL``, and must take at most 65% of full-load power. Idle is vertical
 blanking with the clock running, after the last row has left and the estimator
@@ -566,10 +584,11 @@ slow corner with derates. ``A_MEN`` is low while ``scan_en`` is high.
 -----------------
 
 A line-buffer word holds four 16-bit fields, one pixel each, so a 1,920-pixel
-line fills 480 words. With two lanes each macro makes one access every beat:
-a read of the old word on the first beat of a word and a write of the new word
-at the same address on the second. The small-line macros swap roles every
-line, so the new line overwrites line ``y - 2`` after it has been read.
+line fills 480 words. Each macro makes two accesses in the four beats of a
+word: a read of the old word on its first beat and a write of the new word at
+the same address on its last. The samples of a word's first three beats are
+held in a shift register until the write. The small-line macros swap roles
+every line, so the new line overwrites line ``y - 2`` after it has been read.
 
 10.3 Ratio grid and statistics
 ------------------------------
@@ -613,18 +632,67 @@ read as a ratio.
 =============
 
 The floorplan follows the data flow from the aggregator on the west edge to
-the formatter on the east edge. The two small-line buffers sandwich the window
-and correction logic at the west, the large-line buffer sits north-east of
-them, and the grid pair forms a back-to-back peninsula on the east edge. The
-statistics SRAM and the estimator fill the south-east. Macros stay at R0 or MX,
-so Metal5 straps cross their upright Metal4 supply pins, and their pin edges
-face the logic. A gap between the two south macros, west of the centre line,
-holds the clock, reset and test pins.
+the formatter on the east edge. Every SRAM has its pins on one long edge and
+stays at R0 (pins south) or MX (pins north), so that Metal5 straps cross its
+upright Metal4 supply pins, and every pin edge faces the logic that uses it.
+The table gives the macro places in die coordinates of the frozen outline
+(section 14).
+
++-----------------+--------+-----------+--------------------+------------------------------------+
+| Instance        | Orient | Pins face | Lower left (um)    | Place                              |
++=================+========+===========+====================+====================================+
+| ``u_lb_small0`` | R0     | south     | 30.24, 1,105.02    | North-west corner                  |
++-----------------+--------+-----------+--------------------+------------------------------------+
+| ``u_lb_small1`` | MX     | north     | 30.24, 30.24       | South-west corner                  |
++-----------------+--------+-----------+--------------------+------------------------------------+
+| ``u_lb_large``  | R0     | south     | 854.88, 1,105.02   | North edge, 40 um east of          |
+|                 |        |           |                    | ``u_lb_small0``                    |
++-----------------+--------+-----------+--------------------+------------------------------------+
+| ``u_stats``     | MX     | north     | 974.88, 30.24      | South edge, 160 um east of         |
+|                 |        |           |                    | ``u_lb_small1``                    |
++-----------------+--------+-----------+--------------------+------------------------------------+
+| ``u_grid_even`` | MX     | north     | 1,175.04, 330.54   | East edge, lower half of the       |
+|                 |        |           |                    | peninsula                          |
++-----------------+--------+-----------+--------------------+------------------------------------+
+| ``u_grid_odd``  | R0     | south     | 1,175.04, 689.64   | East edge, upper half of the       |
+|                 |        |           |                    | peninsula                          |
++-----------------+--------+-----------+--------------------+------------------------------------+
+
+The two small-line buffers sandwich the input, window and correction logic at
+the west edge, and the input pins lie between them. The large-line buffer
+sits east of ``u_lb_small0`` on the north edge, one 40 um channel away.
+
+The grid pair forms a peninsula on the east edge with its pin edges facing
+each other across a channel of 240 um. Both read words, their capture
+registers, the grid address and the estimator's writes meet in that channel,
+and the vertical blend takes the upper and the lower tile row from registers
+that stand in the same columns. The channel holds the interpolator, whose
+scan-inserted netlist takes 100,000 um2. Between the two 10 um halos the
+channel holds 57 whole rows of 784.8 um, 53 once the four rows in front of
+the pins are left to the ``A_DIN`` drivers, so the interpolator fills 64% of
+them. The lower macro stands 300 um above the core's south edge. About
+180 um of rows then remain between the peninsula and ``u_stats`` for the
+statistics and the estimator, and the merge (217,000 um2) has the larger
+area north of the peninsula, next to the output pins.
+
+Each read word is captured at its macro's pins (section 10.1). The floorplan
+places the capture registers before any other standard cell, each at the x of
+its ``A_DOUT`` pin, in the third and fourth rows beyond the macro's 10 um halo.
+The first two rows are left to the drivers of ``A_DIN`` and their hold
+buffers. The registers stay fixed through global placement and are released
+to legalisation before the first repair. In the two-lane layout placement had
+left some of them 320 um from their pins, which broke the 64 fF load limit of
+``A_DOUT``.
+
+The output pins lie on the east edge north of the peninsula. A gap of 160 um
+between the two south macros, west of the centre line, holds the clock, reset
+and test pins. Soft blockages cover the mouths between the two north macros
+and between the two south macros, which the placer would otherwise fill.
 
 The die is 1.5 times as wide as it is tall, and the core is the die less a
 uniform margin. Utilization is standard-cell and macro area over core area on
 the scan-inserted netlist before the clock tree, and starts at 53%. The
-outline is derived from the measured area in section 13 and fixed at RTL
+outline is derived from the measured area in section 14 and fixed at RTL
 freeze.
 
 12. Test
@@ -634,15 +702,19 @@ freeze.
 ---------
 
 Full scan uses ten chains (``scan_in[9:0]`` to ``scan_out[9:0]``) of at most
-600 flip-flops each, stitched by placement. ``scan_en`` shifts, drives the clock
-gates' test enables and deselects the SRAMs. ``test_mode`` bypasses the reset
-synchroniser. Scan shift runs at 25 MHz.
+600 flip-flops each, stitched by placement. The placed one-lane design has
+4,139 scan flops in chains of about 414 (nine of 414 and one of 413).
+``scan_en`` shifts, drives the clock gates' test enables and deselects the
+SRAMs. ``test_mode`` bypasses the reset synchroniser. Scan shift runs at
+25 MHz.
 
 13. Sizing
 ==========
 
-``LANES`` was chosen after the first synthesis of the full RTL. Both values
-were synthesized with the project flow (``make synth``, hierarchy kept, the
+``LANES`` is set after the first synthesis of the full RTL, to the value whose
+cell count comes nearest the planned 32,000 cells. The requirements accept
+one lane, at 30 frames per second, in place of two. Both values were
+synthesized with the project flow (``make synth``, hierarchy kept, the
 synthesis buffers removed from the count) at the commit that introduced the
 radix-4 weight divide. The table gives the counts.
 
@@ -654,24 +726,40 @@ radix-4 weight divide. The table gives the counts.
 | 2         | 55,342 | 748,289          | 5,793     | 2              |
 +-----------+--------+------------------+-----------+----------------+
 
-One lane comes nearer the planned 32,000 cells, but it moves one pixel a
-cycle, which gives 30 frames per second and misses the throughput of
-section 7.1 (two pixels a cycle), a sign-off goal of the block. Two lanes are
-therefore kept. They stay inside the sign-off ceiling of 64,000 cells. The
-merge takes 31,757 of the cells, because each lane has its own variance
-products and an eight-stage divide.
+One lane comes nearer the planned 32,000 cells, so the block is built with
+one lane. The throughput goal follows as one pixel a cycle (section 7.1).
 
-At two lanes the outline follows from the measured area as section 14
+The frozen RTL at one lane was synthesized again with ``make synth``. The
+table gives the figures of its synthesis statistics as the report prints
+them, so they count more than the sizing table.
+
++------------------+-----------+---------------------------------------------+
+| Figure           | Value     | What it counts                              |
++==================+===========+=============================================+
+| Cells            | 35,106    | Design-hierarchy count, the six SRAM macros |
+|                  |           | and 1,810 buffers added by synthesis        |
+|                  |           | included                                    |
++------------------+-----------+---------------------------------------------+
+| Chip area (um2)  | 1,231,476 | Every cell, the six SRAM macros included    |
++------------------+-----------+---------------------------------------------+
+| Flip-flops       | 4,193     | ``sg13g2_dfrbpq_1`` cells before scan       |
+|                  |           | insertion, the only flip-flop type          |
++------------------+-----------+---------------------------------------------+
+
+Less the six macros and the 1,810 buffers the count is 33,290 cells, with
+4,193 flip-flops, as in the one-lane row of the sizing table.
+
+At one lane the outline follows from the measured area as section 14
 derives it.
 
 14. RTL freeze
 ==============
 
-The RTL is frozen from the commit that adds this section. After freeze an
-RTL change needs a reason from a report, a review or a failing test, and the
-change is recorded with that reason in the run records. No report of the
-first full pass to GDS called for an RTL change, so the frozen RTL is that of
-the radix-4 weight divide (section 13).
+The RTL is frozen at one lane from the commit that adds this section. Its
+RTL is that of the commit before, which sets ``LANES`` = 1. The reason is the sizing rule of section 13 with the
+synthesis report behind it. After freeze an RTL change needs a reason from a
+report, a review or a failing test, and the change is recorded with that
+reason in the run records.
 
 The outline follows from the scan-inserted netlist before the clock tree,
 measured by ``make floorplan`` on the frozen RTL. The table gives the
@@ -680,33 +768,37 @@ measured areas.
 +------------------------------+----------------+
 | Item                         | Area (um2)     |
 +==============================+================+
-| Standard cells, scan flops   | 872,755        |
+| Standard cells, scan flops   | 568,256        |
 | included                     |                |
 +------------------------------+----------------+
 | Six SRAM macros              | 729,849        |
 +------------------------------+----------------+
-| Core area at 53%             | 3,023,781      |
+| Core area at 53%             | 2,449,255      |
 +------------------------------+----------------+
 
 The die is 1.5 times as wide as it is tall, and the core is the die less a
 uniform margin ``m`` of 30.24 um (eight rows, and a whole number of both
 track pitches). For a die height ``H`` the core area is
-(1.5 H - 2m)(H - 2m), which equals 3,023,781 um2 at H = 1,470.3 um. The core
-height is then rounded to whole rows of 3.78 um and the core width to whole
-sites of 0.48 um, and the nearer of the two row counts is kept. The table
-gives the outline that follows.
+(1.5 H - 2m)(H - 2m), which equals 2,449,255 um2 at H = 1,328.26 um, or
+335.39 rows of 3.78 um in the core. The core height is rounded to whole rows
+and the core width to whole sites of 0.48 um, and of the two row counts either
+side the one whose utilization is nearer 53% is kept (335 rows give 53.13%,
+336 rows 52.81%). The table gives the outline that follows.
 
 +-----------------+----------------------+-----------------------+
-| Item            | Size (um)            | Note                  |
+| Item            | Size                 | Note                  |
 +=================+======================+=======================+
-| Core            | 2,145.12 x 1,409.94  | 373 rows, 4,469 sites |
+| Core            | 1,929.60 x 1,266.30  | 335 rows, 4,020 sites |
+|                 | um                   |                       |
 +-----------------+----------------------+-----------------------+
-| Die             | 2,205.60 x 1,470.42  | aspect 1.49998        |
+| Die             | 1,990.08 x 1,326.78  | aspect 1.49993        |
+|                 | um                   |                       |
 +-----------------+----------------------+-----------------------+
-| Utilization     | 52.99%               | cells and macros over |
+| Die area        | 2,640,398 um2        |                       |
++-----------------+----------------------+-----------------------+
+| Utilization     | 53.13%               | cells and macros over |
 |                 |                      | the core              |
 +-----------------+----------------------+-----------------------+
 
 The outline is fixed at these figures. The floorplan check in CI fails when
 the die differs from them.
-

@@ -38,7 +38,40 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A node that falls on a macro moves off it. A macro of the grid peninsula
+# has its east end on the core edge and logic on both long sides, so its
+# nodes go to its free west end, where both sides meet. Others move to the
+# nearest edge that faces the core.
+proc off_macros {x y} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set halo  [hdrm_dbu [expr {$::env(HDRM_HALO) + 5.0}]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] - $halo || $x >= [$box xMax] + $halo} continue
+        if {$y <= [$box yMin] - $halo || $y >= [$box yMax] + $halo} continue
+        set on_east  [expr {[$core xMax] - [$box xMax] < $halo}]
+        set on_west  [expr {[$box xMin] - [$core xMin] < $halo}]
+        set on_south [expr {[$box yMin] - [$core yMin] < $halo}]
+        set on_north [expr {[$core yMax] - [$box yMax] < $halo}]
+        set middle   [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$on_east && !$on_south && !$on_north} {
+            return [list [expr {[$box xMin] - $halo}] $middle]
+        }
+        set moves {}
+        if {!$on_south} { lappend moves [list [expr {$y - [$box yMin] + $halo}] $x [expr {[$box yMin] - $halo}]] }
+        if {!$on_north} { lappend moves [list [expr {[$box yMax] + $halo - $y}] $x [expr {[$box yMax] + $halo}]] }
+        if {!$on_west}  { lappend moves [list [expr {$x - [$box xMin] + $halo}] [expr {[$box xMin] - $halo}] $y] }
+        if {!$on_east}  { lappend moves [list [expr {[$box xMax] + $halo - $x}] [expr {[$box xMax] + $halo}] $y] }
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        utl::info FLW 943 [format "Clock node moved off %s to %.1f %.1f um." [$inst getName] [hdrm_um $x] [hdrm_um $y]]
+    }
+    return [list $x $y]
+}
+
 proc new_buffer {name input x y} {
+    lassign [off_macros $x $y] x y
     set block [ord::get_db_block]
     set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
     set output [odb::dbNet_create $block ${name}_net]

@@ -51,6 +51,9 @@ export HDRM_ASPECT      = 1.5
 export HDRM_MARGIN      = 30.24
 export HDRM_HALO        = 10
 export HDRM_CHANNEL     = 40
+export HDRM_GRID_CHANNEL = 240
+export HDRM_GRID_RISE   = 300
+export HDRM_CAPTURE_SKIP = 2
 export HDRM_PIN_GAP     = 160
 export HDRM_CHAINS      = 10
 
@@ -67,6 +70,7 @@ export TIE_SEPARATION      = 5
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HDRM_FLOW)/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = $(HDRM_FLOW)/pins.tcl
+export PRE_RESIZE_TCL                = $(HDRM_FLOW)/resize.tcl
 export POST_RESIZE_TCL               = $(HDRM_FLOW)/place.tcl
 export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1

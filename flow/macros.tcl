@@ -63,12 +63,22 @@ if {$stats_x > $die_w / 2.0} {
 # ----------------------------------------------------------------------------
 # Grid peninsula
 # ----------------------------------------------------------------------------
-# Back to back at the east edge: u_grid_odd faces north, u_grid_even south.
-# One halo of space keeps their edge shapes apart.
-set grid_x [snap [expr {$core_x1 - $small_w}] 0.48 down]
-set middle [expr {($core_y0 + $core_y1) / 2.0}]
-set even [place u_grid_even $grid_x [snap [expr {$middle - $::env(HDRM_HALO) / 2.0 - $small_h}] 0.42 down] R0]
-set odd  [place u_grid_odd  $grid_x [snap [expr {$middle + $::env(HDRM_HALO) / 2.0}] 0.42 up] MX]
+# Face to face at the east edge: u_grid_even faces north, u_grid_odd south,
+# so that both read words, both capture registers and the estimator's writes
+# meet in one channel, which holds the interpolator. The peninsula stands low
+# enough to leave the merge the wider area to its north, next to the output
+# pins, and the statistics and estimator the area south.
+#
+# The interpolator is not fenced. The detailed placer keeps every cell that
+# is not a member out of a group's region, and the repair buffers of the
+# channel's own nets then landed beyond the macros, where their wires
+# overflowed the global route (run fp1-place, 1,717 overflows).
+set grid_x       [snap [expr {$core_x1 - $small_w}] 0.48 down]
+set grid_channel $::env(HDRM_GRID_CHANNEL)
+set grid_y       [snap [expr {$core_y0 + $::env(HDRM_GRID_RISE)}] 0.42 up]
+set even [place u_grid_even $grid_x $grid_y MX]
+set odd  [place u_grid_odd  $grid_x [snap [expr {$grid_y + $small_h + $grid_channel}] 0.42 up] R0]
+
 
 # ----------------------------------------------------------------------------
 # Soft blockages

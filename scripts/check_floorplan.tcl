@@ -50,7 +50,7 @@ check [expr {abs($die_w / $die_h - $::env(HDRM_ASPECT)) <= 0.001 * $::env(HDRM_A
 
 # The outline was fixed at RTL freeze. A change of the netlist's area that
 # would move it shows here first.
-set frozen_die {2205.60 1470.42}
+set frozen_die {1990.08 1326.78}
 check [expr {[format "%.2f %.2f" $die_w $die_h] eq $frozen_die}] \
     [format "die %.2f x %.2f um equals the outline fixed at RTL freeze (%s um)" $die_w $die_h [join $frozen_die " x "]]
 set margins [lmap margin [list $core_x0 $core_y0 [expr {$die_w - $core_x1}] [expr {$die_h - $core_y1}]] {
@@ -68,8 +68,8 @@ set plan {
     u_lb_large  R0 south
     u_lb_small1 MX north
     u_stats     MX north
-    u_grid_even R0 south
-    u_grid_odd  MX north
+    u_grid_even MX north
+    u_grid_odd  R0 south
 }
 set halo    $::env(HDRM_HALO)
 set channel $::env(HDRM_CHANNEL)
@@ -114,6 +114,29 @@ foreach inst [$block getInsts] {
     }
 }
 check [expr {$intruders == 0}] "$intruders standard cells inside the $halo um macro halos"
+
+# Capture registers in front of their read pins. They are placed 21 to 25 um
+# from the pin edge, and packing and legalisation shift some a few sites.
+set capture_limit 60.0
+set capture_far {}
+set capture_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [list [hdrm_um [[$iterm getBBox] xMin]] [hdrm_um [[$iterm getBBox] yMin]]] pin_x pin_y
+        foreach sink [[$iterm getNet] getITerms] {
+            set register [$sink getInst]
+            if {$register eq $inst || ![string match "sg13g2_*df*" [[$register getMaster] getName]]} continue
+            incr capture_count
+            lassign [hdrm_box $register] a0 b0 a1 b1
+            set distance [expr {abs(($a0 + $a1) / 2.0 - $pin_x) + abs(($b0 + $b1) / 2.0 - $pin_y)}]
+            if {$distance > $capture_limit} { lappend capture_far [format "%s %.0f um" [$register getName] $distance] }
+        }
+    }
+}
+check [expr {$capture_count > 0 && [llength $capture_far] == 0}] \
+    "$capture_count capture registers within $capture_limit um of their A_DOUT pins ([lrange $capture_far 0 2])"
 
 set soft 0
 foreach blockage [$block getBlockages] {
