@@ -64,6 +64,13 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 global_route -start_incremental
+
+# The global route replaces the extracted parasitics with its own estimate,
+# which put the SRAM data inputs up to 0.14 ns above their extracted hold
+# slack, so they were never repaired (record "Hold margin on the routed
+# database"). The extraction is read again, and only the nets that the
+# repair changes take the global route's estimate.
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 est::set_parasitics_src detailed_routing
 
 # ----------------------------------------------------------------------------

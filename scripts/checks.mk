@@ -41,3 +41,35 @@ clock-check:
 # ----------------------------------------------------------------------------
 gating-check:
 	$(call run,scripts/gating_report.tcl,hdrm_gating_check) HDRM_STAGE=6_final CORNERS=slow
+
+# ----------------------------------------------------------------------------
+# Hold correlation
+# ----------------------------------------------------------------------------
+# Hold in mode func at the fast corner alone, once on the flow's extraction
+# after the repair on the routed database and once on sign-off's extraction
+# of the fast corner, endpoint by endpoint. It reads built results and a
+# sign-off run, and fails on any missing file.
+.PHONY: hold-correlation
+
+HOLD_OUT          ?= build/hold
+HOLD_THREADS      ?= 4
+HOLD_NEAR         ?= 0.15
+HOLD_ODB          ?= $(RESULTS)/6_final.odb
+HOLD_FLOW_SPEF    ?= $(RESULTS)/5_4_eco_after.spef
+HOLD_SIGNOFF_SPEF ?= $(firstword $(wildcard $(abspath $(SIGNOFF_SPEFS))/fast*.spef))
+
+hold_session = $(call run,scripts/hold_correlation.tcl,hdrm_hold_$(1)) \
+    WORK_HOME=$(abspath $(HOLD_OUT)) NUM_CORES=$(HOLD_THREADS) CORNERS=fast \
+    HDRM_HOLD_ODB=$(abspath $(HOLD_ODB)) HDRM_HOLD_SPEF=$(abspath $(2)) HDRM_HOLD_VIEW=$(1) \
+    HDRM_HOLD_TABLE=$(abspath $(HOLD_OUT))/hold_$(1).tsv
+
+hold-correlation:
+	@test -n "$(HOLD_SIGNOFF_SPEF)" || { echo "hold-correlation FAIL: no fast-corner extraction in $(SIGNOFF_SPEFS)"; exit 1; }
+	@for file in $(HOLD_ODB) $(HOLD_FLOW_SPEF) $(HOLD_SIGNOFF_SPEF); do \
+	    test -f $$file || { echo "hold-correlation FAIL: $$file not found"; exit 1; }; \
+	done
+	@mkdir -p $(HOLD_OUT) && rm -f $(HOLD_OUT)/hold_flow.tsv $(HOLD_OUT)/hold_signoff.tsv $(HOLD_OUT)/hold_correlation.rpt
+	$(call hold_session,flow,$(HOLD_FLOW_SPEF))
+	$(call hold_session,signoff,$(HOLD_SIGNOFF_SPEF))
+	python3 scripts/hold_compare.py $(HOLD_OUT)/hold_flow.tsv $(HOLD_OUT)/hold_signoff.tsv \
+	    --near $(HOLD_NEAR) --out $(HOLD_OUT)/hold_correlation.rpt
