@@ -38,9 +38,9 @@ all: place
 # the settings and the previous stage's key.
 COMMON_INPUTS    = flow/config.mk flow/setup.tcl
 SYNTH_INPUTS     = $(VERILOG_FILES) flow/hdrm.sdc constraints/func.sdc $(addprefix $(KIT)/,$(SRAM_LIBS))
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/capture.tcl flow/pdn.tcl \
                    flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS     = flow/scan.tcl flow/pins.tcl flow/place.tcl
+PLACE_INPUTS     = flow/scan.tcl flow/pins.tcl flow/resize.tcl flow/place.tcl
 CTS_INPUTS       = flow/clock.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock.tcl
 GRT_INPUTS       = flow/route.mk flow/fastroute.tcl flow/global_route.tcl
 ROUTE_INPUTS     = flow/route.mk
