@@ -36,7 +36,8 @@
       "+case=reset",
       "+case=borders",
       "+case=config",
-      "+case=frame_cut"
+      "+case=frame_cut",
+      "+case=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,7 @@ VALID       = 1 << 54
 CFG         = 1 << 53
 SOF         = 1 << 52
 SOL         = 1 << 51
+TEST_MODE   = 1 << 48
 
 POWER_START = 0x01
 POWER_END   = 0x02
@@ -30,6 +31,14 @@ END_OF_RUN  = 0x03
 
 # Window end to output beat, used for the power markers
 OUTPUT_DELAY = 24
+
+# Shortest horizontal blanking, and the period of a full 1,920-pixel line
+HBLANK      = 32
+FULL_PERIOD = 2200 // m.LANES
+
+
+def beats(width):
+    return width // m.LANES
 
 
 def longest_pass(width):
@@ -49,8 +58,10 @@ class Stimulus:
         self.words = []
         self.cycle = 0
         self.rng = random.Random(seed)
+        self.mode = 0
 
     def put(self, word, cycles=1):
+        word |= self.mode
         if word & VALID and cycles != 1:
             raise ValueError("a beat is never repeated")
         while cycles > 0:
@@ -79,9 +90,13 @@ class Stimulus:
             raise ValueError("cycle %d is already past (%d)" % (cycle, self.cycle))
         self.idle(cycle - self.cycle)
 
+    def test_mode(self, high):
+        self.mode = TEST_MODE if high else 0
+
+    # The lanes above lane 0 carry noise, which the block must ignore
     def config(self, address, data, flags=0):
-        garbage_small = self.rng.getrandbits(12)
-        garbage_large = self.rng.getrandbits(12)
+        garbage_small = self.rng.getrandbits(12 * (m.LANES - 1))
+        garbage_large = self.rng.getrandbits(12 * (m.LANES - 1))
         small = (garbage_small << 12) | ((address & 0xFF) << 4) | ((data >> 12) & 0xF)
         large = (garbage_large << 12) | (data & 0xFFF)
         self.put(RST_N | VALID | CFG | flags | (small << 24) | large)
@@ -92,12 +107,13 @@ class Stimulus:
 
     def pixel(self, small, large, sof=False, sol=False, rst_n=True):
         word = (RST_N if rst_n else 0) | VALID | (SOF if sof else 0) | (SOL if sol else 0)
-        word |= ((small[1] << 12 | small[0]) << 24) | (large[1] << 12 | large[0])
+        for lane in range(m.LANES):
+            word |= (small[lane] << (24 + 12 * lane)) | (large[lane] << (12 * lane))
         self.put(word)
 
     def noise_pixel(self, sof=False, sol=False):
-        self.pixel((self.rng.getrandbits(12), self.rng.getrandbits(12)),
-                   (self.rng.getrandbits(12), self.rng.getrandbits(12)), sof, sol)
+        self.pixel([self.rng.getrandbits(12) for lane in range(m.LANES)],
+                   [self.rng.getrandbits(12) for lane in range(m.LANES)], sof, sol)
 
 
 class Timing:
@@ -119,7 +135,8 @@ def send_frame(stimulus, image, period, start=None, lines=None, hook=None,
                cut=None):
     if start is not None:
         stimulus.idle_until(start)
-    beats = image.width // 2
+    lanes = m.LANES
+    line_beats = beats(image.width)
     count = image.height if lines is None else lines
     timing = Timing(image.width, period)
     origin = stimulus.cycle
@@ -131,20 +148,20 @@ def send_frame(stimulus, image, period, start=None, lines=None, hook=None,
             target = origin + y * period
         stimulus.idle_until(target)
         if y >= count:
-            for b in range(beats):
+            for b in range(line_beats):
                 stimulus.noise_pixel(sol=b == 0)
             continue
         timing.line_start.append(stimulus.cycle)
         small = image.small[y]
         large = image.large[y]
-        for b in range(beats):
+        for b in range(line_beats):
             if (y, b) == cut:
                 return timing
             if hook is not None and b:
                 hook(stimulus, y, b)
             first = y == 0 and b == 0
-            stimulus.pixel((small[2 * b], small[2 * b + 1]),
-                           (large[2 * b], large[2 * b + 1]),
+            stimulus.pixel(small[lanes * b:lanes * b + lanes],
+                           large[lanes * b:lanes * b + lanes],
                            sof=first, sol=b == 0 and (y > 0 or sol_on_sof),
                            rst_n=not (reset and reset(y, b)))
         for _ in range(extra_beats(y) if extra_beats else 0):
@@ -367,7 +384,7 @@ def case_workload():
     stimulus = case.stimulus
     stimulus.idle(6)
     stimulus.configure(WIDTH=1920, HEIGHT=8, LOW_LEVEL=32, SAT_LEVEL=4064)
-    timing = send_frame(stimulus, daylight_scene(1920, 8).render(11), 1100, start=64)
+    timing = send_frame(stimulus, daylight_scene(1920, 8).render(11), FULL_PERIOD, start=64)
     case.simulate(timing.blanking_end() + 32)
     frame = case.model.frames[0]
     require(frame.classes[m.MERGED] == sum(frame.classes), "workload: not all merged")
@@ -384,7 +401,7 @@ def case_lowlight():
                   spots=[(300, 4, 5, 40000), (1500, 2, 3, 60000), (1050, 6, 4, 20000)],
                   bright=[(600, 0, 740, 8, 1400.0), (1300, 0, 1350, 8, 700.0)],
                   dark=[(1000, 0, 1200, 8, 0.3)])
-    timing = send_frame(stimulus, scene.render(22), 1100, start=64)
+    timing = send_frame(stimulus, scene.render(22), FULL_PERIOD, start=64)
     case.simulate(timing.blanking_end() + 32)
     share = class_share(case.model.frames[0])
     require(82.0 <= share[m.LOW_LIGHT] <= 95.0, "lowlight: %.1f%% low light" % share[0])
@@ -398,7 +415,7 @@ def case_idle():
     stimulus = case.stimulus
     stimulus.idle(6)
     stimulus.configure(WIDTH=1920, HEIGHT=4, LOW_LEVEL=32, SAT_LEVEL=4064)
-    timing = send_frame(stimulus, daylight_scene(1920, 4).render(33), 1100, start=64)
+    timing = send_frame(stimulus, daylight_scene(1920, 4).render(33), FULL_PERIOD, start=64)
     start = timing.blanking_end()
     case.mark(POWER_START, start)
     case.mark(POWER_END, start + 4000)
@@ -423,7 +440,7 @@ def case_multiframe():
                   column_ratio=(0.88, 1.0, 1.14, 1.27),
                   spots=[(80, 30, 6, 40000), (300, 100, 8, 30000), (200, 126, 5, 50000)],
                   dark=[(0, 60, 140, 110, 0.06), (240, 0, 392, 25, 0.12)])
-    period = 228
+    period = beats(392) + HBLANK
     first = send_frame(stimulus, scene.render(41), period, start=64)
 
     stimulus.idle(100)
@@ -498,7 +515,7 @@ def case_lowcount():
 
     scene = Scene(200, 136, level=(200.0, 2500.0), ratio=(15.0, 17.5, 16.5, 14.0),
                   adjust=adjust)
-    period = 132
+    period = beats(200) + HBLANK
     first = send_frame(stimulus, scene.render(51), period, start=64)
     second = send_frame(stimulus, scene.render(52, shift=2), period,
                         start=first.blanking_end() + 40)
@@ -542,7 +559,7 @@ def case_divide():
     scene = Scene(256, 16, level=(700.0, 3000.0), spots=[(200, 8, 3, 20000)])
     dark_scene = Scene(256, 16, level=(700.0, 3000.0), adjust=adjust_dark)
     scene.adjust = adjust
-    period = 160
+    period = beats(256) + HBLANK
     first = send_frame(stimulus, scene.render(61), period, start=64)
     stimulus.idle(50)
     stimulus.configure(NOISE_L_OFFSET=0, NOISE_S_OFFSET=0, LOW_LEVEL=0)
@@ -578,24 +595,23 @@ def case_blanking():
     scene = Scene(256, 129, level=(40.0, 2800.0), ratio=(15.5, 17.0, 16.4, 14.8),
                   spots=[(60, 40, 6, 30000), (200, 126, 5, 40000)],
                   dark=[(100, 70, 160, 100, 0.02)])
-    period = 160
-    beats = 128
+    period = beats(256) + HBLANK
     first = send_frame(stimulus, scene.render(71), period, start=64)
     second = send_frame(stimulus, scene.render(72, shift=2), period,
                         start=first.last + min_blanking(256, period))
     third = send_frame(stimulus, scene.render(73, shift=4), period,
-                       start=second.last + period + beats + 80)
+                       start=second.last + period + beats(256) + 80)
     fourth = send_frame(stimulus, scene.render(74, shift=6), period,
                         start=third.blanking_end() + 50)
 
     # Frame start between the last line and the last row of a long-period frame
     short = Scene(200, 8, level=(40.0, 2800.0), ratio=(15.5, 17.0, 16.4, 14.8),
                   spots=[(150, 5, 4, 30000)])
-    long_period = 400
+    long_period = beats(200) + 300
     stimulus.idle_until(fourth.blanking_end() + 20)
     stimulus.configure(WIDTH=200, HEIGHT=8)
     fifth = send_frame(stimulus, short.render(75), long_period, start=stimulus.cycle + 30)
-    early = fifth.last + 250
+    early = fifth.last + beats(200) + 150
 
     # Lines longer than the old period, so a last row that was not stopped
     # would start inside the next frame
@@ -623,7 +639,8 @@ def case_reset():
                   dark=[(40, 0, 64, 6, 0.05)], ratio=(15.0, 17.0, 16.5, 14.5))
     large = Scene(136, 130, level=(50.0, 2600.0), spots=[(90, 40, 5, 30000)],
                   dark=[(0, 90, 60, 130, 0.05)], ratio=(15.0, 17.0, 16.5, 14.5))
-    period = 64
+    period = beats(64) + HBLANK
+    large_period = beats(136) + HBLANK
     stimulus.idle(6)
     stimulus.configure(WIDTH=64, HEIGHT=12, LOW_LEVEL=40, SAT_LEVEL=3900, MIN_COUNT=8,
                        FILTER_GAIN=256, CCM_RG=coeff(-0.1), NOISE_S_GAIN=0x0140)
@@ -652,35 +669,36 @@ def case_reset():
     stimulus.reset(2)
     stimulus.idle(1)
     for line in range(2):
-        for b in range(960):
+        for b in range(beats(1920)):
             stimulus.noise_pixel(sof=line == 0 and b == 0, sol=b == 0)
         stimulus.idle(32)
     stimulus.idle(20)
     stimulus.configure(WIDTH=136, HEIGHT=130, MIN_COUNT=16, FILTER_GAIN=160)
-    frame4 = send_frame(stimulus, large.render(85), 100, start=stimulus.cycle + 30)
+    frame4 = send_frame(stimulus, large.render(85), large_period, start=stimulus.cycle + 30)
 
     # (d) reset while the estimator runs in blanking
-    reset_d = frame4.last + 100 + 68 + 70
+    reset_d = frame4.last + large_period + beats(136) + 70
     stimulus.idle_until(reset_d)
     stimulus.reset(2)
     stimulus.idle(30)
     stimulus.configure(WIDTH=136, HEIGHT=130, MIN_COUNT=16, FILTER_GAIN=160)
-    frame5 = send_frame(stimulus, large.render(86), 100, start=stimulus.cycle + 30)
+    frame5 = send_frame(stimulus, large.render(86), large_period, start=stimulus.cycle + 30)
 
     # (f) reset 6 cycles after a line, as the next row's grid reads start
-    frame6 = send_frame(stimulus, large.render(89), 100, start=frame5.blanking_end() + 20,
-                        lines=68)
+    frame6 = send_frame(stimulus, large.render(89), large_period,
+                        start=frame5.blanking_end() + 20, lines=68)
     stimulus.idle(5)
     reset_f = stimulus.cycle
     stimulus.reset(2)
     stimulus.idle(30)
     stimulus.configure(WIDTH=136, HEIGHT=130, MIN_COUNT=16, FILTER_GAIN=160)
-    frame7 = send_frame(stimulus, large.render(90), 100, start=stimulus.cycle + 30)
-    frame8 = send_frame(stimulus, large.render(91), 100, start=frame7.blanking_end() + 20)
+    frame7 = send_frame(stimulus, large.render(90), large_period, start=stimulus.cycle + 30)
+    frame8 = send_frame(stimulus, large.render(91), large_period,
+                        start=frame7.blanking_end() + 20)
 
     # (g) reset 60 beats into a line, so that some optional beats come out
-    frame9 = send_frame(stimulus, large.render(92), 100, start=frame8.blanking_end() + 20,
-                        cut=(3, 60))
+    frame9 = send_frame(stimulus, large.render(92), large_period,
+                        start=frame8.blanking_end() + 20, cut=(3, 60))
     reset_g = stimulus.cycle
     stimulus.reset(2)
 
@@ -702,7 +720,8 @@ def case_reset():
                                  frame3.blanking_end() + 20, reset_d, reset_f, reset_g,
                                  reset_e],
             "reset cycles %s" % model.resets)
-    require(reset_f - frame6.line_start[-1] == 67 + 6, "reset (f) after the last beat")
+    require(reset_f - frame6.line_start[-1] == beats(136) - 1 + 6,
+            "reset (f) after the last beat")
     require(reset_g - frame9.line_start[-1] == 60, "reset (g) in the line")
     for frame in frames[1:]:
         valid = frame.index in (1, 6, 8, 9)
@@ -733,8 +752,9 @@ def case_borders():
         stimulus.idle(20)
         stimulus.configure(WIDTH=width, HEIGHT=height)
         start = stimulus.cycle + 30 if timing is None else timing.blanking_end() + 15
-        timing = send_frame(stimulus, scene.render(90 + index), width // 2 + 32 + 4 * index,
-                            start=start, sol_on_sof=index != 1)
+        period = beats(width) + HBLANK + 4 * index
+        timing = send_frame(stimulus, scene.render(90 + index), period, start=start,
+                            sol_on_sof=index != 1)
 
     # gaps, extra beats and extra lines
     gap_rng = random.Random(99)
@@ -747,30 +767,32 @@ def case_borders():
             stimulus.idle(length)
 
     scene = Scene(132, 5, spots=[(1, 0, 2, 30000)], **options)
-    timing = send_frame(stimulus, scene.render(94), 140, start=timing.blanking_end() + 15,
-                        hook=gaps, extra_beats=lambda y: 6 if y == 2 else 0,
-                        extra_lines=2)
+    timing = send_frame(stimulus, scene.render(94), beats(132) + 74,
+                        start=timing.blanking_end() + 15, hook=gaps,
+                        extra_beats=lambda y: 6 if y == 2 else 0, extra_lines=2)
 
     # One-line last tile row after a two-line one in the same statistics half
     tall = Scene(8, 130, spots=[(3, 20, 2, 30000)], **options)
+    tall_period = beats(8) + HBLANK
     stimulus.idle_until(timing.blanking_end() + 15)
     stimulus.configure(WIDTH=8, HEIGHT=130)
-    timing = send_frame(stimulus, tall.render(96), 36, start=stimulus.cycle + 20)
+    timing = send_frame(stimulus, tall.render(96), tall_period, start=stimulus.cycle + 20)
     stimulus.idle_until(timing.blanking_end() + 15)
     stimulus.configure(HEIGHT=129)
-    timing = send_frame(stimulus, tall.render(97), 36, start=stimulus.cycle + 20,
+    timing = send_frame(stimulus, tall.render(97), tall_period, start=stimulus.cycle + 20,
                         lines=129)
 
     def resize(stimulus, y, b):
         if y == 60 and b == 1:
             stimulus.configure(WIDTH=264, HEIGHT=130)
 
-    timing = send_frame(stimulus, tall.render(98), 36, start=timing.blanking_end() + 15,
-                        lines=100, hook=resize)
+    timing = send_frame(stimulus, tall.render(98), tall_period,
+                        start=timing.blanking_end() + 15, lines=100, hook=resize)
 
     scene = Scene(264, 130, spots=[(263, 129, 4, 30000), (0, 0, 3, 30000)],
                   dark=[(130, 40, 200, 90, 0.05)], **options)
-    timing = send_frame(stimulus, scene.render(95), 164, start=timing.last + 36,
+    timing = send_frame(stimulus, scene.render(95), beats(264) + HBLANK,
+                        start=timing.last + beats(8) + HBLANK,
                         extra_lines=1)
     model = case.simulate(timing.blanking_end() + 32)
 
@@ -779,7 +801,7 @@ def case_borders():
             == [(8, 2), (12, 3), (132, 5), (132, 5), (8, 130), (8, 129), (8, 129),
                 (264, 130)], "borders sizes")
     require(frames[3].swapped and frames[3].extra_lines == 2
-            and frames[3].extra_beats == 6 + 2 * 65, "borders frame 4")
+            and frames[3].extra_beats == 6 + 2 * (beats(132) - 1), "borders frame 4")
     defaults = frames[5].config.default_ratio
     require(all(frames[4].estimates[(0, 1)][c] != defaults[c] for c in range(4)),
             "borders frame 5 tile row 1")
@@ -811,7 +833,9 @@ def case_config():
 
     scene = Scene(128, 20, level=(40.0, 3000.0), ratio=(15.0, 17.0, 16.0, 15.5),
                   spots=[(100, 10, 3, 30000)], dark=[(0, 0, 30, 20, 0.1)])
-    first = send_frame(stimulus, scene.render(101), 96, start=stimulus.cycle + 30)
+    period = beats(128) + HBLANK
+    short_period = beats(8) + HBLANK
+    first = send_frame(stimulus, scene.render(101), period, start=stimulus.cycle + 30)
 
     stimulus.idle(60)
     stimulus.configure(
@@ -820,20 +844,21 @@ def case_config():
         ("CCM_BR", 0x030), ("CCM_BG", 0xFE0), ("CCM_BB", 0x3F0),
         ("NOISE_L_GAIN", 0x00E0), ("NOISE_S_GAIN", 0x0300), ("WIN_S_HI", 300),
         ("SAT_LEVEL", 3000))
-    second = send_frame(stimulus, scene.render(102, shift=1), 96,
+    second = send_frame(stimulus, scene.render(102, shift=1), period,
                         start=first.blanking_end() + 10)
 
     stimulus.idle(60)
     stimulus.configure(WIDTH=5, HEIGHT=1)
-    third = send_frame(stimulus, Scene(8, 2, level=(100.0, 900.0)).render(103), 36,
+    third = send_frame(stimulus, Scene(8, 2, level=(100.0, 900.0)).render(103), short_period,
                        start=second.blanking_end() + 10)
 
     # Rows past the last tile row's centre, from a valid grid in the second frame
     stimulus.idle(60)
     stimulus.configure(HEIGHT=72)
     tall = Scene(8, 72, level=(300.0, 2200.0), ratio=(15.0, 17.0, 16.0, 15.5))
-    fourth = send_frame(stimulus, tall.render(105), 36, start=third.blanking_end() + 10)
-    fifth = send_frame(stimulus, tall.render(106, shift=1), 36,
+    fourth = send_frame(stimulus, tall.render(105), short_period,
+                        start=third.blanking_end() + 10)
+    fifth = send_frame(stimulus, tall.render(106, shift=1), short_period,
                        start=fourth.blanking_end() + 10)
 
     # Clamped HEIGHT, both Sc clamps and a saturated vSp in a cut frame
@@ -856,7 +881,7 @@ def case_config():
 
     cut_scene = Scene(64, 6, level=(500.0, 2200.0), colour=(0.85, 1.0, 1.0, 1.0),
                       large_range=(120, 2950), adjust=blue_ramp)
-    send_frame(stimulus, cut_scene.render(107), 72,
+    send_frame(stimulus, cut_scene.render(107), beats(64) + 40,
                start=fifth.blanking_end() + 10, lines=6)
 
     # The run ends after the last row, while the estimator still runs
@@ -867,9 +892,9 @@ def case_config():
         ("NOISE_S_GAIN", 0x0300), ("NOISE_S_OFFSET", 11),
         ("DEFAULT_RATIO_R", 0x3C00), ("DEFAULT_RATIO_GR", 0x4180),
         ("DEFAULT_RATIO_GB", 0x3F40), ("DEFAULT_RATIO_B", 0x4300))
-    wide = send_frame(stimulus, daylight_scene(1920, 3).render(104), 992,
+    wide = send_frame(stimulus, daylight_scene(1920, 3).render(104), beats(1920) + HBLANK,
                       start=stimulus.cycle + 10)
-    model = case.simulate(wide.last + wide.period + 960 + 2 * m.OPTIONAL_WINDOW,
+    model = case.simulate(wide.last + wide.period + beats(1920) + 2 * m.OPTIONAL_WINDOW,
                           trace=True)
 
     frames = model.frames
@@ -899,7 +924,8 @@ def case_config():
     saturated = [p for p in merged if scaled_variance(cut_frame.config, p) >= 1 << 23]
     require(len(saturated) >= 8 and len(saturated) < len(merged),
             "config vSp saturation")
-    require(wide.period == 992 and frames[6].last_row_state == "sent", "config wide frame")
+    require(wide.period == beats(1920) + HBLANK and frames[6].last_row_state == "sent",
+            "config wide frame")
     config = frames[0].config
     require(config.low_level == 0x064 and config.win_l == (80, 0xED8)
             and config.min_count == 20 and config.filter_gain == 256
@@ -928,7 +954,7 @@ def case_frame_cut():
     scene = Scene(136, 300, level=(40.0, 2600.0), ratio=(15.0, 17.2, 16.6, 14.2),
                   spots=[(30, 60, 5, 30000), (110, 200, 6, 40000), (70, 290, 4, 30000)],
                   dark=[(60, 120, 136, 170, 0.06)])
-    period = 100
+    period = beats(136) + HBLANK
     first = send_frame(stimulus, scene.render(111), period, start=64)
     second = send_frame(stimulus, scene.render(112, shift=2), period,
                         start=first.blanking_end() + 10, lines=150)
@@ -951,11 +977,74 @@ def case_frame_cut():
     return case
 
 
+def case_test_mode():
+    case = Case("test_mode", 12012)
+    stimulus = case.stimulus
+    small = Scene(64, 12, level=(50.0, 2500.0), spots=[(44, 7, 3, 30000)],
+                  dark=[(0, 0, 20, 6, 0.05)], ratio=(15.5, 16.5, 16.8, 14.2))
+    period = beats(64) + HBLANK
+    stimulus.idle(6)
+    stimulus.configure(WIDTH=64, HEIGHT=12, LOW_LEVEL=40, SAT_LEVEL=3900, MIN_COUNT=8,
+                       FILTER_GAIN=256, CCM_RG=coeff(-0.1))
+    frame0 = send_frame(stimulus, small.render(121), period, start=64)
+
+    # (a) test_mode rises in mid-line, then a one-cycle reset with the beats
+    # running on
+    def raise_test_mode(stimulus, y, b):
+        if (y, b) == (2, 30):
+            stimulus.test_mode(True)
+
+    frame1 = send_frame(stimulus, small.render(122), period,
+                        start=frame0.blanking_end() + 10, hook=raise_test_mode,
+                        reset=lambda y, b: (y, b) == (6, 10))
+    reset_a = frame1.line_start[6] + 10
+
+    # (b) one-cycle reset, with configuration in the first cycle after it
+    stimulus.idle(20)
+    stimulus.reset(1)
+    reset_b = stimulus.cycle - 1
+    stimulus.configure(WIDTH=64, HEIGHT=12, MIN_COUNT=8)
+    frame2 = send_frame(stimulus, small.render(123), period, start=stimulus.cycle + 30)
+
+    # (c) test_mode falls in mid-line
+    def lower_test_mode(stimulus, y, b):
+        if (y, b) == (3, 5):
+            stimulus.test_mode(False)
+
+    frame3 = send_frame(stimulus, small.render(124), period,
+                        start=frame2.blanking_end() + 10, hook=lower_test_mode)
+
+    # (d) normal reset, whose first two cycles after it are ignored
+    stimulus.idle_until(frame3.blanking_end() + 10)
+    stimulus.reset(2)
+    reset_d = stimulus.cycle - 2
+    stimulus.configure(LOW_LEVEL=4000, SAT_LEVEL=100)
+    stimulus.configure(WIDTH=64, HEIGHT=12)
+    frame4 = send_frame(stimulus, small.render(125), period, start=stimulus.cycle + 30)
+    model = case.simulate(frame4.blanking_end() + 32)
+
+    frames = model.frames
+    require(len(frames) == 5, "test_mode frames %d" % len(frames))
+    require(model.resets[1:] == [reset_a, reset_b, reset_d],
+            "test_mode reset cycles %s" % model.resets)
+    require([f.swapped for f in frames] == [False, True, False, True, False]
+            and not frames[2].grid_valid and not frames[4].grid_valid, "test_mode swaps")
+    require(min(t for t, address, data in model.config_writes if t > reset_b) == reset_b + 1,
+            "test_mode first write")
+    require(frames[2].config.low_level == 0 and frames[4].config.low_level == 0
+            and frames[4].config.sat_level == 4095, "test_mode levels after reset")
+    require(set(b.frame for b in model.beats if b.optional) == {1},
+            "test_mode optional beats")
+    require(all(frames[i].last_row_state == "sent" for i in (0, 2, 3, 4)),
+            "test_mode last rows")
+    return case
+
+
 FRAME_CUT_LAST_LINES = 40
 
 CASES = (case_workload, case_lowlight, case_idle, case_multiframe, case_lowcount,
          case_divide, case_blanking, case_reset, case_borders, case_config,
-         case_frame_cut)
+         case_frame_cut, case_test_mode)
 
 
 def main(argv):

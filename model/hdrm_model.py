@@ -6,10 +6,13 @@
 
 import sys
 
-LANES           = 2
+LANES           = 1
 TILE            = 128
 SENTINEL_STIM   = (1 << 72) - 1
 SENTINEL_EXPECT = (1 << 44) - 1
+
+# Reset synchroniser stages, bypassed in test mode
+SYNC_STAGES     = 2
 
 # Optional beats at reset and the settling margins of the line timer
 OPTIONAL_WINDOW = 40
@@ -251,7 +254,8 @@ class Beat:
 
     def word(self):
         value = (self.sof << 41) | (self.sol << 40)
-        value |= (self.pixels[1] << 20) | self.pixels[0]
+        for lane, pixel in enumerate(self.pixels):
+            value |= pixel << (20 * lane)
         if self.optional:
             value |= 1 << 43
         return value
@@ -352,6 +356,8 @@ class Model:
         self.started = False
         self.reset_run = 0
         self.ignore = 0
+        self.test_mode = 0
+        self.settled = 0
         self._clear()
 
     def _clear(self):
@@ -376,9 +382,18 @@ class Model:
         count = (word >> 56) + 1
         rst_n = (word >> 55) & 1
         valid = (word >> 54) & 1
+        test_mode = (word >> 48) & 1
         if not self.started and rst_n:
             raise ModelError("the stimulus must start with rst_n low")
         self.started = True
+
+        # The bypass switches the internal reset over to rst_n, so test_mode
+        # may only move while both sources are released
+        if test_mode != self.test_mode:
+            if not rst_n or self.reset_run or self.settled < SYNC_STAGES:
+                raise ModelError("test_mode changes at cycle %d, within a reset or "
+                                 "the %d cycles after it" % (self.cycle, SYNC_STAGES))
+            self.test_mode = test_mode
 
         if not rst_n:
             if self.reset_run == 0:
@@ -387,11 +402,16 @@ class Model:
             self.cycle += count
             return
         if self.reset_run:
-            if self.reset_run < 2 or (not self.resets[1:] and self.reset_run < 4):
+            shortest = 1 if test_mode else SYNC_STAGES
+            if not self.resets[1:]:
+                shortest = 4
+            if self.reset_run < shortest:
                 raise ModelError("reset at cycle %d is too short"
                                  % (self.cycle - self.reset_run))
             self.reset_run = 0
-            self.ignore = 2
+            self.settled = 0
+            self.ignore = 0 if test_mode else SYNC_STAGES
+        self.settled += count
 
         if valid:
             for _ in range(count):

@@ -17,30 +17,35 @@ import hdrm_model as m
 # Stimulus helpers
 # ----------------------------------------------------------------------------
 
-def word(rst_n=1, valid=0, cfg=0, sof=0, sol=0, small=0, large=0, repeat=0):
+def word(rst_n=1, valid=0, cfg=0, sof=0, sol=0, small=0, large=0, repeat=0, test=0):
     return ((repeat << 56) | (rst_n << 55) | (valid << 54) | (cfg << 53)
-            | (sof << 52) | (sol << 51) | (small << 24) | large)
+            | (sof << 52) | (sol << 51) | (test << 48) | (small << 24) | large)
 
 
-def config_word(address, data):
+def config_word(address, data, test=0):
     small = (address << 4) | (data >> 12)
-    return word(valid=1, cfg=1, small=small, large=data & 0xFFF)
+    return word(valid=1, cfg=1, small=small, large=data & 0xFFF, test=test)
 
 
-def frame_words(small, large, sof=True, blanking=32):
+def pack(samples):
+    return sum(sample << (12 * lane) for lane, sample in enumerate(samples))
+
+
+def frame_words(small, large, sof=True, blanking=32, test=0):
+    lanes = m.LANES
     words = []
     for y, (row_small, row_large) in enumerate(zip(small, large)):
-        for b in range(len(row_small) // 2):
-            s = row_small[2 * b] | (row_small[2 * b + 1] << 12)
-            l = row_large[2 * b] | (row_large[2 * b + 1] << 12)
+        for b in range(len(row_small) // lanes):
+            s = pack(row_small[lanes * b:lanes * b + lanes])
+            l = pack(row_large[lanes * b:lanes * b + lanes])
             words.append(word(valid=1, sof=int(sof and y == 0 and b == 0),
-                              sol=int(b == 0), small=s, large=l))
-        words.append(word(repeat=blanking - 1))
+                              sol=int(b == 0), small=s, large=l, test=test))
+        words.append(word(repeat=blanking - 1, test=test))
     return words
 
 
-def idle(cycles):
-    return [word(repeat=cycles - 1)]
+def idle(cycles, test=0):
+    return [word(repeat=cycles - 1, test=test)]
 
 
 def start():
@@ -213,14 +218,14 @@ def statistics_stimulus(gap):
     for address, data in ((0x00, 8), (0x01, 2), (0x02, 10), (0x16, 2000), (0x19, 4)):
         words.append(config_word(address, data))
     words += idle(10) + frame_words(small, large)
-    words += idle(gap - 4 - 32)
+    words += idle(gap - 8 // m.LANES - 32)
     words += frame_words(small, large) + idle(600)
     return words
 
 
 def test_statistics_and_swap():
     model = m.Model(trace=True)
-    model.run(statistics_stimulus(400))
+    model.run(statistics_stimulus(420))
     first, second = model.frames
     stats = first.stats[0][0]
     assert stats[0] == [3000, 186, 3]
@@ -231,7 +236,7 @@ def test_statistics_and_swap():
     assert second.swapped and second.grid_valid
     pixel = [p for p in second.pixels if (p.x, p.y) == (0, 1)][0]
     assert (pixel.c, pixel.sc, pixel.r, pixel.sp) == (2, 62, 16417, 3976)
-    assert len(model.beats) == 16
+    assert len(model.beats) == 32 // m.LANES
 
 
 def test_short_blanking():
@@ -274,7 +279,40 @@ def test_reset_release():
     words += frame_words(small, large) + idle(600)
     model = m.Model()
     model.run(words)
-    assert model.frames[0].width == 8 and len(model.beats) == 8
+    assert model.frames[0].width == 8 and len(model.beats) == 16 // m.LANES
+
+
+def test_bypass_release():
+    small = [[62] * 8, [62] * 8]
+    large = [[1000] * 8, [1000] * 8]
+    words = start() + idle(4) + idle(4, test=1)
+    words += [word(rst_n=0, test=1), config_word(0x00, 8, test=1), config_word(0x01, 2, test=1)]
+    words += frame_words(small, large, test=1) + idle(600, test=1)
+    model = m.Model()
+    model.run(words)
+    assert model.resets[1:] == [12]
+    assert model.frames[0].width == 8 and len(model.beats) == 16 // m.LANES
+
+    words = start() + idle(4) + [word(rst_n=0), config_word(0x00, 8), config_word(0x01, 2)]
+    words += frame_words(small, large) + idle(600)
+    try:
+        m.Model().run(words)
+    except m.ModelError:
+        pass
+    else:
+        assert False, "a one-cycle reset outside test mode must raise"
+
+
+def test_bypass_change():
+    for words in (start() + [word(rst_n=0, test=1)] + idle(8, test=1),
+                  start() + idle(4) + [word(rst_n=0, test=1)] + idle(1, test=1) + idle(8),
+                  start() + idle(4) + [word(rst_n=0), word(rst_n=0)] + idle(1, test=1)):
+        try:
+            m.Model().run(words)
+        except m.ModelError:
+            pass
+        else:
+            assert False, "test_mode may not move in a reset or just after it"
 
 
 def main():

@@ -9,7 +9,7 @@ module hdrm_tb;
   // ==========================================================================
   // Sizes and limits
   // ==========================================================================
-  localparam int LANES          = 2;
+  localparam int LANES          = 1;
   localparam int STIM_DEPTH     = 1 << 20;
   localparam int EXPECT_DEPTH   = 1 << 20;
   localparam int MARK_DEPTH     = 256;
@@ -27,11 +27,16 @@ module hdrm_tb;
   localparam logic [43:0] EXPECT_END = {44{1'b1}};
   localparam logic [39:0] MARK_END   = {40{1'b1}};
 
+  // The case files have room for two lanes, and the bits of absent lanes are zero
+  localparam logic [23:0] SAMPLE_LANES = {24{1'b1}} >> (24 - 12 * LANES);
+  localparam logic [39:0] PIXEL_LANES  = {40{1'b1}} >> (40 - 20 * LANES);
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
   logic                clk;
   logic                rst_n;
+  logic                test_mode;
   logic                in_valid;
   logic                in_sof;
   logic                in_sol;
@@ -58,7 +63,7 @@ module hdrm_tb;
     .out_sol   (out_sol),
     .out_pixel (out_pixel),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (10'd0),
     .scan_out  (scan_out)
   );
@@ -101,6 +106,7 @@ module hdrm_tb;
   // reset
   bit                  in_reset;
   int                  release_age;
+  int                  release_cycles;
   bit                  frame_since_reset;
   logic [20*LANES-1:0] held_pixel;
 
@@ -231,7 +237,8 @@ module hdrm_tb;
     leading_reset = 0;
     leading       = 1'b1;
     for (int i = 0; i < stim_lines; i++) begin
-      if (stim_mem[i][50:48] != 3'd0)
+      if (stim_mem[i][50:49] != 2'd0 || (stim_mem[i][47:24] & ~SAMPLE_LANES) != '0
+          || (stim_mem[i][23:0] & ~SAMPLE_LANES) != '0)
         setup_fail($sformatf("%s line %0d has reserved bits set: %h", path, i, stim_mem[i]));
       if (leading && !stim_mem[i][55])
         leading_reset += int'(stim_mem[i][71:56]) + 1;
@@ -256,8 +263,8 @@ module hdrm_tb;
     if (expect_lines < 0)
       setup_fail($sformatf("%s has no end line", path));
     for (int i = 0; i < expect_lines; i++) begin
-      if (expect_mem[i][42])
-        setup_fail($sformatf("%s line %0d has reserved bit 42 set: %h", path, i, expect_mem[i]));
+      if (expect_mem[i][42] || (expect_mem[i][39:0] & ~PIXEL_LANES) != '0)
+        setup_fail($sformatf("%s line %0d has reserved bits set: %h", path, i, expect_mem[i]));
       if (expect_mem[i][41]) begin
         expect_row[i]  = 0;
         expect_beat[i] = 0;
@@ -311,6 +318,7 @@ module hdrm_tb;
     finished          = 1'b0;
     clk               = 1'b0;
     rst_n             = 1'b1;
+    test_mode         = 1'b0;
     in_valid          = 1'b0;
     in_sof            = 1'b0;
     in_sol            = 1'b0;
@@ -324,6 +332,7 @@ module hdrm_tb;
     optional_skipped  = 0;
     in_reset          = 1'b0;
     release_age       = 0;
+    release_cycles    = RELEASE_CYCLES;
     frame_since_reset = 1'b0;
     held_pixel        = '0;
     shadow_width      = WIDTH_RESET;
@@ -384,13 +393,14 @@ module hdrm_tb;
         stim_index    = stim_index + 1;
         repeat_left   = int'(word[71:56]);
         last_progress = cycle;
-        rst_n    <= word[55];
-        in_valid <= word[54];
-        in_cfg   <= word[53];
-        in_sof   <= word[52];
-        in_sol   <= word[51];
-        in_small <= word[47:24];
-        in_large <= word[23:0];
+        rst_n     <= word[55];
+        in_valid  <= word[54];
+        in_cfg    <= word[53];
+        in_sof    <= word[52];
+        in_sol    <= word[51];
+        test_mode <= word[48];
+        in_small  <= word[24 +: 12*LANES];
+        in_large  <= word[0 +: 12*LANES];
       end else begin
         rst_n    <= 1'b1;
         in_valid <= 1'b0;
@@ -419,7 +429,7 @@ module hdrm_tb;
     logic [43:0] expected;
     string       text;
 
-    actual = {out_sof, out_sol, out_pixel};
+    actual = {out_sof, out_sol, 40'(out_pixel)};
     if (expect_index < expect_lines && expect_mem[expect_index][43]) begin
       if (expect_mem[expect_index][41:0] == actual) begin
         expect_index     = expect_index + 1;
@@ -477,7 +487,7 @@ module hdrm_tb;
 
   task automatic track_input();
     int index;
-    if (!rst_n || release_age <= RELEASE_CYCLES || !in_valid)
+    if (!rst_n || release_age <= release_cycles || !in_valid)
       return;
 
     // configuration write
@@ -673,25 +683,30 @@ module hdrm_tb;
         fail($sformatf("reset asserted before the mandatory beat at %s", line_text(expect_index)));
     end
     in_reset = !rst_n;
-    if (!rst_n)
-      release_age = 0;
-    else if (release_age <= RELEASE_CYCLES)
+
+    // In test mode rst_n bypasses the synchroniser, so the block accepts the
+    // beat of the first cycle after the release
+    if (!rst_n) begin
+      release_age    = 0;
+      release_cycles = test_mode ? 0 : RELEASE_CYCLES;
+    end else if (release_age <= release_cycles) begin
       release_age = release_age + 1;
+    end
   endtask
 
   task automatic check_output();
     if (!out_valid) begin
       if (out_sof || out_sol)
         fail($sformatf("out_sof %0d out_sol %0d while out_valid is low", out_sof, out_sol));
-      if (release_age > RELEASE_CYCLES && out_pixel != held_pixel)
+      if (release_age > release_cycles && out_pixel != held_pixel)
         fail($sformatf("out_pixel changed from 0x%010h to 0x%010h while out_valid is low", held_pixel, out_pixel));
       return;
     end
 
     last_progress = cycle;
     held_pixel    = out_pixel;
-    if (release_age <= RELEASE_CYCLES)
-      fail("out_valid high while rst_n is low or in the two cycles after its release");
+    if (release_age <= release_cycles)
+      fail($sformatf("out_valid high while rst_n is low or in the %0d cycles after its release", release_cycles));
     else if (!frame_since_reset)
       fail("out_valid high before the first in_sof after reset");
 

@@ -10,7 +10,7 @@ module xcheck_tb;
     // Sizes and timing
     // ------------------------------------------------------------------------
 
-    localparam LANES        = 2;
+    localparam LANES        = 1;
     localparam HALF_PERIOD  = 4.1665;
     localparam IDLE_CYCLES  = 200;
     localparam FRAME_WIDTH  = 8;
@@ -91,6 +91,26 @@ module xcheck_tb;
         data_seen = 1'b0;
     end
 
+    task count_clear;
+        begin
+            beats     = 0;
+            sof_beats = 0;
+            sol_beats = 0;
+        end
+    endtask
+
+    // A quiet frame would leave the pixel check empty
+    task count_check;
+        input [8*24-1:0] what;
+        begin
+            if (beats != FRAME_BEATS || sof_beats != 1 || sol_beats != FRAME_HEIGHT) begin
+                errors = errors + 1;
+                $display("XCHECK: %0s, expected %0d beats, 1 out_sof, %0d out_sol, got %0d, %0d, %0d",
+                         what, FRAME_BEATS, FRAME_HEIGHT, beats, sof_beats, sol_beats);
+            end
+        end
+    endtask
+
     task report;
         input [8*24-1:0] what;
         begin
@@ -111,7 +131,7 @@ module xcheck_tb;
                 report("out_sol unknown");
             if (^scan_out === 1'bx)
                 report("scan_out unknown");
-            if (out_valid === 1'b1 && ^out_pixel === 1'bx)
+            if (^out_pixel === 1'bx)
                 report("out_pixel unknown");
 
             // Nothing may leave before the first frame's output
@@ -169,27 +189,59 @@ module xcheck_tb;
         end
     endtask
 
+    // A line period of beats and blanking. The cycle reset_at, if any, holds
+    // rst_n low, and the output must be running at it and stop at once.
     task send_line;
         input integer line;
-        integer beat;
+        input integer reset_at;
+        integer at;
         integer lane;
         begin
-            for (beat = 0; beat < LINE_BEATS; beat = beat + 1) begin
+            for (at = 0; at < LINE_PERIOD; at = at + 1) begin
                 @(negedge clk);
-                in_valid = 1'b1;
+                rst_n    = 1'b1;
+                in_valid = (at < LINE_BEATS);
                 in_cfg   = 1'b0;
-                in_sof   = (line == 0 && beat == 0);
-                in_sol   = (beat == 0);
+                in_sof   = (line == 0 && at == 0);
+                in_sol   = (at == 0);
                 for (lane = 0; lane < LANES; lane = lane + 1) begin
-                    in_large[12*lane +: 12] = 12'h100 + 16 * line + LANES * beat + lane;
-                    in_small[12*lane +: 12] = 12'h010 + 16 * line + LANES * beat + lane;
+                    in_large[12*lane +: 12] = 12'h100 + 16 * line + LANES * at + lane;
+                    in_small[12*lane +: 12] = 12'h010 + 16 * line + LANES * at + lane;
+                end
+                if (at == reset_at) begin
+                    if (out_valid !== 1'b1)
+                        report("no output beat at reset");
+                    rst_n = 1'b0;
+                    #1;
+                    if (out_valid !== 1'b0 || out_sof !== 1'b0 || out_sol !== 1'b0
+                        || out_pixel !== {20*LANES{1'b0}})
+                        report("outputs not reset");
+                    count_clear;
                 end
             end
-            idle(LINE_PERIOD - LINE_BEATS);
         end
     endtask
 
-    integer line;
+    task configure;
+        begin
+            config_write(8'h00, FRAME_WIDTH);
+            config_write(8'h01, FRAME_HEIGHT);
+            config_write(8'h02, 16'd64);
+            config_write(8'h03, 16'd4000);
+        end
+    endtask
+
+    task send_frame;
+        input integer reset_line;
+        input integer reset_at;
+        integer line;
+        begin
+            for (line = 0; line < FRAME_HEIGHT; line = line + 1)
+                send_line(line, line == reset_line ? reset_at : -1);
+            @(negedge clk);
+            rst_n = 1'b1;
+        end
+    endtask
 
     initial begin
         rst_n     = 1'b0;
@@ -215,23 +267,50 @@ module xcheck_tb;
         rst_n = 1'b1;
 
         idle(IDLE_CYCLES);
-
-        config_write(8'h00, FRAME_WIDTH);
-        config_write(8'h01, FRAME_HEIGHT);
-        config_write(8'h02, 16'd64);
-        config_write(8'h03, 16'd4000);
+        configure;
         idle(8);
-
-        for (line = 0; line < FRAME_HEIGHT; line = line + 1)
-            send_line(line);
+        send_frame(-1, -1);
         idle(DRAIN_CYCLES);
+        count_check("first frame");
 
-        // A quiet frame would leave the pixel check empty
-        if (beats != FRAME_BEATS || sof_beats != 1 || sol_beats != FRAME_HEIGHT) begin
+        // Test mode: a one-cycle reset while row 1 leaves
+        test_mode = 1'b1;
+        idle(8);
+        send_frame(2, LINE_BEATS + 20);
+        idle(DRAIN_CYCLES);
+        if (beats != 0) begin
             errors = errors + 1;
-            $display("XCHECK: expected %0d beats, 1 out_sof, %0d out_sol, got %0d, %0d, %0d",
-                     FRAME_BEATS, FRAME_HEIGHT, beats, sof_beats, sol_beats);
+            $display("XCHECK: %0d output beats after a reset in mid-frame", beats);
         end
+
+        // The bypass releases the block at once, so the write in the first
+        // cycle after a one-cycle reset takes effect
+        count_clear;
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        configure;
+        idle(8);
+        send_frame(-1, -1);
+        idle(DRAIN_CYCLES);
+        count_check("test-mode frame");
+
+        // Back in functional mode, after a normal reset
+        test_mode = 1'b0;
+        idle(8);
+        count_clear;
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        idle(2);
+        configure;
+        idle(8);
+        send_frame(-1, -1);
+        idle(DRAIN_CYCLES);
+        count_check("frame after test mode");
 
         $display("XCHECK: %0d cycles checked, %0d output beats, %0d errors", cycle, beats, errors);
         if (errors == 0) begin
