@@ -248,6 +248,46 @@ xcheck:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Mutant equivalence proof
+# ----------------------------------------------------------------------------
+# The RTL against a copy with one edit, made here by sed from MUTANT_EDIT.
+# The default edit drops the reset of the interpolator's odd_valid. Task
+# prove seeks a proof for streams without short lines (abc pdr, one hour,
+# and a proof still undecided then fails), task bmc searches the same
+# streams 30 cycles deep, and task any searches every stream 30 cycles deep
+# (abc bmc3).
+PROOF_DIR     ?= build/mutant-proof
+PROOF_TASK    ?= prove
+MUTANT_FILE   ?= rtl/hdrm_ratio_interp.v
+MUTANT_EDIT   ?= /odd_valid <= 1.b0;/d
+PROOF_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PROOF_READ    := read_verilog -lib formal/cells.v; read_verilog
+PROOF_FLATTEN := hierarchy -check -top hdrm; proc; flatten; opt_clean
+PROOF_PAIR    := --cut 'u_ratio_interp.g_blend[0].lane_near' \
+                 --cut 'u_ratio_interp.g_blend[0].lane_difference' \
+                 --observe position_valid=u_ratio_interp.position_valid \
+                 --observe line_valid=u_input.valid_q --observe line_cfg=u_input.cfg_q \
+                 --observe line_sof=u_input.sof_q --observe line_sol=u_input.sol_q \
+                 --observe line_open=u_input.line_open_q
+
+.PHONY: mutant-proof
+mutant-proof:
+	@mkdir -p $(PROOF_DIR)
+	sed -e '$(MUTANT_EDIT)' $(MUTANT_FILE) > $(PROOF_DIR)/mutant.v
+	@! cmp -s $(MUTANT_FILE) $(PROOF_DIR)/mutant.v || { echo "PROOF FAIL: the edit leaves $(MUTANT_FILE) unchanged"; exit 1; }
+	@diff $(MUTANT_FILE) $(PROOF_DIR)/mutant.v || true
+	yosys -q -l $(PROOF_DIR)/design.log -p "$(PROOF_READ) $(PROOF_FILES); $(PROOF_FLATTEN); write_json $(PROOF_DIR)/design.json"
+	yosys -q -l $(PROOF_DIR)/mutant.log -p "$(PROOF_READ) $(subst $(MUTANT_FILE),$(PROOF_DIR)/mutant.v,$(PROOF_FILES)); $(PROOF_FLATTEN); write_json $(PROOF_DIR)/mutant.json"
+	python3 formal/build_pair.py $(PROOF_DIR)/design.json $(PROOF_DIR)/mutant.json $(PROOF_DIR)/hdrm_pair.json $(PROOF_PAIR)
+	cp formal/proof_top.sv formal/mutant_proof.sby $(PROOF_DIR)/
+	@start=$$(date +%s); \
+	cd $(PROOF_DIR) && sby -f mutant_proof.sby $(PROOF_TASK) > sby_$(PROOF_TASK).log 2>&1; \
+	status=$$?; \
+	grep -E 'summary|DONE' sby_$(PROOF_TASK).log; \
+	echo "mutant-proof $(PROOF_TASK): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 # Flush of every chain, in the placed netlist for CI and in the final one
