@@ -1,19 +1,19 @@
 name,figure,value
-hdrm,bench_cycles,13124
+hdrm,bench_cycles,23024
 hdrm,bench_latency_max_cycles,23
-hdrm,bench_pixels_per_cycle,2
-hdrm,bench_power_end_ns,72926.7
-hdrm,bench_power_start_ns,19105.7
-hdrm,cell_area_um2,1.01351e+06
-hdrm,core_area_um2,3.02449e+06
-hdrm,die_area_um2,3.24316e+06
-hdrm,excepted_endpoints,1962
+hdrm,bench_pixels_per_cycle,1
+hdrm,bench_power_end_ns,145099
+hdrm,bench_power_start_ns,37440.5
+hdrm,cell_area_um2,675744
+hdrm,core_area_um2,2.44345e+06
+hdrm,die_area_um2,2.6404e+06
+hdrm,excepted_endpoints,1930
 hdrm,exceptions,8
-hdrm,hold_slack_ns,-0.030305
+hdrm,hold_slack_ns,0.056641
 hdrm,max_delays_ns,8.333
 hdrm,period_ns,8.333
-hdrm,power_mw,79.7954
-hdrm,setup_slack_ns,0.125346
-hdrm,synth_cells,63815
-hdrm,timed_endpoints,25909
-hdrm,wire_length_um,2.86725e+06
+hdrm,power_mw,50.9385
+hdrm,setup_slack_ns,0.058443
+hdrm,synth_cells,35100
+hdrm,timed_endpoints,19361
+hdrm,wire_length_um,1.77134e+06
