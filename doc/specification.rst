@@ -526,10 +526,21 @@ The copies are made by the flow, so the RTL keeps one gate for each bank.
 
 Registers and SRAM clock pins that hang on a tap without a gate, and small
 banks, arrive earlier than the rest. Each such branch gets a chain of clock
-buffers at its root, until its latency is within 80 ps of the latency that
-nine gated branches in ten reach. The latencies are read with global-route
+buffers at its root, just behind the gate for a bank, until its latency is
+within 80 ps of the latency that nine gated branches in ten reach. The latencies are read with global-route
 parasitics. The SRAM clock pins get no intended skew, so they are padded to
 the same target as the registers.
+
+The part of the tree ahead of the bank gates runs in blanking too, so its
+cells are chosen for energy as well as delay. In a padding chain only the
+stage at the sinks drives a load: ``sg13g2_buf_16`` for an SRAM clock pin and
+``sg13g2_buf_4`` for up to eight other pins. The stages ahead of it drive one
+buffer input each and are ``sg13g2_buf_1``, which is as fast there as
+``sg13g2_buf_16`` for a thirteenth of its energy a transition. The leaf
+buffers that the tree builder places on the tap nets, in front of at most
+eight pins, are ``sg13g2_buf_8``, about as fast as ``sg13g2_buf_16`` for half
+its energy. Trunk, H-tree and the upper levels of each tree stay
+``sg13g2_buf_16``.
 
 The table gives the clock limits. They hold at every corner and in both
 modes, over all registers and the six SRAM clock pins.
@@ -756,10 +767,10 @@ derives it.
 ==============
 
 The RTL is frozen at one lane from the commit that adds this section. Its
-RTL is that of the commit before, which sets ``LANES`` = 1. The reason is the sizing rule of section 13 with the
-synthesis report behind it. After freeze an RTL change needs a reason from a
-report, a review or a failing test, and the change is recorded with that
-reason in the run records.
+RTL is that of the commit before, which sets ``LANES`` = 1. The reason is
+the sizing rule of section 13 with the synthesis report behind it. After
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and the change is recorded with that reason in the run records.
 
 The outline follows from the scan-inserted netlist before the clock tree,
 measured by ``make floorplan`` on the frozen RTL. The table gives the

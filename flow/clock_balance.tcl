@@ -8,7 +8,7 @@
 # gate's subtree earlier than the rest, and a small bank arrives earlier than
 # a large one. Such branches get a chain of clock buffers at their root until
 # they reach the branch latency that most banks have.
-set padding_cell  sg13g2_buf_16
+set padding_cell  $::env(HDRM_PAD_CELL)
 set stage_delay   $::env(HDRM_PAD_STAGE_DELAY)
 set tolerance     $::env(HDRM_PAD_TOLERANCE)
 
@@ -90,8 +90,10 @@ set inserted 0
 dict for {key values} $branches {
     lassign $key kind name
     if {$kind eq "gate"} {
+        # Behind the gate, so that the chain stops with its bank in blanking
         set latency [mean $values]
-        set pins [get_pins $name/CLK]
+        set gated [get_nets -of_objects [get_pins $name/GCLK]]
+        set pins [get_pins -of_objects $gated -filter "direction==input"]
     } else {
         set latency [mean [lmap value $values { lindex $value 0 }]]
         set pins [lmap value $values { lindex $value 1 }]
@@ -102,9 +104,16 @@ dict for {key values} $branches {
     lassign [$anchor getLocation] x y
 
     # The resizer prefixes the hierarchy and suffixes a number to the names
-    # given, so each new buffer is taken from its return value.
+    # given, so each new buffer is taken from its return value. The stage at
+    # the sinks drives them: an SRAM clock pin needs buf_16, a few register
+    # or buffer pins the load cell. The stages ahead drive one buffer each.
+    set load_cell $::env(HDRM_PAD_LOAD_CELL)
+    foreach pin $pins {
+        if {[string match "*/A_CLK" [get_full_name $pin]]} { set load_cell sg13g2_buf_16 }
+    }
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set buffer [insert_buffer -buffer_cell $padding_cell -load_pins $pins \
+        set cell [expr {$stage == 0 ? $load_cell : $padding_cell}]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
             -location [list [hdrm_um $x] [hdrm_um $y]] \
             -buffer_name clk_pad -net_name clk_pad_net]
         if {[catch {$buffer getName} buffer_name]} {

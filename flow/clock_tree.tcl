@@ -358,5 +358,6 @@ set ::env(CTS_ARGS) [list \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list sg13g2_buf_16 \
+    -sink_clustering_buffer $::env(HDRM_LEAF_BUFFER) \
     -balance_levels \
     -repair_clock_nets]
