@@ -93,8 +93,8 @@ to 11 and 14) were reviewed in the same way, from the requirements and those
 sections alone. The review checked the outline, macro places, channels,
 capture rows, pin ranges, scan chain lengths, the tree's stage count and the
 capture and write paths without a fault, and found the three below. Runs
-fp2 and fp3 are trial runs to global route, and lane1-1 is the first
-``make signoff`` at one lane (run table).
+fp2 and fp3 are trial runs to global route, and lane1-2 is the
+``make signoff`` run at one lane that passed sign-off (run table).
 
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
 | No. | Failing case                        | Severity | Fix                                    | Covered by                 |
@@ -102,7 +102,7 @@ fp2 and fp3 are trial runs to global route, and lane1-1 is the first
 | R14 | Full load was still defined with    | major    | Full load and low light use            | ``workload`` and           |
 |     | 1,920-pixel lines at a 1,100-cycle  |          | 2,200-cycle lines (1,920 beats and 280 | ``lowlight`` at 2,200      |
 |     | period, which one lane cannot carry |          | of blanking), which gives 30 frames a  | cycles a line, ``make      |
-|     | (1,920 beats a line), so both power |          | second with 1,818-line frames.         | power`` in lane1-1         |
+|     | (1,920 beats a line), so both power |          | second with 1,818-line frames.         | power`` in lane1-2         |
 |     | ratios had no valid workload.       |          |                                        |                            |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
 | R15 | The grid peninsula joins the area   | medium   | A tree node that falls on a macro is   | Tree reports of fp2 and    |
@@ -110,11 +110,11 @@ fp2 and fp3 are trial runs to global route, and lane1-1 is the first
 |     | area south of it only at its west   |          | a peninsula macro, else to the nearest | 2.207 ns, 0.373 ns at the  |
 |     | end. With sinks weighted by unit    |          | edge facing the core.                  | slow corner in fp3), and   |
 |     | area, H-tree nodes fell inside both |          |                                        | ``make clock-check`` in    |
-|     | grid macros, and one edge needed    |          |                                        | lane1-1                    |
+|     | grid macros, and one edge needed    |          |                                        | lane1-2                    |
 |     | about 800 um round the west end.    |          |                                        |                            |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
 | R16 | The 220 um grid channel held 52     | minor    | The channel is 240 um, and the lower   | Global route of fp3 (no    |
-|     | whole rows, 48 once the rows in     |          | grid macro stands 300 um above the     | overflow), lane1-1         |
+|     | whole rows, 48 once the rows in     |          | grid macro stands 300 um above the     | overflow), lane1-2         |
 |     | front of the pins were left free,   |          | core's south edge.                     |                            |
 |     | so the interpolator filled 70% of   |          |                                        |                            |
 |     | them, not the stated 64%.           |          |                                        |                            |

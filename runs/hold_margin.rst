@@ -162,3 +162,6 @@ difference (0.038 ns) and the new route's 99th percentile (0.028 ns), with
 section 5 was not taken, because it would repair some 2,400 endpoints that
 the flow already sees within 0.033 ns of sign-off. The first one-lane run,
 lane1-1, is the first with this change.
+
+Sign-off read +0.057 ns (lane1-1) and +0.054 ns (lane1-2) of hold slack at
+the fast corner on the one-lane layout, in both modes, with this margin.

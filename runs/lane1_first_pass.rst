@@ -136,3 +136,56 @@ light loads these cells are as fast as ``sg13g2_buf_16`` (Liberty: 0.115 to
 0.128 ns at 1 fF) for a thirteenth, a quarter and a half of its energy a
 transition. Trial runs fp7 to fp10 took these steps one at a time to global
 route and kept the tree within its limits.
+
+5. Second pass
+==============
+
+Run lane1-2 is one ``make signoff`` at commit ``5b9deff``, eight threads, in a
+fresh clone with an empty build folder and no pending rows. It took
+3,926 s::
+
+   synth 45 s, floorplan 9 s, place 158 s, cts 74 s, grt 158 s,
+   route 913 s, eco 1362 s, final 98 s, gds 7 s
+   SIGNOFF PASS hdrm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   power_ratios: PASS, idle and low light within the specification's limits at every corner
+   signoff: 3926 s, failed: none
+
+The table compares the two runs. Power is standard-cell power.
+
++-------------------------------------+---------------------+---------------------+
+| Figure                              | lane1-1             | lane1-2             |
++=====================================+=====================+=====================+
+| Verdict                             | FAIL (two stale     | PASS                |
+|                                     | pending rows)       |                     |
++-------------------------------------+---------------------+---------------------+
+| Setup WNS, slow (ns)                | +0.058              | +0.191              |
++-------------------------------------+---------------------+---------------------+
+| Hold WNS, fast, func / shift (ns)   | +0.057 / +0.079     | +0.054 / +0.054     |
++-------------------------------------+---------------------+---------------------+
+| Insertion delay, slow (ns)          | 2.213               | 2.236               |
++-------------------------------------+---------------------+---------------------+
+| Skew, slow / typ / fast (ns)        | 0.456 / 0.285 /     | 0.544 / 0.344 /     |
+|                                     | 0.190               | 0.222               |
++-------------------------------------+---------------------+---------------------+
+| Full load, typ / slow (mW)          | 41.386 / 33.763     | 38.807 / 31.734     |
++-------------------------------------+---------------------+---------------------+
+| Idle, typ / slow (mW)               | 7.555 / 6.039       | 4.990 / 4.025       |
++-------------------------------------+---------------------+---------------------+
+| Idle / full, typ / slow             | 18.3% / 17.9%       | 12.9% / 12.7%       |
++-------------------------------------+---------------------+---------------------+
+| Low light / full, typ / slow        | 59.2% / 58.9%       | 56.5% / 56.2%       |
++-------------------------------------+---------------------+---------------------+
+| Cell area (um2)                     | 675,744             | 670,482             |
++-------------------------------------+---------------------+---------------------+
+
+Idle clock power fell from 7.282 to 4.719 mW at the typical corner. The
+skew at the slow corner rose to 0.544 ns, 0.145 ns above the 0.399 ns that
+the same tree read at global route (fp10), so it keeps 56 ps to its limit.
+The hold margin of the repair on the routed database held: sign-off read
++0.054 ns at the fast corner in both modes.
+
+6. Not checked
+==============
+
+The one-lane runs were not held to the kit's extra DRC rules. The share of
+idle power in each part of the new tree was not broken down again.

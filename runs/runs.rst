@@ -47,6 +47,33 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 | route-5b   | GDS, sign-off    | -0.436   | -1.430   | -0.027   | 0        | 0     | --          | Capture registers at |
 |            |                  |          |          |          |          |       |             | the SRAM pins        |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| fp1        | placement, probe | --       | --       | --       | 1,717    | --    | --          | One-lane floorplan   |
+|            | global route     |          |          |          |          |       |             | trials               |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| fp2        | global route     | +0.220   | 0.000    | +0.053   | 0        | --    | --          | One-lane floorplan   |
+|            |                  |          |          |          |          |       |             | trials               |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| fp3        | global route     | +0.206   | 0.000    | +0.049   | 0        | --    | 670,005     | One-lane floorplan   |
+|            |                  |          |          |          |          |       |             | trials               |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| lane1-1    | GDS, sign-off    | +0.058   | 0.000    | +0.057   | 0        | 0     | 675,744     | First pass at one    |
+|            |                  |          |          |          |          |       |             | lane                 |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| fp4        | global route     | +0.039   | 0.000    | +0.030   | 0        | --    | --          | First pass at one    |
+|            |                  |          |          |          |          |       |             | lane                 |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| fp5        | global route     | +0.204   | 0.000    | --       | 0        | --    | --          | First pass at one    |
+|            |                  |          |          |          |          |       |             | lane                 |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| fp6        | global route     | +0.153   | 0.000    | --       | 0        | --    | --          | First pass at one    |
+|            |                  |          |          |          |          |       |             | lane                 |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| fp10       | global route     | +0.206   | 0.000    | +0.050   | 0        | --    | --          | First pass at one    |
+|            |                  |          |          |          |          |       |             | lane                 |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| lane1-2    | GDS, sign-off    | +0.191   | 0.000    | +0.054   | 0        | 0     | 670,482     | First pass at one    |
+|            |                  |          |          |          |          |       |             | lane                 |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -58,9 +85,17 @@ differ in the repair on the routed database; route-4 adds repair margins to
 the global-route stage. The overflow of the routed runs is that of their
 global route. Route-5 and route-5b tried capture registers moved to their
 SRAM pins and were not adopted; route-5's figures are the flow's extraction
-before the repair stage, where it stopped. The sign-off figures of route-4,
-the adopted run, are in ``runs/signoff.csv``, which ``signoff run --record``
-writes.
+before the repair stage, where it stopped.
+
+The runs from fp1 on are of the one-lane design on its own outline. Runs fp1
+to fp3 tried its floorplan (fp1 with the interpolator fenced, from a probe
+global route of the placed design), fp4 to fp6 a second gate level for each
+unit, and fp7 to fp10 the cells of the clock tree ahead of the gates, of
+which fp10 is the one adopted. Their hold column is the fast corner with
+global-route parasitics. Runs lane1-1 and lane1-2 are ``make signoff`` in a
+fresh clone with an empty build folder, and lane1-2 gave SIGNOFF PASS. The sign-off figures of the last
+such run are in ``runs/signoff.csv``, which ``signoff run --record`` writes,
+and earlier runs' figures are in that file's history.
 
 2. Checks of the flow
 =====================

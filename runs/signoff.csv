@@ -4,16 +4,16 @@ hdrm,bench_latency_max_cycles,23
 hdrm,bench_pixels_per_cycle,1
 hdrm,bench_power_end_ns,145099
 hdrm,bench_power_start_ns,37440.5
-hdrm,cell_area_um2,675744
+hdrm,cell_area_um2,670482
 hdrm,core_area_um2,2.44345e+06
 hdrm,die_area_um2,2.6404e+06
 hdrm,excepted_endpoints,1930
 hdrm,exceptions,8
-hdrm,hold_slack_ns,0.056641
+hdrm,hold_slack_ns,0.054375
 hdrm,max_delays_ns,8.333
 hdrm,period_ns,8.333
-hdrm,power_mw,50.9385
-hdrm,setup_slack_ns,0.058443
+hdrm,power_mw,48.3596
+hdrm,setup_slack_ns,0.191329
 hdrm,synth_cells,35100
 hdrm,timed_endpoints,19361
-hdrm,wire_length_um,1.77134e+06
+hdrm,wire_length_um,1.76805e+06
