@@ -58,3 +58,10 @@ against   = "mean"
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min    = 1.0
+
+# outline fixed at RTL freeze: 1,990.08 x 1,326.78 um, 1.5:1 at 53% starting
+# utilization of the one-lane scan-inserted netlist
+[[goal]]
+figure = "die_area_um2"
+min    = 2640397.0
+max    = 2640399.0
