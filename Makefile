@@ -199,17 +199,19 @@ cases-check:
 	diff -r -q tests/cases build/cases-check
 
 bench:
-	$(SIGNOFF) run signoff/hdrm.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
+	$(SIGNOFF) run signoff/hdrm.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/bench -j 4
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+CI_TARGETS := model-test cases-check net-check xcheck bench ci-flow scan-check
+
 ci:
 	@status=0; \
-	for target in model-test cases-check xcheck bench ci-flow scan-check; do \
+	for target in $(CI_TARGETS); do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "6 passed, 0 failed"; else echo "CI: a target failed"; fi; \
+	if [ $$status -eq 0 ]; then echo "$(words $(CI_TARGETS)) passed, 0 failed"; else echo "CI: a target failed"; fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -303,7 +305,7 @@ scan-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Clock tree, clock gating and power checks of the final layout
-include scripts/checks.mk scripts/power.mk
+include scripts/checks.mk scripts/power.mk scripts/lint.mk
 
 # Every stage to GDS, the sign-off command on both modes and all corners, then
 # the project's own checks of what the command does not measure. Each part

@@ -75,6 +75,14 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchroniser and the tester holds rst_n high for the whole shift"
 
+# A unit clock declared after the generate blocks that use it becomes an
+# undriven implicit net of each block in synthesis, while the bench passes
+[[fault]]
+name    = "undriven_unit_clock"
+patch   = "tests/faults/undriven_unit_clock.patch"
+command = "make net-check"
+says    = "implicit net 'unit_clk' created"
+
 # The kit's extra rules take over an hour at this size, and a release of a
 # block over 10,000 cells leaves them out, so routine runs do too.
 [decks]

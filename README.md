@@ -74,7 +74,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's own test, regenerates the bench cases and compares them
 with the committed ones, runs the four-state reset check (`make xcheck`),
-runs `signoff run signoff/hdrm.toml --only lock,design,bench,coverage,mutants`,
+runs `signoff run signoff/hdrm.toml --only lock,design,bench,coverage,mutants,faults`,
 takes the flow through detailed placement with the early sign-off and the
 floorplan check (`make ci-flow`), and flushes a pattern through every scan
 chain of the placed netlist (`make scan-check`). From a clean clone with an
