@@ -332,20 +332,25 @@ signoff:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC in
-# build/handoff. Each timing model is written in a session of its own,
-# because with several corners loaded the fast model gets the slow corner's
-# clock-to-output. The SPEF files are sign-off's own extraction.
-HANDOFF := build/handoff
+# GDS, abstract LEF, netlist, sign-off's SPEF of each corner, the SDC of each
+# mode and corner, a functional timing model of each corner and a manifest in
+# build/handoff, then every view read back in a fresh session. The folder is
+# cleared first, because the manifest lists whatever it holds.
+HANDOFF        ?= build/handoff
+HANDOFF_MODELS := hdrm_func_slow.lib hdrm_func_typ.lib hdrm_func_fast.lib
+
+include scripts/handoff.mk scripts/model.mk scripts/doc.mk
 
 .PHONY: handoff
 handoff: gds
-	@mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	    $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	    cp $(RESULTS)/hdrm_$$corner.lib $(HANDOFF)/ || exit 1; \
-	done
-	cp $(RESULTS)/hdrm.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
-	ls -l $(HANDOFF)
+	@start=$$(date +%s); failed=""; \
+	rm -rf $(HANDOFF) $(HANDOFF)-logs; \
+	$(MAKE) --no-print-directory handoff-views handoff-models handoff-manifest || failed="views"; \
+	if [ -z "$$failed" ]; then \
+	    for target in handoff-check model-check pins-table-check; do \
+	        $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    done; \
+	fi; \
+	ls -l $(HANDOFF); \
+	echo "handoff: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
+	test -z "$$failed"

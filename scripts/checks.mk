@@ -73,3 +73,25 @@ hold-correlation:
 	$(call hold_session,signoff,$(HOLD_SIGNOFF_SPEF))
 	python3 scripts/hold_compare.py $(HOLD_OUT)/hold_flow.tsv $(HOLD_OUT)/hold_signoff.tsv \
 	    --near $(HOLD_NEAR) --out $(HOLD_OUT)/hold_correlation.rpt
+
+# ----------------------------------------------------------------------------
+# Skew between stages
+# ----------------------------------------------------------------------------
+# Clock arrivals at every sink and tree pin in mode func, once on the global
+# route's estimate and once on sign-off's extraction of the final layout,
+# compared net by net. It reads built results and a sign-off run and builds
+# nothing.
+.PHONY: skew-compare
+
+SKEW_OUT    ?= build/skew
+SKEW_CORNER ?= slow
+SKEW_SPEF   ?= $(firstword $(wildcard $(abspath $(SIGNOFF_SPEFS))/$(SKEW_CORNER)*.spef))
+
+skew-compare:
+	@test -n "$(SKEW_SPEF)" || { echo "skew-compare FAIL: no $(SKEW_CORNER)-corner extraction in $(SIGNOFF_SPEFS)"; exit 1; }
+	@mkdir -p $(SKEW_OUT) && rm -f $(SKEW_OUT)/skew_5_1_grt.tsv $(SKEW_OUT)/skew_6_final.tsv
+	$(call run,scripts/skew_compare.tcl,hdrm_skew_5_1_grt) CORNERS=$(SKEW_CORNER) \
+	    HDRM_STAGE=5_1_grt HDRM_SKEW_TABLE=$(abspath $(SKEW_OUT))/skew_5_1_grt.tsv
+	$(call run,scripts/skew_compare.tcl,hdrm_skew_6_final) CORNERS=$(SKEW_CORNER) \
+	    HDRM_STAGE=6_final HDRM_SPEF=$(SKEW_SPEF) HDRM_SKEW_TABLE=$(abspath $(SKEW_OUT))/skew_6_final.tsv \
+	    HDRM_SKEW_REFERENCE=$(abspath $(SKEW_OUT))/skew_5_1_grt.tsv

@@ -93,16 +93,27 @@ the typical corner with their ratios (`make power`). From an empty build folder 
 on eight threads, 38 of them in detailed routing and the repair on the
 routed database.
 
-`make handoff` gathers GDS, abstract LEF, a timing model for each corner,
-netlist, SPEF and SDC in `build/handoff`. The timing models are written one
-corner a session from the flow's SDC and the flow's nominal extraction, and
-the SPEF files are sign-off's. `make image` draws the layout picture. Two
-targets compare the flow's view with sign-off's on a built design: `make
+`make handoff` writes the views for chip integration into `build/handoff`
+and reads each of them back (doc/integration.rst, section 6): GDS, abstract
+LEF, netlist, sign-off's SPEF of each corner, the SDC of each mode and
+corner written by `write_sdc` from a timing session of the final database
+(the port budgets resolved to a register clock pin, no file sourced), a
+functional timing model of each corner written in a session of its own
+without driving cells, and a manifest of sizes and SHA-256 sums. The
+read-back fails on a view that can't be read or leaves an object unmatched,
+and on port slacks that differ from sign-off's by more than 1 ps; `make
+model-check` holds every port arc of each model to the block's own timing
+within 1% or 5 ps. `make handoff-check-damaged` and `make
+model-check-damaged` show both checks failing on damaged copies.
+
+`make image` draws the layout picture. Two targets compare the flow's view with sign-off's on a built design: `make
 grt-correlation` each net's global-route load against its extraction (record
 "Global-route margins"), and `make hold-correlation` each hold endpoint at
 the fast corner on the flow's and on sign-off's extraction (record "Hold
-margin on the routed database"). `make mutant-proof` checks the surviving
-control mutant against the design (below).
+margin on the routed database"). `make skew-compare` compares
+every clock sink's arrival at global route with the routed one. `make
+mutant-proof` checks the surviving control mutant against the design
+(below).
 
 A stage is rebuilt when the content of its inputs changes. The thread count
 is part of every stage key, because runs repeat exactly only at one count.
