@@ -119,3 +119,49 @@ fp2 and fp3 are trial runs to global route, and lane1-2 is the
 |     | so the interpolator filled 70% of   |          |                                        |                            |
 |     | them, not the stated 64%.           |          |                                        |                            |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+
+3. Sign-off review
+==================
+
+The signed-off block, its hand-off and its records were reviewed once more
+before release 1.0, against the requirements' deliverables and sign-off
+rules. Each finding below was shown on the repository as it stood after run
+lane1-2. Release-1 is the ``make signoff`` run from a clean clone that made
+the release set (run table).
+
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| No. | Failing case                        | Severity | Fix                                    | Covered by                 |
++=====+=====================================+==========+========================================+============================+
+| R17 | The hand-off SDC files were the     | major    | Each mode's SDC is written at each     | ``make handoff`` in        |
+|     | project's constraints, which source |          | corner by ``write_sdc`` from a timing  | release-1: every hand-off  |
+|     | the sign-off command's helper from  |          | session of the final database with the | SDC read with the netlist  |
+|     | its installed path. A chip-level    |          | mode's constraints and sign-off's      | and SPEF alone, every      |
+|     | timing session with the hand-off    |          | parasitics. The port budgets resolve   | object matched, port slack |
+|     | folder and the kit alone stopped at |          | to a register clock pin of the block   | equal to sign-off's        |
+|     | the ``source`` line.                |          | (``-reference_pin``).                  |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R18 | The Liberty models came from the    | medium   | One functional model per corner, each  | ``make model-check`` in    |
+|     | flow's nominal extraction and the   |          | in a session of its own, from the      | release-1: every port arc  |
+|     | flow's SDC, which leaves the test   |          | functional constraints and sign-off's  | against block-level timing |
+|     | pins free, so shift and bypass arcs |          | parasitics, with no driving cell on    | of the same corner         |
+|     | were mixed into the functional      |          | the ports.                             |                            |
+|     | model.                              |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R19 | The run records gave slacks but no  | minor    | The release record quotes the worst    | Record "Release 1.0"       |
+|     | path, so what limits the block was  |          | setup, hold and port paths and the     |                            |
+|     | not on record.                      |          | earliest and latest clock sinks.       |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R20 | The kit's extra DRC rules had not   | medium   | They run once on the release layout    | Record "Release 1.0",      |
+|     | been run on the one-lane layout.    |          | with a configuration of their own.     | section "Extra DRC rules"  |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R21 | A unit clock declared after the     | medium   | ``make net-check`` in CI fails on an   | CI, and the sign-off fault |
+|     | generate blocks that use it passed  |          | implicit net or an undriven net bit in | ``undriven_unit_clock``    |
+|     | the RTL bench, while synthesis left |          | the elaborated RTL.                    | (the faulty unit as a      |
+|     | 1,699 register clock pins without a |          |                                        | patch to a copy)           |
+|     | clock. CI did not see it.           |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R22 | Slow-corner skew rose from 0.399 ns | minor    | None for 1.0. The release record says  | Record "Release 1.0",      |
+|     | at global route to 0.544 ns routed, |          | where the 0.145 ns came from and what  | section "Skew after        |
+|     | 56 ps inside the 0.6 ns limit, with |          | would recover it.                      | routing"                   |
+|     | no account of the cause.            |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
