@@ -19,10 +19,11 @@ in the final netlist, 4,139 flip-flops, all of them on scan chains. It runs
 from the single clock ``clk`` at 120 MHz (8.333 ns). Its ports and their
 meaning are given in the interface document, section 1.
 
-Every figure in these notes comes from run lane1-2 (``make signoff`` at
-commit ``5b9deff`` in a fresh clone, SIGNOFF PASS) unless it names another
-source. Figures marked as measured were taken on the build of that run by the
-script named with them.
+Every figure in these notes comes from run release-1 (``make signoff`` at
+commit ``5fe0216`` in a fresh clone, SIGNOFF PASS, then ``make handoff`` and
+the release run) unless it names another source. Its final database is byte
+for byte that of the earlier run lane1-2. Figures marked as measured were
+taken on the lane1-2 build by the script named with them.
 
 1.1 Outline
 -----------
@@ -107,7 +108,7 @@ pins on TopMetal1 only, in upright straps that run the height of the supply
 ring. Each net has 51 straps of 3.2 um on a pitch of 37.8 um, and the two
 upright sides of its ring loop, which are 5 um wide. A ``VSS`` strap lies
 3.2 um west of each ``VDD`` strap. The table gives the shapes as the hand-off
-LEF of run lane1-2 holds them. Positions are strap centres.
+LEF of run release-1 holds them. Positions are strap centres.
 
 +-------------------+-------+------------+------------+--------------------------+----------------------+
 | Shapes            | Count | Width (um) | Pitch (um) | x of centres (um)        | y span (um)          |
@@ -171,7 +172,7 @@ the six SRAM clock pins and 4,139 register clock pins, 4,088 of them behind
 the 214 clock gates (specification, section 9.3). The same tree serves the
 functional mode and scan shift.
 
-The clock figures of run lane1-2 (``make clock-check``) are given in the
+The clock figures of run release-1 (``make clock-check``) are given in the
 table below. Insertion delay is the latest arrival at any sink after the
 ``clk`` pin, and skew is the spread of the late arrivals over all sinks. The
 mean register arrival is the mean over the register clock pins of the
@@ -275,7 +276,7 @@ function.
 
 The block has ten scan chains of 4,139 flip-flops in all, stitched in
 placement order. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
-table gives the chain lengths of the final netlist. In run lane1-2
+table gives the chain lengths of the final netlist. In run release-1
 ``make scan-check`` flushed a pattern through every chain of that netlist.
 
 +----------------------+-------------------+---------------------+
@@ -300,7 +301,8 @@ inputs low.
 database and sign-off's run, and then reads each back in a fresh session. The
 GDS and the LEF are read with the kit's views, and the netlist with each
 corner's SPEF and each mode's SDC in OpenSTA. The release set was made by run
-release-1 of the run table. The table gives the views.
+release-1 of the run table, at commit ``5fe0216``. The table gives the
+views.
 
 +-------------------------------+-------+---------+------------------------------------------------+
 | File                          | Mode  | Corner  | Made by                                        |
@@ -375,7 +377,7 @@ every ``A_DOUT`` over its limit.
 
 The power of the three bench workloads at 120 MHz was measured by sign-off
 on the final netlist with extracted parasitics, from each workload's own
-gate-level run (record "Loei-HDRM standard-cell power", run lane1-2). Full
+gate-level run (record "Loei-HDRM standard-cell power", run release-1). Full
 load merges every pixel, low light has 86% of its pixels below
 ``LOW_LEVEL``, and idle is vertical blanking with the clock running. The
 table gives the totals and the SRAMs' part, which is the macro group of the
@@ -419,10 +421,9 @@ The items below were not checked on the block or are left to the chip.
 - The GDS has no metal fill, and the kit's density rules were not checked on
   the block.
 - DRC and LVS treat the SRAM macros as black boxes, which are the kit's own.
-- The kit's extra DRC rules are left out of routine sign-off for a block of
-  over 10,000 cells. They were run once on the release layout with a
-  configuration of their own, and the result is in the run record
-  "Release 1.0".
+  The kit's extra DRC rules, which routine sign-off leaves out for a block of
+  over 10,000 cells, ran once on the release layout and found no marker
+  (run record "Release 1.0").
 - The timing models are functional only and were not checked against the
   shift mode. Shift timing at chip level takes the netlist with the SPEF and
   the shift SDC.

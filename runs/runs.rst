@@ -74,6 +74,10 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 | lane1-2    | GDS, sign-off    | +0.191   | 0.000    | +0.054   | 0        | 0     | 670,482     | First pass at one    |
 |            |                  |          |          |          |          |       |             | lane                 |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| release-1  | GDS, sign-off,   | +0.191   | 0.000    | +0.054   | 0        | 0     | 670,482     | Release 1.0          |
+|            | hand-off,        |          |          |          |          |       |             |                      |
+|            | release          |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -93,7 +97,10 @@ global route of the placed design), fp4 to fp6 a second gate level for each
 unit, and fp7 to fp10 the cells of the clock tree ahead of the gates, of
 which fp10 is the one adopted. Their hold column is the fast corner with
 global-route parasitics. Runs lane1-1 and lane1-2 are ``make signoff`` in a
-fresh clone with an empty build folder, and lane1-2 gave SIGNOFF PASS. The sign-off figures of the last
+fresh clone with an empty build folder, and lane1-2 gave SIGNOFF PASS.
+Run release-1 is the release run: ``make signoff``, ``make handoff`` and
+``signoff run --release`` on one build from a fresh clone, whose database is
+byte for byte lane1-2's. Its DRC column includes the kit's extra rules. The sign-off figures of the last
 such run are in ``runs/signoff.csv``, which ``signoff run --record`` writes,
 and earlier runs' figures are in that file's history.
 
