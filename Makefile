@@ -6,13 +6,14 @@
 # Runs repeat exactly only at one thread count, and every stage key holds it
 NUM_CORES     ?= 8
 BUILD_DIR     ?= build/flow
+FLOW_VARIANT  ?= base
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_HOME     ?= /opt/orfs/flow
 SIGNOFF       ?= signoff
 
 ROOT     := $(CURDIR)
 WORK     := $(abspath $(BUILD_DIR))
-RESULTS  := $(WORK)/results/ihp-sg13g2/hdrm/base
+RESULTS  := $(WORK)/results/ihp-sg13g2/hdrm/$(FLOW_VARIANT)
 STAMPS   := $(WORK)/stamps
 KIT      := $(WORK)/kit
 RUNS     := runs
@@ -20,7 +21,7 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk HDRM_ROOT=$(ROOT) HDRM_KIT=$(KIT) WORK_HOME=$(WORK) \
-       NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
+       NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" FLOW_VARIANT=$(FLOW_VARIANT)
 
 # An own script in the flow's environment: $(call run,SCRIPT,LOG)
 run = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
@@ -126,6 +127,31 @@ gds: final
 	    $(ORFS) do-gds)
 
 # ----------------------------------------------------------------------------
+# Margin ECO
+# ----------------------------------------------------------------------------
+# Clock balance, weak drivers and hold on the released database, with
+# sign-off's parasitics of the base, as a flow variant of its own. The base
+# stages above stay as they are and still build release 1.0.
+include eco/margin.mk
+
+MARGIN_RESULTS := $(WORK)/results/ihp-sg13g2/hdrm/margin
+MARGIN_SIGNOFF ?= build/signoff/hdrm-margin
+BASE_SPEFS      = $(addprefix $(abspath $(SIGNOFF_OUT))/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
+MARGIN_INPUTS   = eco/margin.mk eco/margin.tcl $(BASE_SPEFS)
+
+.PHONY: margin
+margin: gds
+	@for spef in $(BASE_SPEFS); do \
+	    test -f $$spef || { echo "margin FAIL: $$spef not found, so the base needs its sign-off run first"; exit 1; }; \
+	done
+	$(call stage,margin,$(call key,margin,$(MARGIN_INPUTS),gds),$(MARGIN_RESULTS)/6_final.gds,\
+	    mkdir -p $(MARGIN_RESULTS) && cp $(RESULTS)/5_route.sdc $(MARGIN_RESULTS)/5_route.sdc && \
+	    $(ORFS) FLOW_VARIANT=margin run RUN_SCRIPT=$(ROOT)/eco/margin.tcl RUN_LOG_NAME_STEM=5_4_margin \
+	        HDRM_BASE_RESULTS=$(RESULTS) HDRM_SIGNOFF_SPEFS=$(abspath $(SIGNOFF_OUT))/parasitics && \
+	    $(ORFS) FLOW_VARIANT=margin do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	    $(ORFS) FLOW_VARIANT=margin do-gds)
+
+# ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 reports: place
@@ -140,9 +166,13 @@ check-flow: place
 	    $(call run,flow/checks.tcl,hdrm_checks_$$(basename $$sdc .sdc)) HDRM_CHECK_SDC=$$sdc || exit 1; \
 	done
 
+# The floorplan figures come from the base stages. HDRM_CHECK_ODB holds a
+# later database, such as the ECO's, to the same plan.
+HDRM_CHECK_ODB ?= $(WORK)/results/ihp-sg13g2/hdrm/base/3_place.odb
+
 check-floorplan:
-	$(call run,flow/report_floorplan.tcl,hdrm_floorplan_report)
-	$(call run,scripts/check_floorplan.tcl,hdrm_check_floorplan)
+	$(call run,flow/report_floorplan.tcl,hdrm_floorplan_report) FLOW_VARIANT=base
+	$(call run,scripts/check_floorplan.tcl,hdrm_check_floorplan) FLOW_VARIANT=base HDRM_CHECK_ODB=$(abspath $(HDRM_CHECK_ODB))
 
 # Clock tree and routed timing, one corner a session
 clock-report: grt
@@ -294,12 +324,14 @@ mutant-proof:
 # ----------------------------------------------------------------------------
 # Flush of every chain, in the placed netlist for CI and in the final one
 # for sign-off (SCAN_STAGE=6_final)
-SCAN_STAGE ?= 3_place
+SCAN_STAGE  ?= 3_place
+SCAN_CHAINS ?= $(RESULTS)/hdrm_scan_chains.txt
+SCAN_OUT    ?= build/scan/$(SCAN_STAGE)
 
 .PHONY: scan-check
 scan-check:
 	python3 scripts/scan_flush.py --odb $(RESULTS)/$(SCAN_STAGE).odb \
-	    --chains $(RESULTS)/hdrm_scan_chains.txt --out build/scan/$(SCAN_STAGE) --threads 4
+	    --chains $(SCAN_CHAINS) --out $(SCAN_OUT) --threads 4
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -315,6 +347,19 @@ include scripts/checks.mk scripts/power.mk scripts/lint.mk
 SIGNOFF_OUT ?= build/signoff/hdrm
 OWN_CHECKS  := clock-check gating-check xcheck check-floorplan power
 
+# The ECO's own checks: its clock targets, and the scan flush, gating,
+# floorplan and power checks on its netlist. The RTL's four-state check
+# serves both.
+MARGIN_CHECKS := clock-check gating-check check-floorplan power scan-check
+MARGIN_VARS    = FLOW_VARIANT=margin SIGNOFF_OUT=$(MARGIN_SIGNOFF) CLOCK_SKEW_LIMITS="$(MARGIN_SKEW_LIMITS)" \
+                 HDRM_CHECK_ODB=$(MARGIN_RESULTS)/6_final.odb SCAN_STAGE=6_final SCAN_CHAINS=$(RESULTS)/hdrm_scan_chains.txt \
+                 SCAN_OUT=build/scan/margin POWER_CONFIG=signoff/hdrm_margin.toml POWER_OUT=build/signoff/power-margin \
+                 POWER_REPORT=$(RUNS)/power_margin.rst POWER_REFERENCE=build/signoff/power
+
+# Skew bounds of the ECO at each corner: its target at the slow corner, and
+# release 1.0's figures at the others
+MARGIN_SKEW_LIMITS := slow=0.450 typ=0.344 fast=0.222
+
 .PHONY: signoff
 signoff:
 	@start=$$(date +%s); failed=""; \
@@ -324,6 +369,14 @@ signoff:
 	    $(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final || failed="$$failed scan-check"; \
 	    for target in $(OWN_CHECKS); do \
 	        $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    done; \
+	    $(MAKE) --no-print-directory margin || failed="$$failed margin"; \
+	fi; \
+	if [ -z "$$failed" ] || ! echo "$$failed" | grep -q -e gds -e margin; then \
+	    $(SIGNOFF) run signoff/hdrm_margin.toml -D results=$(MARGIN_RESULTS) -D base=$(RESULTS) \
+	        -j $(NUM_CORES) --out $(MARGIN_SIGNOFF) --record || failed="$$failed margin-signoff-run"; \
+	    for target in $(MARGIN_CHECKS); do \
+	        $(MAKE) --no-print-directory $$target $(MARGIN_VARS) || failed="$$failed margin-$$target"; \
 	    done; \
 	fi; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
@@ -336,13 +389,16 @@ signoff:
 # mode and corner, a functional timing model of each corner and a manifest in
 # build/handoff, then every view read back in a fresh session. The folder is
 # cleared first, because the manifest lists whatever it holds.
-HANDOFF        ?= build/handoff
-HANDOFF_MODELS := hdrm_func_slow.lib hdrm_func_typ.lib hdrm_func_fast.lib
+# Release 1.1 hands off the ECO's database with its own sign-off run.
+HANDOFF         ?= build/handoff
+HANDOFF_MODELS  := hdrm_func_slow.lib hdrm_func_typ.lib hdrm_func_fast.lib
+HANDOFF_RESULTS ?= $(MARGIN_RESULTS)
+HANDOFF_SIGNOFF ?= $(MARGIN_SIGNOFF)
 
 include scripts/handoff.mk scripts/model.mk scripts/doc.mk
 
 .PHONY: handoff
-handoff: gds
+handoff: margin
 	@start=$$(date +%s); failed=""; \
 	rm -rf $(HANDOFF) $(HANDOFF)-logs; \
 	$(MAKE) --no-print-directory handoff-views handoff-models handoff-manifest || failed="views"; \

@@ -6,7 +6,7 @@
 source $::env(HDRM_FLOW)/setup.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(HDRM_CHECK_ODB)
 set block [ord::get_db_block]
 
 set failures 0

@@ -9,6 +9,9 @@ CLOCK_CORNERS ?= slow typ fast
 CLOCK_MODES   ?= func shift
 SIGNOFF_SPEFS ?= $(or $(SIGNOFF_OUT),build/signoff/hdrm)/parasitics
 
+# Skew bound at each corner, the specification's unless an ECO tightens it
+CLOCK_SKEW_LIMITS ?= slow=0.6 typ=0.6 fast=0.6
+
 # The checks read the final database as it stands and build nothing, so that
 # they never start a stage under a running sign-off; make signoff builds the
 # database first.
@@ -28,10 +31,16 @@ clock-check:
 	        echo "clock-check FAIL: no sign-off extraction for the $$corner corner in $(SIGNOFF_SPEFS)"; \
 	        status=1; continue; \
 	    fi; \
-	    echo "clock-check: $$corner corner, parasitics from $$spef"; \
+	    limit=$$(echo "$(CLOCK_SKEW_LIMITS)" | tr ' ' '\n' | sed -n "s/^$$corner=//p"); \
+	    if [ -z "$$limit" ]; then \
+	        echo "clock-check FAIL: no skew bound for the $$corner corner in '$(CLOCK_SKEW_LIMITS)'"; \
+	        status=1; continue; \
+	    fi; \
+	    echo "clock-check: $$corner corner, parasitics from $$spef, skew bound $$limit ns"; \
 	    for mode in $(CLOCK_MODES); do \
 	        $(call run,scripts/clock_report.tcl,hdrm_clock_check_$${mode}_$$corner) \
-	            CORNERS=$$corner HDRM_STAGE=6_final HDRM_MODE=$$mode HDRM_SPEF=$$spef || status=1; \
+	            CORNERS=$$corner HDRM_STAGE=6_final HDRM_MODE=$$mode HDRM_SPEF=$$spef \
+	            HDRM_SKEW_LIMIT=$$limit || status=1; \
 	    done; \
 	done; \
 	echo "clock-check: exit $$status"; exit $$status

@@ -13,8 +13,14 @@ set stage [expr {[info exists ::env(HDRM_STAGE)] ? $::env(HDRM_STAGE) : "5_1_grt
 set mode  [expr {[info exists ::env(HDRM_MODE)] ? $::env(HDRM_MODE) : "flow"}]
 set spef  [expr {[info exists ::env(HDRM_SPEF)] ? $::env(HDRM_SPEF) : ""}]
 
-set insertion_limit 2.7
-set skew_limit      0.6
+# The specification's limits, or a tighter bound of an ECO
+set insertion_limit [expr {[info exists ::env(HDRM_INSERTION_LIMIT)] ? $::env(HDRM_INSERTION_LIMIT) : 2.7}]
+set skew_limit      [expr {[info exists ::env(HDRM_SKEW_LIMIT)] ? $::env(HDRM_SKEW_LIMIT) : 0.6}]
+foreach limit [list $insertion_limit $skew_limit] {
+    if {![string is double -strict $limit] || $limit <= 0.0} {
+        utl::error FLW 977 "Clock limit '$limit' is not a positive number."
+    }
+}
 
 set mode_sdcs {
     func  constraints/func.sdc

@@ -8,7 +8,9 @@ RUNS          ?= runs
 POWER_CASES   := workload lowlight idle
 POWER_CORNERS := typ_1p20V_25C slow_1p08V_125C
 POWER_OUT     ?= build/signoff/power
-POWER_REPORT  := $(RUNS)/power.rst
+POWER_REPORT  ?= $(RUNS)/power.rst
+POWER_CONFIG  ?= signoff/hdrm.toml
+POWER_REFERENCE ?=
 
 .PHONY: power
 
@@ -24,7 +26,7 @@ power:
 	    pids=""; \
 	    for corner in $(POWER_CORNERS); do \
 	        echo "power: case $$case, corner $$corner"; \
-	        $(SIGNOFF) run signoff/hdrm.toml --only power -D power_case=$$case \
+	        $(SIGNOFF) run $(POWER_CONFIG) --only power -D power_case=$$case \
 	            -D power_corner=$$corner -D results=$(RESULTS) \
 	            --out $(POWER_OUT)-$$corner-$$case -j 2 \
 	            > $(POWER_OUT)-$$corner-$$case.log 2>&1 & \
@@ -36,5 +38,6 @@ power:
 	    done; \
 	done; \
 	python3 scripts/power_ratios.py --out $(POWER_OUT) $(addprefix --corner ,$(POWER_CORNERS)) \
-	    --results $(RESULTS) --report $(POWER_REPORT) || status=1; \
+	    --results $(RESULTS) --report $(POWER_REPORT) --config $(POWER_CONFIG) \
+	    $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) || status=1; \
 	exit $$status

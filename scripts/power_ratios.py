@@ -228,6 +228,10 @@ def main(argv):
     parser.add_argument("--results", required=True,
                         help="flow result folder that the runs judged (-D results)")
     parser.add_argument("--report", help="reStructuredText summary to write")
+    parser.add_argument("--config", default="signoff/hdrm.toml",
+                        help="sign-off configuration that the runs used")
+    parser.add_argument("--reference",
+                        help="--out of earlier runs of the same cases, to give the change from them")
     options = parser.parse_args(argv)
     corners = list(dict.fromkeys(options.corner))
 
@@ -245,6 +249,17 @@ def main(argv):
                 runs[corner_name, name] = run
             except InputError as error:
                 errors.append(str(error))
+    reference = {}
+    if options.reference:
+        for corner_name in corners:
+            for name, case, _, _ in WORKLOADS:
+                folder = "%s-%s-%s" % (options.reference, corner_name, case)
+                try:
+                    run = read_run(folder, case, corner_name)
+                    run["cell_mw"] = standard_cell_mw(run)
+                    reference[corner_name, name] = run
+                except InputError as error:
+                    errors.append("reference %s" % error)
     conditions = {}
     for corner_name in corners:
         try:
@@ -333,6 +348,21 @@ def main(argv):
                     "Sequential (mW)", "Combinational (mW)", "Leakage (mW)",
                     "Standard cell (mW)"]
 
+    change_header = ["Corner", "Workload", "Reference total (mW)", "Total (mW)",
+                     "Reference standard cell (mW)", "Standard cell (mW)", "Change (%)"]
+    change_rows = []
+    for corner_name in corners:
+        for name, _, _, _ in WORKLOADS:
+            if (corner_name, name) not in reference:
+                continue
+            before = reference[corner_name, name]
+            after = runs[corner_name, name]
+            change_rows.append([corner_name, name,
+                                "%.3f" % before["figures"]["power_mw"],
+                                "%.3f" % after["figures"]["power_mw"],
+                                "%.3f" % before["cell_mw"], "%.3f" % after["cell_mw"],
+                                "%+.2f" % (100 * (after["cell_mw"] / before["cell_mw"] - 1))])
+
     ratio_header = ["Ratio", "Standard-cell power", "Limit", "Result"]
     ratio_tables = {}
     for corner_name, name, ratio, limit, met in results:
@@ -346,6 +376,9 @@ def main(argv):
     print()
     print(rst_table(power_header, power_rows))
     print()
+    if change_rows:
+        print(rst_table(change_header, change_rows))
+        print()
     for corner_name in corners:
         print("Corner %s" % corner_name)
         print(rst_table(ratio_header, ratio_tables[corner_name]))
@@ -363,11 +396,12 @@ def main(argv):
             "corners": (corner_header, corner_rows),
             "activity": (activity_header, activity_rows),
             "power": (power_header, power_rows),
+            "change": (change_header, change_rows),
             "ratios": {corner_name: (ratio_header, ratio_tables[corner_name])
                        for corner_name in corners},
         }
         write_report(Path(options.report), runs, corners, folders, database, tables,
-                     errors, missed)
+                     errors, missed, options.config, options.reference)
 
     if errors:
         return 2
@@ -378,9 +412,10 @@ def main(argv):
     return 0
 
 
-def write_report(path, runs, corners, folders, database, tables, errors, missed):
+def write_report(path, runs, corners, folders, database, tables, errors, missed,
+                 config="signoff/hdrm.toml", reference=None):
     first = runs[corners[0], "full"]
-    commands = ["signoff run signoff/hdrm.toml --only power -D power_case=%s"
+    commands = ["signoff run " + config + " --only power -D power_case=%s"
                 " -D power_corner=%s -D results=%s --out %s -j 2"
                 % (case, corner_name, database["path"].parent, folders[corner_name, name])
                 for corner_name in corners
@@ -444,6 +479,10 @@ def write_report(path, runs, corners, folders, database, tables, errors, missed)
     paragraph("The power groups of each corner and workload are given in the following "
               "table. Leakage covers every instance, macros included.")
     table(*tables["power"])
+    if tables["change"][1]:
+        paragraph("The change of each workload's power from the runs in %s, on the same "
+                  "cases, is given in the following table." % reference)
+        table(*tables["change"])
 
     # Ratios
     heading("4. Ratios")
