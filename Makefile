@@ -189,10 +189,11 @@ grt-correlation:
 early: place
 	$(SIGNOFF) run signoff/hdrm.toml --early $(RESULTS)/3_place.odb
 
-# Final layout for the README, as a palette PNG of about 150 kB
-image: final
+# Released layout for the README, as a palette PNG of about 150 kB. Since
+# release 1.1 that is the ECO's.
+image: margin
 	@mkdir -p $(RUNS)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=hdrm_image \
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=hdrm_image FLOW_VARIANT=margin \
 	    OPENROAD_ARGS="-no_init -gui -threads $(NUM_CORES)" HDRM_IMAGE_STAGE=6_final \
 	    HDRM_IMAGE=$(WORK)/hdrm_final_rgba.png
 	python3 flow/png_palette.py $(WORK)/hdrm_final_rgba.png $(RUNS)/hdrm_final.png
@@ -354,7 +355,8 @@ MARGIN_CHECKS := clock-check gating-check check-floorplan power scan-check
 MARGIN_VARS    = FLOW_VARIANT=margin SIGNOFF_OUT=$(MARGIN_SIGNOFF) CLOCK_SKEW_LIMITS="$(MARGIN_SKEW_LIMITS)" \
                  HDRM_CHECK_ODB=$(MARGIN_RESULTS)/6_final.odb SCAN_STAGE=6_final SCAN_CHAINS=$(RESULTS)/hdrm_scan_chains.txt \
                  SCAN_OUT=build/scan/margin POWER_CONFIG=signoff/hdrm_margin.toml POWER_OUT=build/signoff/power-margin \
-                 POWER_REPORT=$(RUNS)/power_margin.rst POWER_REFERENCE=build/signoff/power
+                 POWER_REPORT=$(RUNS)/power_margin.rst POWER_REFERENCE=build/signoff/power \
+                 POWER_TITLE="Loei-HDRM standard-cell power, release 1.1"
 
 # Skew bounds of the ECO at each corner: its target at the slow corner, and
 # release 1.0's figures at the others

@@ -11,6 +11,7 @@ POWER_OUT     ?= build/signoff/power
 POWER_REPORT  ?= $(RUNS)/power.rst
 POWER_CONFIG  ?= signoff/hdrm.toml
 POWER_REFERENCE ?=
+POWER_TITLE     ?= Loei-HDRM standard-cell power
 
 .PHONY: power
 
@@ -38,6 +39,6 @@ power:
 	    done; \
 	done; \
 	python3 scripts/power_ratios.py --out $(POWER_OUT) $(addprefix --corner ,$(POWER_CORNERS)) \
-	    --results $(RESULTS) --report $(POWER_REPORT) --config $(POWER_CONFIG) \
+	    --results $(RESULTS) --report $(POWER_REPORT) --config $(POWER_CONFIG) --title "$(POWER_TITLE)" \
 	    $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) || status=1; \
 	exit $$status
