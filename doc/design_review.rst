@@ -165,3 +165,56 @@ the release set (run table).
 |     | 56 ps inside the 0.6 ns limit, with |          | would recover it.                      | routing"                   |
 |     | no account of the cause.            |          |                                        |                            |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+
+4. Release 1.0 review
+=====================
+
+Release 1.0 was read once more for margin before tape-out. Sign-off had
+passed it, but three figures stood close to what the chip's routing over the
+block could take away, and one interface case rested on long internal wires.
+Each finding below was shown on the release-1 database. Release-2 is the
+``make signoff`` run from a clean clone that made release 1.1, whose timing
+ECO on the release 1.0 database (``eco/margin.tcl``) carries the fixes (run
+table).
+
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| No. | Failing case                        | Severity | Fix                                    | Covered by                 |
++=====+=====================================+==========+========================================+============================+
+| R23 | The worst setup path (+0.191 ns,    | medium   | The ECO gives every register on a path | Release-2: ``signoff``     |
+|     | slow corner) starts at a            |          | short of its 0.4 ns setup margin whose | slack and ``frozen``       |
+|     | single-strength scan flop that      |          | output slews beyond 1.0 ns the         | (sizes only in logic),     |
+|     | drives 217 fF at 1.365 ns of slew.  |          | double-strength twin. Only the row     | record "Release 1.1",      |
+|     | Placement repair works only on      |          | parity flop qualified. Its path now    | section 4.1                |
+|     | violations (margin 0 at placement   |          | has +0.799 ns, and the worst setup     |                            |
+|     | and after the tree, 0.2 ns on the   |          | path of the block +0.517 ns.           |                            |
+|     | global-route estimate), and the     |          |                                        |                            |
+|     | routed repair read +0.474 ns on the |          |                                        |                            |
+|     | flow's nominal extraction, so       |          |                                        |                            |
+|     | nothing sized it. 129 data nets     |          |                                        |                            |
+|     | slew beyond 1.0 ns at their driver  |          |                                        |                            |
+|     | at the slow corner.                 |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R24 | Hold at the fast corner was         | medium   | The ECO repairs hold in both modes on  | Release-2: ``signoff``     |
+|     | +0.054 ns as sign-off reads it,     |          | sign-off's fast-corner parasitics to   | slack, record "Release     |
+|     | while the routed repair worked to   |          | 0.13 ns, routes the changed nets, then | 1.1", section 4.2          |
+|     | 0.1 ns on the flow's extraction.    |          | extracts the routed round as sign-off  |                            |
+|     |                                     |          | does and puts a delay cell at each pin |                            |
+|     |                                     |          | still under 0.115 ns.                  |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R25 | Slow-corner skew of 0.544 ns left   | major    | The ECO balances the tree by sizing:   | Release-2: ``make          |
+|     | 56 ps of the 0.6 ns that the        |          | each round slows the topmost early     | clock-check`` against the  |
+|     | neighbours' budgets assume of the   |          | subtrees by the weaker size of their   | ECO's bounds, ``signoff``  |
+|     | shared tree.                        |          | driving buffer that brings them inside |                            |
+|     |                                     |          | a 0.40 ns goal. Two H-tree buffers     | slack for hold into the    |
+|     |                                     |          | were resized. Hold into the slowed     | slowed sinks, record       |
+|     |                                     |          | sinks is repaired with the rest.       | "Release 1.1", section 4.3 |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+| R26 | The ``in_sof`` register stands      | minor    | None in the ECO, which keeps the       | Record "Release 1.1",      |
+|     | 1.27 mm from its west pin behind a  |          | placement. Listed as open for the next | section 4.4                |
+|     | hold delay cell that drives 147 fF, |          | base-layer revision.                   |                            |
+|     | and the worst output register       |          |                                        |                            |
+|     | 450 um from its east pin at single  |          |                                        |                            |
+|     | strength. Port slacks are +2.3 and  |          |                                        |                            |
+|     | +2.5 ns, so the interface rests on  |          |                                        |                            |
+|     | long internal wires.                |          |                                        |                            |
++-----+-------------------------------------+----------+----------------------------------------+----------------------------+

@@ -15,15 +15,18 @@ takes the large and the small photodiode sample of each pixel from the
 column-readout aggregator on its west edge and sends one merged 20-bit pixel
 a cycle to the output formatter on its east edge. It is one flat hardened
 level in IHP SG13G2 with 33,265 logic cells, six single-port SRAM macros and,
-in the final netlist, 4,139 flip-flops, all of them on scan chains. It runs
+in the final netlist, 4,139 flip-flops, all of them on scan chains. Release
+1.1 is release 1.0 with a timing ECO on its routed database, which sized
+three cells and added 384 delay cells without moving any
+other. It runs
 from the single clock ``clk`` at 120 MHz (8.333 ns). Its ports and their
 meaning are given in the interface document, section 1.
 
-Every figure in these notes comes from run release-1 (``make signoff`` at
-commit ``5fe0216`` in a fresh clone, SIGNOFF PASS, then ``make handoff`` and
-the release run) unless it names another source. Its final database is byte
-for byte that of the earlier run lane1-2. Figures marked as measured were
-taken on the lane1-2 build by the script named with them.
+Every figure in these notes comes from run release-2 (``make signoff`` at
+commit ``3ba8315`` in a fresh clone, SIGNOFF PASS on release 1.0 and on the
+ECO, then ``make handoff`` and the release run) on the ECO's database unless
+it names another source. Figures marked as measured were taken by the script
+named with them, on the lane1-2 build where they did not change since.
 
 1.1 Outline
 -----------
@@ -108,7 +111,7 @@ pins on TopMetal1 only, in upright straps that run the height of the supply
 ring. Each net has 51 straps of 3.2 um on a pitch of 37.8 um, and the two
 upright sides of its ring loop, which are 5 um wide. A ``VSS`` strap lies
 3.2 um west of each ``VDD`` strap. The table gives the shapes as the hand-off
-LEF of run release-1 holds them. Positions are strap centres.
+LEF of run release-2 holds them. Positions are strap centres.
 
 +-------------------+-------+------------+------------+--------------------------+----------------------+
 | Shapes            | Count | Width (um) | Pitch (um) | x of centres (um)        | y span (um)          |
@@ -172,33 +175,35 @@ the six SRAM clock pins and 4,139 register clock pins, 4,088 of them behind
 the 214 clock gates (specification, section 9.3). The same tree serves the
 functional mode and scan shift.
 
-The clock figures of run release-1 (``make clock-check``) are given in the
+The clock figures of run release-2 (``make clock-check``) are given in the
 table below. Insertion delay is the latest arrival at any sink after the
 ``clk`` pin, and skew is the spread of the late arrivals over all sinks. The
 mean register arrival is the mean over the register clock pins of the
 midpoint between early and late arrival, and the port budgets count from it
 (section 4.2). The pin load is the total capacitance on the ``clk`` net, the
-buffer's input and the wire. It was measured on the lane1-2 build with
-sign-off's extraction by ``scripts/clock_pin_load.tcl``
-(``make clock-pin-load``).
+buffer's input and the wire. It was measured with sign-off's extraction by
+``scripts/clock_pin_load.tcl`` (``make clock-pin-load``) and is the same on
+the ECO's database as on release 1.0's.
 
 +-----------------+-----------------+-----------+---------------------+-------------------+
 | Corner          | Insertion delay | Skew (ns) | Mean register       | Pin load (fF)     |
 |                 | (ns)            |           | arrival (ns)        |                   |
 +=================+=================+===========+=====================+===================+
-| slow_1p08V_125C | 2.236           | 0.544     | 1.887               | 21.0              |
+| slow_1p08V_125C | 2.202           | 0.401     | 1.916               | 21.0              |
 +-----------------+-----------------+-----------+---------------------+-------------------+
-| typ_1p20V_25C   | 1.424           | 0.344     | 1.203               | 21.6              |
+| typ_1p20V_25C   | 1.401           | 0.262     | 1.218               | 21.6              |
 +-----------------+-----------------+-----------+---------------------+-------------------+
-| fast_1p32V_m40C | 0.969           | 0.222     | 0.822               | 22.4              |
+| fast_1p32V_m40C | 0.953           | 0.172     | 0.828               | 22.4              |
 +-----------------+-----------------+-----------+---------------------+-------------------+
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at every corner
 (specification, section 9.3). The arrivals are taken from the ``clk`` pin,
 with no source latency and with the driving cell that the block's
 constraints put on every input (``sg13g2_buf_4``). The slowest transition at
-any pin of the tree is 111 ps at the typical corner, against a limit of
-150 ps.
+any pin of the tree is 131 ps at the typical corner, against a limit of
+150 ps, at the inputs of the two buffers below the H-tree buffer that the ECO
+sized down. Release 1.0 had 2.236, 1.424 and 0.969 ns of insertion delay and
+0.544, 0.344 and 0.222 ns of skew.
 
 4.2 Port budgets
 ----------------
@@ -213,7 +218,7 @@ the mean register arrival above, within the 0.6 ns skew limit. An
 aggregator register clocked later than that, or a formatter register clocked
 earlier, loses the difference from the setup budget at the port. The
 opposite offsets come out of the hold margin. The 71 registers at the
-block's ports lie within 0.173 ns of the mean at the slow corner. The table
+block's ports lie within 0.200 ns of the mean at the slow corner. The table
 gives the budgets of both modes.
 
 +---------------------------------+-------+--------------------+--------------------+
@@ -276,8 +281,9 @@ function.
 
 The block has ten scan chains of 4,139 flip-flops in all, stitched in
 placement order. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
-table gives the chain lengths of the final netlist. In run release-1
-``make scan-check`` flushed a pattern through every chain of that netlist.
+table gives the chain lengths of the final netlist. In run release-2
+``make scan-check`` flushed a pattern through every chain of release 1.0's
+netlist and of the ECO's.
 
 +----------------------+-------------------+---------------------+
 | Chains               | Flip-flops each   | Ports               |
@@ -297,12 +303,12 @@ inputs low.
 6. Hand-off views
 =================
 
-``make handoff`` writes the views below into ``build/handoff`` from the final
-database and sign-off's run, and then reads each back in a fresh session. The
-GDS and the LEF are read with the kit's views, and the netlist with each
-corner's SPEF and each mode's SDC in OpenSTA. The release set was made by run
-release-1 of the run table, at commit ``5fe0216``. The table gives the
-views.
+``make handoff`` writes the views below into ``build/handoff`` from the ECO's
+final database and its sign-off run, and then reads each back in a fresh
+session. The GDS and the LEF are read with the kit's views, and the netlist
+with each corner's SPEF and each mode's SDC in OpenSTA. The release set was
+made by run release-2 of the run table, at commit ``3ba8315``. The table
+gives the views.
 
 +-------------------------------+-------+---------+------------------------------------------------+
 | File                          | Mode  | Corner  | Made by                                        |
@@ -377,7 +383,8 @@ every ``A_DOUT`` over its limit.
 
 The power of the three bench workloads at 120 MHz was measured by sign-off
 on the final netlist with extracted parasitics, from each workload's own
-gate-level run (record "Loei-HDRM standard-cell power", run release-1). Full
+gate-level run (record "Loei-HDRM standard-cell power, release 1.1", run
+release-2). Full
 load merges every pixel, low light has 86% of its pixels below
 ``LOW_LEVEL``, and idle is vertical blanking with the clock running. The
 table gives the totals and the SRAMs' part, which is the macro group of the
@@ -386,23 +393,25 @@ power report.
 +-----------------+-----------+------------+------------+------------+---------------------+
 | Corner          | Workload  | Total (mW) | SRAMs (mW) | SRAM share | Standard cells (mW) |
 +=================+===========+============+============+============+=====================+
-| typ_1p20V_25C   | full load | 48.360     | 9.553      | 19.8%      | 38.807              |
+| typ_1p20V_25C   | full load | 48.457     | 9.553      | 19.7%      | 38.905              |
 +-----------------+-----------+------------+------------+------------+---------------------+
-| typ_1p20V_25C   | low light | 31.154     | 9.244      | 29.7%      | 21.910              |
+| typ_1p20V_25C   | low light | 31.189     | 9.244      | 29.6%      | 21.945              |
 +-----------------+-----------+------------+------------+------------+---------------------+
-| typ_1p20V_25C   | idle      | 5.231      | 0.241      | 4.6%       | 4.990               |
+| typ_1p20V_25C   | idle      | 5.205      | 0.241      | 4.6%       | 4.964               |
 +-----------------+-----------+------------+------------+------------+---------------------+
-| slow_1p08V_125C | full load | 39.491     | 7.757      | 19.6%      | 31.734              |
+| slow_1p08V_125C | full load | 39.570     | 7.757      | 19.6%      | 31.813              |
 +-----------------+-----------+------------+------------+------------+---------------------+
-| slow_1p08V_125C | low light | 25.376     | 7.530      | 29.7%      | 17.845              |
+| slow_1p08V_125C | low light | 25.405     | 7.530      | 29.6%      | 17.874              |
 +-----------------+-----------+------------+------------+------------+---------------------+
-| slow_1p08V_125C | idle      | 4.360      | 0.335      | 7.7%       | 4.025               |
+| slow_1p08V_125C | idle      | 4.340      | 0.335      | 7.7%       | 4.005               |
 +-----------------+-----------+------------+------------+------------+---------------------+
 
 The SRAM figures rest on the power tables of the kit's Liberty views of the
 macros and are estimates. Leakage of every instance together, macros
-included, is 0.011 mW at the typical corner and 0.053 mW at the slow one,
-and is counted within the groups above. The idle figures hold once the last
+included, is 0.011 mW at the typical corner and 0.054 to 0.055 mW at the slow one,
+and is counted within the groups above. The ECO's cells raised full-load
+standard-cell power by 0.25% and low light by 0.16%, and idle fell by
+0.5%. The idle figures hold once the last
 row has left and the estimator has finished, when every clock gate is closed
 and every SRAM is deselected.
 
@@ -422,8 +431,8 @@ The items below were not checked on the block or are left to the chip.
   the block.
 - DRC and LVS treat the SRAM macros as black boxes, which are the kit's own.
   The kit's extra DRC rules, which routine sign-off leaves out for a block of
-  over 10,000 cells, ran once on the release layout and found no marker
-  (run record "Release 1.0").
+  over 10,000 cells, ran once on the layout of each release and found no
+  marker (run records "Release 1.0" and "Release 1.1").
 - The timing models are functional only and were not checked against the
   shift mode. Shift timing at chip level takes the netlist with the SPEF and
   the shift SDC.

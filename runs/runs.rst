@@ -78,6 +78,20 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 |            | hand-off,        |          |          |          |          |       |             |                      |
 |            | release          |          |          |          |          |       |             |                      |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| margin-1   | ECO to GDS,      | +0.517   | 0.000    | +0.040   | 0        | --    | 676,670     | Release 1.1          |
+|            | sign-off in part |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| margin-2   | ECO to GDS,      | +0.517   | 0.000    | +0.077   | 0        | --    | 676,686     | Release 1.1          |
+|            | sign-off in part |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| margin-3   | ECO to GDS,      | +0.517   | 0.000    | +0.118   | 0        | 0     | 676,699     | Release 1.1          |
+|            | sign-off in part |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| release-2  | GDS, ECO,        | +0.517   | 0.000    | +0.118   | 0        | 0     | 676,699     | Release 1.1          |
+|            | sign-off of      |          |          |          |          |       |             |                      |
+|            | both, hand-off,  |          |          |          |          |       |             |                      |
+|            | release          |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -100,9 +114,17 @@ global-route parasitics. Runs lane1-1 and lane1-2 are ``make signoff`` in a
 fresh clone with an empty build folder, and lane1-2 gave SIGNOFF PASS.
 Run release-1 is the release run: ``make signoff``, ``make handoff`` and
 ``signoff run --release`` on one build from a fresh clone, whose database is
-byte for byte lane1-2's. Its DRC column includes the kit's extra rules. The sign-off figures of the last
-such run are in ``runs/signoff.csv``, which ``signoff run --record`` writes,
-and earlier runs' figures are in that file's history.
+byte for byte lane1-2's. Its DRC column includes the kit's extra rules.
+Runs margin-1 to margin-3 are trials of the timing ECO on a copy of release
+1.0's database, each taken to GDS and judged by the sign-off command's logic,
+timing and layout groups. Run release-2 is the release run of release 1.1:
+``make signoff`` with the ECO and both sign-off configurations, ``make
+handoff`` and ``signoff run --release`` on one build from a fresh clone. Its
+ECO database is byte for byte margin-3's, on whose layout the kit's extra
+rules ran. Their rows give the ECO's figures. The sign-off figures of the
+last such run are in ``runs/signoff.csv``, which ``signoff run --record``
+writes, one row group for each configuration, and earlier runs' figures are
+in that file's history.
 
 2. Checks of the flow
 =====================

@@ -17,3 +17,21 @@ hdrm,setup_slack_ns,0.191329
 hdrm,synth_cells,35100
 hdrm,timed_endpoints,19361
 hdrm,wire_length_um,1.76805e+06
+hdrm-margin,bench_cycles,23024
+hdrm-margin,bench_latency_max_cycles,23
+hdrm-margin,bench_pixels_per_cycle,1
+hdrm-margin,bench_power_end_ns,145099
+hdrm-margin,bench_power_start_ns,37440.5
+hdrm-margin,cell_area_um2,676699
+hdrm-margin,core_area_um2,2.44345e+06
+hdrm-margin,die_area_um2,2.6404e+06
+hdrm-margin,excepted_endpoints,1930
+hdrm-margin,exceptions,8
+hdrm-margin,hold_slack_ns,0.117888
+hdrm-margin,max_delays_ns,8.333
+hdrm-margin,period_ns,8.333
+hdrm-margin,power_mw,48.4574
+hdrm-margin,setup_slack_ns,0.516555
+hdrm-margin,synth_cells,35100
+hdrm-margin,timed_endpoints,19361
+hdrm-margin,wire_length_um,1.77525e+06
