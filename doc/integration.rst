@@ -241,6 +241,28 @@ Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
 uncertainty, and 5% derates on cells and wires. The functional period is
 8.333 ns, and scan shift runs at 25 MHz (40 ns).
 
+4.3 Timing margins
+------------------
+
+The worst slacks of the block, as sign-off reads them on its own extraction
+of each corner in run release-2, are given in the table below. The setup
+figures of scan shift come from its 40 ns period.
+
++-----------------+------------------+------------------+------------------+------------------+
+| Corner          | Setup, func (ns) | Hold, func (ns)  | Setup, shift     | Hold, shift (ns) |
+|                 |                  |                  | (ns)             |                  |
++=================+==================+==================+==================+==================+
+| slow_1p08V_125C | +0.517           | +0.327           | +3.457           | +0.346           |
++-----------------+------------------+------------------+------------------+------------------+
+| typ_1p20V_25C   | +3.264           | +0.196           | +5.450           | +0.196           |
++-----------------+------------------+------------------+------------------+------------------+
+| fast_1p32V_m40C | +3.737           | +0.118           | +6.617           | +0.118           |
++-----------------+------------------+------------------+------------------+------------------+
+
+The chip's routing over the block and its own derates come on top of these.
+The block holds at least 0.3 ns of setup and 0.1 ns of hold for them, which
+release 1.0 did not (+0.191 and +0.054 ns).
+
 5. Reset and test
 =================
 
