@@ -24,7 +24,7 @@ placement. `make handoff` then wrote the views of the ECO's database for
 chip integration and read each of them back, and `signoff run
 signoff/hdrm_margin.toml --release` judged the same build. Every verdict
 was SIGNOFF PASS (30 checks on release 1.0, 31 on the ECO, 32 in the
-release run), and every own check passed on both. The kit's extra DRC
+release run), and every own check passed. The kit's extra DRC
 rules, run once on the ECO's layout (trial margin-3, whose database is
 release-2's byte for byte) with a configuration of their own, found no
 marker. `signoff/pending` is empty. The record "Release 1.1"
