@@ -39,6 +39,19 @@ start  = "$base/6_final.odb"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.0 is signed off, and the ECO buys timing margin without a new placement"
 
+# The ECO's own timing targets, beyond the locked limits
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.300
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.100
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.100
+
 # Budgets for the ports and modes that the specification leaves open. Every
 # port is timed in every mode, so each gets an entry.
 [[timing.port]]
