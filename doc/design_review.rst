@@ -210,11 +210,67 @@ table).
 |     |                                     |          | sinks is repaired with the rest.       | "Release 1.1", section 4.3 |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
 | R26 | The ``in_sof`` register stands      | minor    | None in the ECO, which keeps the       | Record "Release 1.1",      |
-|     | 1.27 mm from its west pin behind a  |          | placement. Listed as open for the next | section 4.4                |
-|     | hold delay cell that drives 147 fF, |          | base-layer revision.                   |                            |
+|     | 1.27 mm from its west pin behind a  |          | placement. Closed by release 2.0       | section 4.4, and release-3 |
+|     | hold delay cell that drives 147 fF, |          | (section 5).                           |                            |
 |     | and the worst output register       |          |                                        |                            |
 |     | 450 um from its east pin at single  |          |                                        |                            |
 |     | strength. Port slacks are +2.3 and  |          |                                        |                            |
 |     | +2.5 ns, so the interface rests on  |          |                                        |                            |
 |     | long internal wires.                |          |                                        |                            |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
+
+
+5. Release 2.0 review
+=====================
+
+Release 1.1, its flow and its README were read once more before release
+2.0, which the flow builds as the variant ``rev2`` and whose sign-off run is
+release-3.
+
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| No. | Failing case                        | Severity | Fix                                          | Covered by                 |
++=====+=====================================+==========+==============================================+============================+
+| R27 | The ECO's own targets are not in    | minor    | ``[[goal]]`` entries in the release 1.1      | The ``signoff`` goals in   |
+|     | its sign-off configuration.         |          | configuration, with a minimum of 0.300 on    | runs signoff-1.1 rebuild   |
+|     | ``signoff/hdrm_margin.toml``        |          | ``setup_slack_func_slow_1p08V_125C_ns`` and  | (``make signoff-1.1``) and |
+|     | includes the locked limits and a    |          | of 0.100 on                                  | release-3                  |
+|     | ``[frozen]`` table, but setup of    |          | ``hold_slack_func_fast_1p32V_m40C_ns`` and   |                            |
+|     | +0.3 ns (func, slow corner) and     |          | ``hold_slack_shift_fast_1p32V_m40C_ns``.     |                            |
+|     | hold of +0.1 ns (fast corner, func  |          | Release 2.0's configuration has the same     |                            |
+|     | and shift) are judged only by       |          | goals from its first run.                    |                            |
+|     | reading figures, so a rebuild that  |          |                                              |                            |
+|     | lost them would still give SIGNOFF  |          |                                              |                            |
+|     | PASS.                               |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R28 | The base flow loses margin that     | medium   | Release 2.0's flow repairs after the clock   | Release-3 (the release 2.0 |
+|     | sign-off then finds missing.        |          | tree, at global route and after routing to   | run) and the timing        |
+|     | Placement repair acts only on       |          | the margins, on parasitics scaled per corner | correlation checks         |
+|     | violations, the global-route repair |          | as sign-off scales them. Its constraints     |                            |
+|     | works on its estimate, and the      |          | bound data slew to 1.0 ns.                   |                            |
+|     | repair on the routed database reads |          |                                              |                            |
+|     | the flow's nominal extraction,      |          |                                              |                            |
+|     | while sign-off scales capacitance   |          |                                              |                            |
+|     | by 1.12 at the slow corner and 0.88 |          |                                              |                            |
+|     | at the fast one. Release 1.0 signed |          |                                              |                            |
+|     | off at +0.191 ns setup and          |          |                                              |                            |
+|     | +0.054 ns hold, and the ECO needed  |          |                                              |                            |
+|     | 382 delay cells (6,216 um2) and a   |          |                                              |                            |
+|     | weak-driver pass. The worst setup   |          |                                              |                            |
+|     | path of release 1.1 (+0.517 ns)     |          |                                              |                            |
+|     | starts at another single-strength   |          |                                              |                            |
+|     | flop at 1.277 ns of slew            |          |                                              |                            |
+|     | (``u_estimator/quotient[16]``), and |          |                                              |                            |
+|     | 128 other data nets slew beyond     |          |                                              |                            |
+|     | 1.0 ns.                             |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R29 | The README is not short. It runs to | medium   | The README keeps the design, the picture, a  | The README itself          |
+|     | several pages of run detail, use    |          | short status, the targets, the tools, the    |                            |
+|     | notes and open items, where the     |          | commands and the closed and open items. Run  |                            |
+|     | requirements ask for a short README |          | detail and use notes move to the run         |                            |
+|     | that opens with the design, one     |          | records, the integration notes and the       |                            |
+|     | small layout picture and a table of |          | implementation flow.                         |                            |
+|     | targets against measured results.   |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+
+Release 2.0 also closes finding R26, because its flow places the interface
+registers at their pins and an interface-register check holds them there.

@@ -28,13 +28,14 @@ were::
    make handoff: 133 s, failed: none
    SIGNOFF PASS hdrm-margin: 32 passed; not applicable: rebuilt, levels
 
-The release run took 686 s. Two other runs shared the machine for most of
-``make signoff``, so its stage times are longer than release-1's. Every own
-check passed. Scan flush, clock-check (with the ECO's bounds on the ECO),
-gating, the floorplan check and power at both corners ran on both
-databases, and the four-state check on the RTL. The release run of
-``signoff/hdrm_margin.toml`` counts 32 checks, ``frozen`` and ``record``
-(20 of 20 figures within 2% of the recorded ones) among them.
+The release run took 686 s, and ``signoff/pending`` was empty. Two other
+runs shared the machine for most of ``make signoff``, so its stage times are
+longer than release-1's. Every own check passed. Scan flush, clock-check
+(with the ECO's bounds on the ECO), gating, the floorplan check and power at
+both corners ran on both databases, and the four-state check on the RTL.
+The release run of ``signoff/hdrm_margin.toml`` counts 32 checks,
+``frozen`` and ``record`` (20 of 20 figures within 2% of the recorded ones)
+among them.
 
 The final database of release 1.0 that this run built has the SHA-1
 ``f22c3bf75dd8be2927d003aa3f9f4728af6a65be``, the same as the one that a

@@ -133,7 +133,9 @@ The floorplan check (``make check-floorplan``) was run once with the
 utilization target set to 60% on the place-2 database. It failed on the
 utilization item and passed the other 37, which shows that it fails on a bad
 input. A clean clone with an empty home folder ran ``.ci/run`` to the end,
-with every target passing and ``make ci-flow`` taking 386 s.
+with every target passing and ``make ci-flow`` taking 386 s. Run in the same
+way at commit ``d71c7e7``, ``make ci`` passed all seven of its targets in
+about ten minutes.
 
 3. Run from an empty build folder
 =================================
