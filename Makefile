@@ -152,6 +152,62 @@ margin: gds
 	    $(ORFS) FLOW_VARIANT=margin do-gds)
 
 # ----------------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------------
+# Release 1.0's netlist, floorplan, scan chains and pins, placed, clocked and
+# routed anew by the settings of flow/rev2.mk. Its stages carry names of
+# their own, so that the base stages above still build release 1.0.
+REV2_RESULTS := $(WORK)/results/ihp-sg13g2/hdrm/rev2
+ORFS_REV2     = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rev2.mk FLOW_VARIANT=rev2
+REV2_IMPORTS  = 1_2_yosys.v 1_synth.odb 1_synth.sdc 2_floorplan.odb 3_2_place_iop.odb \
+                hdrm_scan_chains.txt clock_period.txt
+
+REV2_COMMON        = flow/rev2.mk flow/corners.tcl constraints/slew.sdc
+REV2_PLACE_INPUTS  = $(REV2_COMMON) flow/edges.tcl flow/setup.tcl flow/rev2_resize.tcl flow/resize.tcl flow/rev2_place.tcl
+REV2_CTS_INPUTS    = $(REV2_COMMON) $(CTS_INPUTS) flow/rev2_clock.tcl flow/edge_gates.tcl flow/spares.tcl
+REV2_GRT_INPUTS    = $(REV2_COMMON) $(GRT_INPUTS) flow/rev2_global_route.tcl
+REV2_ROUTE_INPUTS  = $(REV2_COMMON) flow/route.mk flow/decap.tcl
+REV2_REPAIR_INPUTS = $(REV2_COMMON) flow/repair.tcl flow/clock_sizing.tcl flow/decap.tcl eco/extract.tcl
+
+.PHONY: rev2-place rev2-cts rev2-grt rev2-route rev2-repair rev2-final rev2-gds
+
+# The placement starts from release 1.0's pin placement, with the data slew
+# bound added to the stage SDC.
+rev2-place: place
+	$(call stage,rev2-place,$(call key,rev2-place,$(REV2_PLACE_INPUTS),place),$(REV2_RESULTS)/3_place.odb,\
+	    mkdir -p $(REV2_RESULTS) && \
+	    for file in $(REV2_IMPORTS); do cp $(RESULTS)/$$file $(REV2_RESULTS)/$$file || exit 1; done && \
+	    cat $(RESULTS)/2_floorplan.sdc constraints/slew.sdc > $(REV2_RESULTS)/2_floorplan.sdc && \
+	    $(ORFS_REV2) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+rev2-cts: rev2-place
+	$(call stage,rev2-cts,$(call key,rev2-cts,$(REV2_CTS_INPUTS),rev2-place),$(REV2_RESULTS)/4_cts.odb,\
+	    $(ORFS_REV2) do-cts)
+
+rev2-grt: rev2-cts
+	$(call stage,rev2-grt,$(call key,rev2-grt,$(REV2_GRT_INPUTS),rev2-cts),$(REV2_RESULTS)/5_1_grt.odb,\
+	    $(ORFS_REV2) do-grt)
+
+rev2-route: rev2-grt
+	$(call stage,rev2-route,$(call key,rev2-route,$(REV2_ROUTE_INPUTS),rev2-grt),$(REV2_RESULTS)/5_3_fillcell.odb,\
+	    $(ORFS_REV2) do-5_2_route do-5_3_fillcell)
+
+# Repair on the routed database with the corners' own extraction, then the
+# changed nets routed again
+rev2-repair: rev2-route
+	$(call stage,rev2-repair,$(call key,rev2-repair,$(REV2_REPAIR_INPUTS),rev2-route),$(REV2_RESULTS)/5_route.odb,\
+	    cp $(REV2_RESULTS)/5_1_grt.sdc $(REV2_RESULTS)/5_route.sdc && \
+	    $(ORFS_REV2) run RUN_SCRIPT=$(ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_5_repair)
+
+rev2-final: rev2-repair
+	$(call stage,rev2-final,$(call key,rev2-final,,rev2-repair),$(REV2_RESULTS)/6_final.odb,\
+	    $(ORFS_REV2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+rev2-gds: rev2-final
+	$(call stage,rev2-gds,$(call key,rev2-gds,,rev2-final),$(REV2_RESULTS)/6_final.gds,\
+	    $(ORFS_REV2) do-gds)
+
+# ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 reports: place
@@ -186,26 +242,36 @@ grt-correlation:
 	$(call run,scripts/grt_correlation.tcl,hdrm_grt_correlation) HDRM_GRT_SPEF=$(WORK)/grt_estimate.spef
 	python3 scripts/cap_ratio.py $(WORK)/grt_estimate_slow.spef $(RESULTS)/5_4_eco_before.spef
 
-early: place
-	$(SIGNOFF) run signoff/hdrm.toml --early $(RESULTS)/3_place.odb
+EARLY_CONFIG ?= signoff/hdrm.toml
+EARLY_ODB    ?= $(RESULTS)/3_place.odb
 
-# Released layout for the README, as a palette PNG of about 150 kB. Since
-# release 1.1 that is the ECO's.
-image: margin
+early: place
+	$(SIGNOFF) run $(EARLY_CONFIG) --early $(EARLY_ODB)
+
+# Released layout for the README, as a palette PNG of about 150 kB, of
+# release 2.0
+image: rev2-gds
 	@mkdir -p $(RUNS)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=hdrm_image FLOW_VARIANT=margin \
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=hdrm_image FLOW_VARIANT=rev2 \
 	    OPENROAD_ARGS="-no_init -gui -threads $(NUM_CORES)" HDRM_IMAGE_STAGE=6_final \
 	    HDRM_IMAGE=$(WORK)/hdrm_final_rgba.png
 	python3 flow/png_palette.py $(WORK)/hdrm_final_rgba.png $(RUNS)/hdrm_final.png
 
-# Synthesis to detailed placement, then the checks. Each check runs even
-# when another fails, and the target fails if any did.
+# Synthesis to detailed placement of release 1.0 and release 2.0, then the
+# checks. Each check runs even when another fails, and the target fails if
+# any did.
+REV2_CI_VARS = EARLY_CONFIG=signoff/hdrm_rev2.toml EARLY_ODB=$(REV2_RESULTS)/3_place.odb \
+               HDRM_CHECK_ODB=$(REV2_RESULTS)/3_place.odb IO_CHECK_ODB=$(REV2_RESULTS)/3_place.odb
+
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place; status=$$?; \
+	$(MAKE) --no-print-directory rev2-place; status=$$?; \
 	if [ $$status -eq 0 ]; then \
-	    for target in reports check-flow early check-floorplan; do \
+	    for target in reports check-flow early; do \
 	        $(MAKE) --no-print-directory $$target || status=1; \
+	    done; \
+	    for target in early check-floorplan io-check; do \
+	        $(MAKE) --no-print-directory $$target $(REV2_CI_VARS) || status=1; \
 	    done; \
 	fi; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
@@ -338,7 +404,7 @@ scan-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Clock tree, clock gating and power checks of the final layout
-include scripts/checks.mk scripts/power.mk scripts/lint.mk
+include scripts/checks.mk scripts/power.mk scripts/lint.mk scripts/rev2_checks.mk
 
 # Every stage to GDS, the sign-off command on both modes and all corners, then
 # the project's own checks of what the command does not measure. Each part
@@ -362,8 +428,35 @@ MARGIN_VARS    = FLOW_VARIANT=margin SIGNOFF_OUT=$(MARGIN_SIGNOFF) CLOCK_SKEW_LI
 # release 1.0's figures at the others
 MARGIN_SKEW_LIMITS := slow=0.450 typ=0.344 fast=0.222
 
+# Release 2.0: every stage of the base through placement, the rev2 stages to
+# GDS, the sign-off command with release 2.0's configuration, then the own
+# checks on its database.
+REV2_SIGNOFF     ?= build/signoff/hdrm-rev2
+REV2_SKEW_LIMITS := slow=0.450 typ=0.344 fast=0.222
+REV2_CHECKS      := clock-check gating-check xcheck check-floorplan power scan-check io-check spare-check \
+                    rev2-correlation cell-report slew-report
+REV2_VARS         = FLOW_VARIANT=rev2 RESULTS=$(REV2_RESULTS) SIGNOFF_OUT=$(REV2_SIGNOFF) REV2_STAGE=6_final \
+                    CLOCK_SKEW_LIMITS="$(REV2_SKEW_LIMITS)" HDRM_CHECK_ODB=$(REV2_RESULTS)/6_final.odb \
+                    SCAN_STAGE=6_final SCAN_OUT=build/scan/rev2 POWER_CONFIG=signoff/hdrm_rev2.toml \
+                    POWER_OUT=build/signoff/power-rev2 POWER_REPORT=$(RUNS)/power_rev2.rst \
+                    POWER_TITLE="Loei-HDRM standard-cell power, release 2.0"
+
 .PHONY: signoff
 signoff:
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory rev2-gds || failed="rev2-gds"; \
+	if [ -z "$$failed" ]; then \
+	    $(SIGNOFF) run signoff/hdrm_rev2.toml -D results=$(REV2_RESULTS) -D base=$(RESULTS) \
+	        -j $(NUM_CORES) --out $(REV2_SIGNOFF) --record || failed="signoff-run"; \
+	    for target in $(REV2_CHECKS); do \
+	        $(MAKE) --no-print-directory $$target $(REV2_VARS) || failed="$$failed $$target"; \
+	    done; \
+	fi; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+.PHONY: signoff-1.1
+signoff-1.1:
 	@start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory gds || failed="gds"; \
 	if [ -z "$$failed" ]; then \
@@ -381,7 +474,7 @@ signoff:
 	        $(MAKE) --no-print-directory $$target $(MARGIN_VARS) || failed="$$failed margin-$$target"; \
 	    done; \
 	fi; \
-	echo "signoff: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
+	echo "signoff-1.1: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
 # ----------------------------------------------------------------------------
@@ -391,16 +484,18 @@ signoff:
 # mode and corner, a functional timing model of each corner and a manifest in
 # build/handoff, then every view read back in a fresh session. The folder is
 # cleared first, because the manifest lists whatever it holds.
-# Release 1.1 hands off the ECO's database with its own sign-off run.
+# Release 2.0 hands off its own database with its own sign-off run.
+# Release 1.1's views come from HANDOFF_RESULTS=$(MARGIN_RESULTS) and
+# HANDOFF_SIGNOFF=$(MARGIN_SIGNOFF).
 HANDOFF         ?= build/handoff
 HANDOFF_MODELS  := hdrm_func_slow.lib hdrm_func_typ.lib hdrm_func_fast.lib
-HANDOFF_RESULTS ?= $(MARGIN_RESULTS)
-HANDOFF_SIGNOFF ?= $(MARGIN_SIGNOFF)
+HANDOFF_RESULTS ?= $(REV2_RESULTS)
+HANDOFF_SIGNOFF ?= $(REV2_SIGNOFF)
 
 include scripts/handoff.mk scripts/model.mk scripts/doc.mk
 
 .PHONY: handoff
-handoff: margin
+handoff: rev2-gds
 	@start=$$(date +%s); failed=""; \
 	rm -rf $(HANDOFF) $(HANDOFF)-logs; \
 	$(MAKE) --no-print-directory handoff-views handoff-models handoff-manifest || failed="views"; \

@@ -813,3 +813,248 @@ side the one whose utilization is nearer 53% is kept (335 rows give 53.13%,
 
 The outline is fixed at these figures. The floorplan check in CI fails when
 the die differs from them.
+
+15. Release 2.0 implementation
+==============================
+
+15.1 What stays and what is new
+-------------------------------
+
+Release 2.0 places, clocks and routes the block again, as the flow variant
+``rev2``, from release 1.0's frozen netlist, floorplan (outline, rows, macro
+places and orientations, halos, capture registers), scan chains and pin
+placement. Its LEF pins equal release 1.1's, so chip integration can drop
+it in where release 1.1 stands. New are the interface registers at their
+pins, spare cells and decap (section 15.2), a clock balance in the tree
+stage (section 15.3), and parasitics scaled per corner as sign-off scales
+them, with repair margins at every stage and a data slew bound
+(section 15.4). The margins come from the flow, with no ECO after routing.
+Release 2.0 must meet every locked sign-off limit and the targets in the
+table.
+
+==================================================  ========================
+Target                                              Limit
+==================================================  ========================
+Interface cell, pin centre to cell origin           100 um, Manhattan
+Output register drive                               ``_2`` or a port buffer
+Data slew, every pin, corner and mode               1.0 ns
+Setup, func, slow corner                            +0.300 ns
+Hold, func and shift, fast corner                   +0.100 ns
+Flow's slack against sign-off's, worst 100 setup    20 ps
+and hold endpoints of each mode
+Skew, all sinks, func, slow / typ / fast            0.450 / 0.344 / 0.222 ns
+Insertion delay, every corner                       2.7 ns
+Idle / low light against full load, slow and typ    15% / 65%
+==================================================  ========================
+
+An interface cell is a register or clock gate that captures an ``in_*``
+input or launches an ``out_*`` output, or a cell between it and its pin
+(port buffer, delay cell, other buffer or gate), antenna diodes aside.
+
+15.2 Floorplan
+--------------
+
+The 28 input pins lie on the west edge from 927.78 to 1,064.70 um and the
+23 output pins on the east edge from 848.82 to 867.30 um (pin centres),
+most of them 0.84 um apart. Before global placement each of the 51
+interface registers is placed in the rows next to its own pin and stays
+fixed until the repair that follows. A trace from a pin ends at a clock
+pin, so each sample register belongs to its own data pin. ``in_valid``
+enables the gate of the input sample bank (``u_input/u_sample_gate``).
+The tree stage puts every gate at the centre of its bank, about 120 um from
+that pin, so right after the tree the gate moves back into the row of
+``in_valid``'s pin, 12 um inside the core edge, and is legalised there.
+
+Each row fills inward from 12 um inside the core edge, and a register takes
+the free place nearest its pin, along the row plus across rows. A pin
+centre lies 29.88 um from the core edge, so a west register's origin (its
+near side) is 41.88 um from the pin in the first column, and an east
+register's origin (its far side) 58.68 um for ``sg13g2_sdfrbpq_1``
+(16.8 um). A further column adds 16.8 um, as much as four and a half rows,
+and the fill spreads about four rows beyond the pins before it opens one.
+The table gives the result.
+
+=====  ====  ======================  =============  =======  ==========
+Edge   Pins  Cells                   Pin span (um)  Columns  Worst (um)
+=====  ====  ======================  =============  =======  ==========
+West   28    28 registers, 1 gate    136.92         2        59.9
+East   23    23 registers            18.48          2        88.9
+=====  ====  ======================  =============  =======  ==========
+
+On the west edge eleven ``in_small`` pins and ``in_large[11]`` lie within
+10.08 um, and the worst of their registers stands 59.9 um from its pin. On
+the east edge 16 registers fill the first column from 835.38 to 892.08 um
+and 7 the second, and the worst stands 30.24 um below its pin in the first.
+The 11.1 um that remain cover legalisation and a register that repair sizes to
+``sg13g2_sdfrbpq_2``. The 12 um inset of a row holds the port buffer
+(``sg13g2_buf_1``, 1.92 um) and 10.08 um for delay cells, room for the
+``dlygate4sd3_1`` and ``dlygate4sd1_1`` that a port needs at most
+(section 15.3), all within 72.1 um of the pin. Every output register drives
+its pin through a port buffer.
+
+Spare cells are placed after the clock tree, one cluster at each point of a
+grid of at most 200 um pitch, 10 x 7 points at 192.96 x 180.90 um. A point
+on a macro or its halo moves to the nearest height four rows clear of the
+halo, which moves the 16 points under ``u_lb_small0``, ``u_lb_small1``,
+``u_lb_large`` and ``u_stats``. A cluster (``spare_<column>_<row>_<index>``)
+holds ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_mux2_1`` and the scan flop ``sg13g2_sdfrbpq_1``. Its 15 inputs,
+clock and reset among them, are tied low by two ``sg13g2_tielo`` cells, at
+most eight each because of the kit's fanout limit of 8. Outputs stay open.
+Spares are in no scan chain, carry dont_touch and are left out of the
+function's cell count.
+
+The 70 clusters hold 350 spare cells (7,367 um2) and 140 tie cells
+(1,016 um2). The spares are 1.05% of the 33,290 logic cells at synthesis
+(section 13) but 0.80% of the 43,541 cells that release 1.1 placed without
+fill, the lower bound of the spare check (section 15.5). Every cluster has
+another within about 181 um, and every point of the rows lies within
+132 um of one. The soft-blocked mouth between ``u_lb_small0`` and
+``u_lb_large``, whose top lies 211 um from a cluster, holds no logic and is
+left out.
+
+Decap is placed before detailed routing, so that the router lays its Metal1
+around it. Placed as fill after routing it broke the kit's Metal1 spacing
+rule M1.b, which is why releases 1.0 and 1.1 carry plain fill. Each row gap
+takes ``sg13g2_decap_8`` and then ``sg13g2_decap_4`` cells and keeps 4
+sites free at each end for antenna diodes and repair buffers. The routed
+repair removes decap with the fill and places it again before it routes.
+
+The table sets the area against the 1,619,793 um2 of rows clear of the
+macros and halos. The hold allowance adds as many ``dlygate4sd3_1`` as
+release 1.1's 1,223 delay cells, since the margins of section 15.4 are
+wider than release 1.0's.
+
+====================================================  ==========  ==========
+Item                                                  Area (um2)  Of rows
+====================================================  ==========  ==========
+Standard cells at the floorplan (section 14)          568,256     35.1%
+Standard cells of release 1.1                         676,699     41.8%
+Spare and tie cells                                   8,383       0.5%
+Hold allowance                                        19,971      1.2%
+Left for decap, before the kept sites                 914,740     56.5%
+====================================================  ==========  ==========
+
+With the macros the cells take 58.7% of the core, against 53.13% at the
+floorplan. The decap area will come from release 2.0's route stage. At
+62.3 pW/um2 (typical) and 15.5 pW/um2 (slow) of leakage, decap raises
+release 1.1's idle share of full load from 12.8% to 12.9% at most.
+
+15.3 Clock plan and balance
+---------------------------
+
+The tree is built as in section 9.3, with its padding. The routed repair
+(section 15.4) then balances it by sizing, as release 1.1's ECO did on
+``clk_htree_0`` (``buf_16`` to ``buf_4``) and ``clk_htree_110`` (to
+``buf_8``). With the latest sink fixed, the driver of each topmost subtree
+that lies wholly early takes the weaker size of its family that brings the
+subtree inside the goal of 0.40 ns, read on the flow's own extraction of
+the routed layout at the slow corner. The 0.05 ns left of the 0.450 ns
+target covers the clock nets that the repair routes again. Release 1.1's
+ECO predicted 0.399 ns in the same way and sign-off read 0.401 ns.
+
+The balance waits for the routed layout because the tree stage's estimate
+misplaces the early subtrees. On release 1.0's final database the estimate
+(placement parasitics, capacitance scaled by 1.12) spans 1.949 to 2.344 ns
+with the 662 sinks below ``clk_htree_0`` inside it (1.979 to 2.263 ns),
+where sign-off's extraction puts them at the early end (1.692 to 1.952 ns,
+record "Release 1.1", section 4.3). Release 1.1's sized tree reads 0.503 ns
+on the estimate against 0.401 ns routed. A first trial of the balance in
+the tree stage, on that estimate, sized 32 nodes and raised the estimated
+skew from 0.481 to 0.640 ns, because a weaker leaf buffer loads its
+driver less and arrives earlier there.
+
+Port budgets count from the mean register arrival. An input register
+clocked d after the mean needs at least d + 0.05 ns (hold uncertainty) + its
+hold time + 0.10 ns of delay from pin to D at the fast corner, before
+derates. The scan flop's hold time there is -0.098 ns (record "Release
+1.1", section 5). Release 1.1's latest sink came 0.125 ns after the mean at
+the fast corner (integration notes, section 4.1), which asks 0.177 ns, and
+the fast skew bound asks at most 0.274 ns. The port buffer gives 0.036 ns,
+``dlygate4sd3_1`` 0.240 ns and ``dlygate4sd1_1`` 0.079 ns at light load
+(Liberty, fast corner), so one or two delay cells serve an input. An output
+register clocked d before the mean keeps its clock-to-output of about
+0.13 ns and the buffer's 0.036 ns, less d and 0.05 ns, as hold slack. It
+needs delay once d passes 0.016 ns, and one ``dlygate4sd3_1`` at the bound.
+
+The 51 interface registers are about 1% of the 4,145 clock sinks and
+hardly move the H-tree's medians. In release 1.0's tree the westmost tap
+stood 380 um from the west core edge and the nearest tap north of the grid
+peninsula 506 um from the east one. The edge banks hang at the far ends of
+those tap nets and are expected to arrive late, where padding does not act.
+Release 2.0's tree stage will give their latency against the mean.
+
+15.4 Slew bound and repair margins
+----------------------------------
+
+The flow's constraints and sign-off bound every transition to 1.0 ns,
+which 129 data nets of release 1.1 passed at the slow corner. Every stage
+scales capacitance by 1.12 at the slow corner and 0.88 at the fast one, as
+sign-off does, and repairs to the margins in the table (ns, and percent of
+the slew and load limits).
+
+=============  ===============================  =====  =====  ==========
+Stage          Parasitics                       Setup  Hold   Slew, load
+=============  ===============================  =====  =====  ==========
+Placement      Placement, ideal clocks          0.30   none   20%
+Clock tree     Placement                        0.40   0.15   none
+Global route   Global route                     0.35   0.15   45%
+Routed repair  Own extraction of routed layout  0.35   0.13   10%
+Mending        Own extraction of each round     none   0.115  none
+=============  ===============================  =====  =====  ==========
+
+The routed repair's extraction uses the kit's rules and sign-off's scaling,
+and it read the same +0.118 ns as sign-off on release 1.1's worst hold
+path. Its setup margin is the target plus the 0.02 ns correlation limit
+and the 0.028 ns by which a new route of the repaired layout lowered slack
+at the 99th percentile (record "Hold margin on the routed database",
+section 5), 0.348 ns rounded up. Its hold margin is 0.10 + 0.028 ns,
+rounded up. Changed nets carry the placement estimate until routed, which
+cost 0.085 ns on two SRAM data inputs in release 1.1 (record "Release 1.1",
+section 4.2). Each routed
+round is therefore extracted, and each endpoint under 0.115 ns gets a delay
+cell at its pin, whose two short nets the last 0.015 ns covers.
+
+At global route the hold margin is the target plus the 0.042 ns that
+sign-off lost against a global-route view at the 90th percentile of
+near-critical endpoints (same record, section 4), 0.142 ns rounded up. Larger
+losses, up to 0.157 ns on an SRAM data input, are left to the routed
+repair. Nets above 0.15 pF extract to 1.68 times their global-route load at
+the 90th percentile (record "Global-route margins", section 2), and with
+the 1.12 now in the estimate the 45% margins allow 1.82 times. The setup
+margin equals the routed one, so that routing starts from a layout that
+holds it. The tree stage adds 0.05 ns of setup for detours that a placement
+estimate misses (same record, section 1) and repairs hold to the global
+route's margin. Placement repairs setup to the target. Release 1.0
+repaired only violations there and after the tree, which let a
+single-strength flop at 1.365 ns of slew set its worst path (record
+"Release 1.1", section 4.1).
+
+15.5 Checks
+-----------
+
+The checks in the table hold the plan, and each fails when it cannot run.
+
+===========================  =================================================
+Check                        What it holds
+===========================  =================================================
+``signoff`` with release     Locked limits, ``max_slew_ns`` of 1.0, goals of
+2.0's configuration          0.300 ns on setup and 0.100 ns on hold
+                             (section 15.1), frozen ports, pins, pin order and
+                             outline
+``make io-check``            Interface cells and output drivers, on the placed
+                             and the final database
+``make spare-check``         Share 0.8% to 1.5% of the function's cells,
+                             clusters 30 um in radius with a neighbour within
+                             200 um, rows within 150 um, inputs tied, outputs
+                             open, no chain
+``make setup-correlation``   Worst 100 setup (slow) and hold (fast) endpoints
+                             of func and shift, flow against sign-off
+``make clock-check``         Skew and insertion delay on sign-off's extraction
+``make power``               Idle and low light against full load
+===========================  =================================================
+
+The own checks of releases 1.0 and 1.1 that count flops or clock sinks
+leave out the spare cells. Otherwise the scan flush would find 70 scan
+flops beyond the chain file, and the clock check 70 register clock pins
+without a clock.

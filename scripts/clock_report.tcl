@@ -128,10 +128,12 @@ puts $report "# Mode $mode ([dict get $mode_sdcs $mode]), $corner corner, $paras
 # ----------------------------------------------------------------------------
 # Register clock pins and the SRAM clock pins. Clock gates pass the clock on
 # and are nodes of the tree, not sinks.
+# Spare flops have their clock tied low and are no sinks.
 set sinks {}
 foreach pin [sta::all_registers -clock_pins] {
     set cell [get_full_name [get_lib_cells -of_objects [$pin instance]]]
     if {[string match "*lgcp*" $cell]} continue
+    if {[string match "spare_*" [get_full_name [$pin instance]]]} continue
     dict set sinks [get_full_name $pin] $pin
 }
 set macro_pins [get_pins -hierarchical */u_macro/A_CLK]

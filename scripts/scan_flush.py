@@ -81,7 +81,10 @@ def main():
     step("netlist", ["openroad", "-exit", "-no_splash", "-threads", str(args.threads),
                      str(ROOT / "scripts/scan_netlist.tcl")],
          out / "netlist.log", 300, env)
-    flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist.read_text(), re.MULTILINE))
+    # Spare flops (release 2.0) are in no chain, by design
+    names = re.findall(r"^\s*sg13g2_sdf\w+\s+(\S+)", netlist.read_text(), re.MULTILINE)
+    spares = [name for name in names if name.lstrip("\\").startswith("spare_")]
+    flops = len(names) - len(spares)
 
     # Cell models
     # read_liberty without -lib turns each cell's function and ff group into
@@ -126,7 +129,7 @@ def main():
     # A chain of N flops returns scan_in bit k as scan_out bit k + N. Every
     # delay up to cycles - MARGIN is tried, so a wrong length is measured too.
     print(f"scan flops in netlist {flops}, in chain file {sum(chain_lengths(args.chains))}, "
-          f"{cycles} shift cycles")
+          f"{cycles} shift cycles, spare flops left out {len(spares)}")
     streams = set()
     failures = 0
     for chain in range(CHAINS):
