@@ -162,12 +162,12 @@ ORFS_REV2     = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rev2.mk FLOW_VARIANT=rev2
 REV2_IMPORTS  = 1_2_yosys.v 1_synth.odb 1_synth.sdc 2_floorplan.odb 3_2_place_iop.odb \
                 hdrm_scan_chains.txt clock_period.txt
 
-REV2_COMMON        = flow/rev2.mk flow/corners.tcl constraints/slew.sdc
-REV2_PLACE_INPUTS  = $(REV2_COMMON) flow/edges.tcl flow/setup.tcl flow/rev2_resize.tcl flow/resize.tcl flow/rev2_place.tcl
-REV2_CTS_INPUTS    = $(REV2_COMMON) $(CTS_INPUTS) flow/rev2_clock.tcl flow/edge_gates.tcl flow/spares.tcl
-REV2_GRT_INPUTS    = $(REV2_COMMON) $(GRT_INPUTS) flow/rev2_global_route.tcl
-REV2_ROUTE_INPUTS  = $(REV2_COMMON) flow/route.mk flow/decap.tcl
-REV2_REPAIR_INPUTS = $(REV2_COMMON) flow/repair.tcl flow/clock_sizing.tcl flow/decap.tcl eco/extract.tcl
+REV2_COMMON        = flow/corners.tcl constraints/slew.sdc
+REV2_PLACE_INPUTS  = $(REV2_COMMON) flow/rev2.mk flow/edges.tcl flow/setup.tcl flow/rev2_resize.tcl flow/resize.tcl flow/rev2_place.tcl
+REV2_CTS_INPUTS    = $(REV2_COMMON) flow/rev2.mk $(CTS_INPUTS) flow/rev2_clock.tcl flow/edge_gates.tcl flow/spares.tcl
+REV2_GRT_INPUTS    = $(REV2_COMMON) flow/rev2.mk $(GRT_INPUTS) flow/rev2_global_route.tcl
+REV2_ROUTE_INPUTS  = $(REV2_COMMON) flow/rev2.mk flow/route.mk flow/decap.tcl
+REV2_REPAIR_INPUTS = $(REV2_COMMON) flow/repair.mk flow/repair.tcl flow/clock_sizing.tcl flow/decap.tcl eco/extract.tcl
 
 .PHONY: rev2-place rev2-cts rev2-grt rev2-route rev2-repair rev2-final rev2-gds
 

@@ -274,3 +274,74 @@ release-3.
 
 Release 2.0 also closes finding R26, because its flow places the interface
 registers at their pins and an interface-register check holds them there.
+
+6. Release 2.0 plan review
+==========================
+
+The plan of release 2.0 (specification, section 15) was worked through
+once while it was written and then by a reviewer who had only the
+requirements and the plan. The table gives the faults found, with their
+failing cases. None was rated serious. Each medium one has a run or check
+of release 2.0 that covers it.
+
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| No. | Failing case                          | Severity | Fix                                          | Covered by                 |
++=====+=======================================+==========+==============================================+============================+
+| R30 | The first placement of release 2.0    | medium   | A trace ends at a register or a clock gate.  | make io-check on the       |
+|     | traced ``in_valid`` through the       |          | The gate is moved to the pin of ``in_valid`` | placed database (CI) and   |
+|     | sample bank's clock gate onto all 27  |          | after the tree, since the tree builder puts  | on release-3's final one   |
+|     | sample registers and placed them at   |          | it at the centre of its bank, about 120 um   |                            |
+|     | its pin, up to 185.5 um from their    |          | away.                                        |                            |
+|     | own pins (``in_small[10]``).          |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R31 | Balance by sizing on the tree stage's | medium   | Balance by sizing in the routed repair, on   | make clock-check with      |
+|     | estimate misplaces the early          |          | the flow's own extraction of the slow        | bounds 0.450, 0.344 and    |
+|     | subtrees. A trial sized 32 nodes and  |          | corner, to a goal of 0.40 ns, as the release | 0.222 ns on release-3      |
+|     | took the estimated skew from 0.481 to |          | 1.1 ECO did (0.399 ns predicted, 0.401 ns    |                            |
+|     | 0.640 ns. On release 1.0 the estimate |          | routed).                                     |                            |
+|     | puts the sinks under ``clk_htree_0``  |          |                                              |                            |
+|     | at 1.979 to 2.263 ns, inside the      |          |                                              |                            |
+|     | spread, where sign-off puts them      |          |                                              |                            |
+|     | early (1.692 to 1.952 ns).            |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R32 | The input hold budget left out the 5% | medium   | Budget with the derate, D >= (0.136 + 1.05   | signoff hold goals (func   |
+|     | derate. With L = 0.839 ns of mean     |          | d) / 0.95 ns. The routed repair times        | and shift, fast corner, at |
+|     | fast latency the check loses 0.1 L =  |          | derated paths, and the west inset holds two  | least 0.100 ns) and make   |
+|     | 0.084 ns, so an input register 0.222  |          | ``dlygate4sd3_1`` beside the port buffer.    | io-check on release-3      |
+|     | ns late needs 0.388 ns from pin to D, |          |                                              |                            |
+|     | more than the buffer and the two      |          |                                              |                            |
+|     | delay cells that the plan counted     |          |                                              |                            |
+|     | (0.355 ns).                           |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R33 | 350 spares are 0.78% of the about     | medium   | A 10 x 8 grid, 200 um across and 160 um up:  | make spare-check on        |
+|     | 44,800 cells that release 2.0 will    |          | 400 spares, 1.20% of the synthesized logic   | release-3                  |
+|     | place, delay cells and ties included, |          | and 0.89% of the placed cells.               |                            |
+|     | under the spare check's 0.8% bound.   |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R34 | The spare coverage rule named no      | minor    | The specification states straight-line       | make spare-check on        |
+|     | metric and no exemption. Over the     |          | distance from a row point to a cluster       | release-3                  |
+|     | rows the worst point lies 132 um from |          | centre and leaves the soft-blocked mouth,    |                            |
+|     | a cluster in a straight line but 187  |          | which holds no logic, out. The denser grid   |                            |
+|     | um by Manhattan distance, and the     |          | of R33 lowers both.                          |                            |
+|     | soft-blocked north mouth reaches      |          |                                              |                            |
+|     | about 227 um.                         |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R35 | The hold margins of the routed repair | medium   | Routed repair hold 0.15 ns (0.10 + 0.02 +    | signoff hold goals and     |
+|     | (0.13 ns) and of mending (0.115 ns)   |          | 0.028) and mending 0.135 ns (0.10 + 0.02 +   | make rev2-correlation on   |
+|     | left out the 20 ps by which the flow  |          | 0.015).                                      | release-3                  |
+|     | may differ from sign-off, which the   |          |                                              |                            |
+|     | setup margin counts. An endpoint      |          |                                              |                            |
+|     | mended to +0.116 ns could read +0.096 |          |                                              |                            |
+|     | ns at sign-off.                       |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R36 | The data slew bound of 1.0 ns is      | minor    | The lower limit holds at every pin. The      | signoff electrical on      |
+|     | looser than the SRAM inputs' Liberty  |          | repair applies its margins to it, and        | release-3                  |
+|     | limit of 0.595 ns.                    |          | signoff judges Liberty's limits as well as   |                            |
+|     |                                       |          | the SDC's.                                   |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R37 | Spare flops have their clock tied     | minor    | Both checks and the gated-flop share leave   | make scan-check, clock-    |
+|     | low. The scan flush would count them  |          | flops named ``spare_*`` out and say how      | check, gating-check and    |
+|     | against the chain file and the clock  |          | many. The spare check holds their ties and   | spare-check on release-3   |
+|     | check would stop on clock pins        |          | keeps them out of the chains.                |                            |
+|     | without a clock.                      |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+

@@ -825,8 +825,8 @@ Release 2.0 places, clocks and routes the block again, as the flow variant
 places and orientations, halos, capture registers), scan chains and pin
 placement. Its LEF pins equal release 1.1's, so chip integration can drop
 it in where release 1.1 stands. New are the interface registers at their
-pins, spare cells and decap (section 15.2), a clock balance in the tree
-stage (section 15.3), and parasitics scaled per corner as sign-off scales
+pins, spare cells and decap (section 15.2), a clock balance by sizing in
+the routed repair (section 15.3), and parasitics scaled per corner as sign-off scales
 them, with repair margins at every stage and a data slew bound
 (section 15.4). The margins come from the flow, with no ECO after routing.
 Release 2.0 must meet every locked sign-off limit and the targets in the
@@ -893,10 +893,9 @@ The 11.1 um that remain cover legalisation and a register that repair sizes to
 its pin through a port buffer.
 
 Spare cells are placed after the clock tree, one cluster at each point of a
-grid of at most 200 um pitch, 10 x 7 points at 192.96 x 180.90 um. A point
-on a macro or its halo moves to the nearest height four rows clear of the
-halo, which moves the 16 points under ``u_lb_small0``, ``u_lb_small1``,
-``u_lb_large`` and ``u_stats``. A cluster (``spare_<column>_<row>_<index>``)
+grid of at most 200 um across and 160 um up, 10 x 8 points at
+192.96 x 158.29 um. A point on a macro or its halo moves to the nearest
+height four rows clear of the halo. A cluster (``spare_<column>_<row>_<index>``)
 holds ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
 ``sg13g2_mux2_1`` and the scan flop ``sg13g2_sdfrbpq_1``. Its 15 inputs,
 clock and reset among them, are tied low by two ``sg13g2_tielo`` cells, at
@@ -904,14 +903,15 @@ most eight each because of the kit's fanout limit of 8. Outputs stay open.
 Spares are in no scan chain, carry dont_touch and are left out of the
 function's cell count.
 
-The 70 clusters hold 350 spare cells (7,367 um2) and 140 tie cells
-(1,016 um2). The spares are 1.05% of the 33,290 logic cells at synthesis
-(section 13) but 0.80% of the 43,541 cells that release 1.1 placed without
-fill, the lower bound of the spare check (section 15.5). Every cluster has
-another within about 181 um, and every point of the rows lies within
-132 um of one. The soft-blocked mouth between ``u_lb_small0`` and
-``u_lb_large``, whose top lies 211 um from a cluster, holds no logic and is
-left out.
+The 80 clusters hold 400 spare cells (8,420 um2) and 160 tie cells
+(1,161 um2). The spares are 1.20% of the 33,290 logic cells at synthesis
+(section 13) and 0.89% of the about 44,800 cells that release 2.0 is
+expected to place without fill, delay cells and ties included. A grid of
+70 clusters would have given 0.78% of the latter, under the spare check's
+lower bound of 0.8% (section 15.5). Neighbouring clusters stand about 193
+and 158 um apart. Coverage is measured as the straight-line distance from
+a row point to a cluster centre. The soft-blocked mouth between
+``u_lb_small0`` and ``u_lb_large`` holds no logic and is left out.
 
 Decap is placed before detailed routing, so that the router lays its Metal1
 around it. Placed as fill after routing it broke the kit's Metal1 spacing
@@ -930,7 +930,7 @@ Item                                                  Area (um2)  Of rows
 ====================================================  ==========  ==========
 Standard cells at the floorplan (section 14)          568,256     35.1%
 Standard cells of release 1.1                         676,699     41.8%
-Spare and tie cells                                   8,383       0.5%
+Spare and tie cells                                   9,581       0.6%
 Hold allowance                                        19,971      1.2%
 Left for decap, before the kept sites                 914,740     56.5%
 ====================================================  ==========  ==========
@@ -972,10 +972,18 @@ derates. The scan flop's hold time there is -0.098 ns (record "Release
 the fast corner (integration notes, section 4.1), which asks 0.177 ns, and
 the fast skew bound asks at most 0.274 ns. The port buffer gives 0.036 ns,
 ``dlygate4sd3_1`` 0.240 ns and ``dlygate4sd1_1`` 0.079 ns at light load
-(Liberty, fast corner), so one or two delay cells serve an input. An output
-register clocked d before the mean keeps its clock-to-output of about
-0.13 ns and the buffer's 0.036 ns, less d and 0.05 ns, as hold slack. It
-needs delay once d passes 0.016 ns, and one ``dlygate4sd3_1`` at the bound.
+(Liberty, fast corner). The 5% derate of the constraints takes a further
+0.1 L from the hold check, where L is the mean clock latency (0.839 ns at
+the fast corner in release 1.1), and 5% of the pin-to-D delay D, so that
+D must reach (0.136 + 1.05 d) / 0.95 ns: 0.388 ns at the skew bound, or
+two ``dlygate4sd3_1`` and the buffer. The west inset holds them
+(2 x 4.32 + 1.92 um of the 12 um), and a delay cell further from the pin
+still lies well inside the 100 um bound, because the registers stand at
+most about 60 um from it. The routed repair places them from the real
+derated paths. An output register clocked d before the mean keeps its
+clock-to-output of about 0.13 ns and the buffer's 0.036 ns, less d, the
+derate and 0.05 ns, as hold slack, and needs a delay cell once d passes a
+few picoseconds.
 
 The 51 interface registers are about 1% of the 4,145 clock sinks and
 hardly move the H-tree's medians. In release 1.0's tree the westmost tap
@@ -988,7 +996,9 @@ Release 2.0's tree stage will give their latency against the mean.
 ----------------------------------
 
 The flow's constraints and sign-off bound every transition to 1.0 ns,
-which 129 data nets of release 1.1 passed at the slow corner. Every stage
+which 129 data nets of release 1.1 passed at the slow corner. Where a
+Liberty limit is lower it holds instead: the SRAM inputs allow 0.595 ns,
+and the repair applies its margins to that. Every stage
 scales capacitance by 1.12 at the slow corner and 0.88 at the fast one, as
 sign-off does, and repairs to the margins in the table (ns, and percent of
 the slew and load limits).
@@ -999,8 +1009,8 @@ Stage          Parasitics                       Setup  Hold   Slew, load
 Placement      Placement, ideal clocks          0.30   none   20%
 Clock tree     Placement                        0.40   0.15   none
 Global route   Global route                     0.35   0.15   45%
-Routed repair  Own extraction of routed layout  0.35   0.13   10%
-Mending        Own extraction of each round     none   0.115  none
+Routed repair  Own extraction of routed layout  0.35   0.15   10%
+Mending        Own extraction of each round     none   0.135  none
 =============  ===============================  =====  =====  ==========
 
 The routed repair's extraction uses the kit's rules and sign-off's scaling,
@@ -1008,12 +1018,13 @@ and it read the same +0.118 ns as sign-off on release 1.1's worst hold
 path. Its setup margin is the target plus the 0.02 ns correlation limit
 and the 0.028 ns by which a new route of the repaired layout lowered slack
 at the 99th percentile (record "Hold margin on the routed database",
-section 5), 0.348 ns rounded up. Its hold margin is 0.10 + 0.028 ns,
-rounded up. Changed nets carry the placement estimate until routed, which
-cost 0.085 ns on two SRAM data inputs in release 1.1 (record "Release 1.1",
-section 4.2). Each routed
-round is therefore extracted, and each endpoint under 0.115 ns gets a delay
-cell at its pin, whose two short nets the last 0.015 ns covers.
+section 5), 0.348 ns rounded up. Its hold margin is built the same way,
+0.10 + 0.02 + 0.028 ns, rounded up to 0.15 ns. Changed nets carry the
+placement estimate until routed, which cost 0.085 ns on two SRAM data
+inputs in release 1.1 (record "Release 1.1", section 4.2). Each routed
+round is therefore extracted, and each endpoint under 0.135 ns
+(0.10 + 0.02 + 0.015 ns) gets a delay cell at its pin, whose two short
+nets the last 0.015 ns covers.
 
 At global route the hold margin is the target plus the 0.042 ns that
 sign-off lost against a global-route view at the 90th percentile of
@@ -1055,6 +1066,7 @@ Check                        What it holds
 ===========================  =================================================
 
 The own checks of releases 1.0 and 1.1 that count flops or clock sinks
-leave out the spare cells. Otherwise the scan flush would find 70 scan
-flops beyond the chain file, and the clock check 70 register clock pins
-without a clock.
+leave out the spare cells. Otherwise the scan flush would find 80 scan
+flops beyond the chain file, and the clock check 80 register clock pins
+without a clock. The gated-flop share counts them apart and leaves them
+out.

@@ -37,7 +37,9 @@ export CAP_MARGIN           = 20
 # Clock tree
 # ----------------------------------------------------------------------------
 export POST_CTS_TCL         = $(HDRM_FLOW)/rev2_clock.tcl
-export HDRM_SPARE_PITCH     = 200
+# Spare clusters at most 200 um apart across and 160 um up, which gives 80
+# clusters of five, about 1% of the logic cells
+export HDRM_SPARE_PITCH     = 200 160
 export HDRM_SPARE_CELLS     = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1
 export SETUP_SLACK_MARGIN   = 0.4
 export HOLD_SLACK_MARGIN    = 0.15
@@ -59,13 +61,6 @@ export PRE_DETAIL_ROUTE_TCL = $(HDRM_FLOW)/decap.tcl
 export HDRM_DECAP_CELLS     = sg13g2_decap_8 sg13g2_decap_4
 export HDRM_DECAP_KEEP      = 4
 
-# ----------------------------------------------------------------------------
-# Repair on the routed database
-# ----------------------------------------------------------------------------
-# The tree is balanced by sizing on the routed extraction, where the
-# estimate of the tree stage put the early subtrees in the wrong place. The
-# goal leaves 0.05 ns of the 0.45 ns target for the nets routed again.
-export HDRM_SKEW_GOAL           = 0.40
-export HDRM_REPAIR_SETUP_MARGIN = 0.35
-export HDRM_REPAIR_HOLD_MARGIN  = 0.13
-export HDRM_REPAIR_MEND_MARGIN  = 0.115
+# Settings of the routed repair are kept apart, so that their stage key does
+# not reach back to placement.
+include $(HDRM_FLOW)/repair.mk

@@ -4,7 +4,7 @@
 # ============================================================================
 
 # A metal-only fix needs gates and a flop within reach of any logic. One
-# cluster stands at each point of a square grid; a point that falls on a
+# cluster stands at each point of a grid; a point that falls on a
 # macro or its halo moves to the nearest row clear of it. Inputs are tied
 # low, at most eight to a tie cell because of the kit's fanout limit, and
 # outputs stay open. The clusters come after the tree, so the tree builder
@@ -12,7 +12,8 @@
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set ::spare_core $core
-set pitch  [hdrm_dbu $::env(HDRM_SPARE_PITCH)]
+set pitch_x [hdrm_dbu [lindex $::env(HDRM_SPARE_PITCH) 0]]
+set pitch_y [hdrm_dbu [lindex $::env(HDRM_SPARE_PITCH) 1]]
 set halo   [hdrm_dbu $::env(HDRM_HALO)]
 set masters $::env(HDRM_SPARE_CELLS)
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
@@ -46,8 +47,8 @@ proc clear_point {x y} {
     return [list $x $y]
 }
 
-set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-set rows    [expr {int(ceil(double([$core dy]) / $pitch))}]
+set columns [expr {int(ceil(double([$core dx]) / $pitch_x))}]
+set rows    [expr {int(ceil(double([$core dy]) / $pitch_y))}]
 set x_step  [expr {[$core dx] / $columns}]
 set y_step  [expr {[$core dy] / $rows}]
 
