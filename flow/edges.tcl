@@ -98,7 +98,14 @@ foreach side {west east} {
     set inset [dict get $insets $side]
     set fill [dict create]
     set done [dict create]
-    foreach item [lsort -integer -index 0 [dict get $edges $side]] {
+    # Registers go from the middle of their pins outward, so that the ends of a
+    # dense pin row reach out on their own side
+    set items [dict get $edges $side]
+    set pins_y [lsort -integer [lmap item $items {lindex $item 0}]]
+    set middle [lindex $pins_y [expr {[llength $pins_y] / 2}]]
+    set order [lmap item $items {list [expr {abs([lindex $item 0] - $middle)}] {*}$item}]
+    foreach entry [lsort -integer -index 0 $order] {
+        set item [lrange $entry 1 end]
         lassign $item pin_y register port
         if {[dict exists $done $register]} continue
         dict set done $register 1

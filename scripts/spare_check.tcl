@@ -162,7 +162,8 @@ dict for {key point} $centres {
     }
 }
 
-# Coverage of the core, except under a macro and its halo
+# Coverage of the core, except under a macro and its halo and in the
+# soft-blocked mouths between macros, which hold no logic
 set core [$block getCoreArea]
 set x0 [expr {[$core xMin] / double($dbu)}]
 set y0 [expr {[$core yMin] / double($dbu)}]
@@ -174,6 +175,15 @@ foreach inst $macros {
     lappend keepouts [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
                            [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
 }
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend keepouts [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                           [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    incr soft
+}
+puts "coverage leaves out [llength $macros] macros with their halo and $soft soft placement blockages"
 set points 0
 set uncovered 0
 set worst_reach [list 0.0 {}]
