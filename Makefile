@@ -163,7 +163,8 @@ REV2_IMPORTS  = 1_2_yosys.v 1_synth.odb 1_synth.sdc 2_floorplan.odb 3_2_place_io
                 hdrm_scan_chains.txt clock_period.txt
 
 REV2_COMMON        = flow/corners.tcl constraints/slew.sdc
-REV2_PLACE_INPUTS  = $(REV2_COMMON) flow/rev2.mk flow/edges.tcl flow/setup.tcl flow/rev2_resize.tcl flow/edge_buffers.tcl flow/resize.tcl flow/rev2_place.tcl
+REV2_PLACE_INPUTS  = $(REV2_COMMON) flow/rev2.mk flow/edges.tcl flow/setup.tcl flow/rev2_resize.tcl flow/edge_buffers.tcl flow/resize.tcl flow/rev2_place.tcl \
+                     flow/edge_fix.tcl flow/edge_release.tcl
 REV2_CTS_INPUTS    = $(REV2_COMMON) flow/rev2.mk $(CTS_INPUTS) flow/rev2_clock.tcl flow/edge_gates.tcl flow/spares.tcl
 REV2_GRT_INPUTS    = $(REV2_COMMON) flow/rev2.mk $(GRT_INPUTS) flow/rev2_global_route.tcl
 REV2_ROUTE_INPUTS  = $(REV2_COMMON) flow/rev2.mk flow/route.mk flow/decap.tcl

@@ -5,8 +5,9 @@
 
 # Global placement left some port buffers beyond their registers, since the
 # rows at the edge were already full, up to 94 um from the pin. Each buffer
-# goes into the inset in front of its register, in the register's row, and
-# legalisation takes it from there.
+# goes into the inset in front of its register, in the register's row, side
+# by side with the buffer of the row's other register, and legalisation
+# takes it from there.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
@@ -26,6 +27,7 @@ proc edge_register {buffer} {
 }
 
 set moved 0
+set used [dict create]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![string match "in_*" $name] && ![string match "out_*" $name]} continue
@@ -35,12 +37,16 @@ foreach bterm [$block getBTerms] {
         set register [edge_register $buffer]
         if {$register eq "NULL"} continue
         set y [lindex [$register getLocation] 1]
+        set width [[$buffer getMaster] getWidth]
+        set offset [expr {[dict exists $used $y] ? [dict get $used $y] : 0}]
+        dict set used $y [expr {$offset + $width}]
         if {[string match "in_*" $name]} {
-            set x [$core xMin]
+            set x [expr {[$core xMin] + $offset}]
         } else {
-            set x [expr {[$core xMax] - [[$buffer getMaster] getWidth]}]
+            set x [expr {[$core xMax] - $offset - $width}]
         }
         $buffer setLocation $x $y
+        odb::dbBoolProperty_create $buffer hdrm_edge 1
         incr moved
     }
 }

@@ -15,6 +15,9 @@ set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set row_h  [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+# Two free sites between neighbours let repair size a register up without
+# pushing it out of its place
+set gap    [expr {2 * $site_w}]
 set insets [dict create west [hdrm_dbu $::env(HDRM_EDGE_INSET_WEST)] east [hdrm_dbu $::env(HDRM_EDGE_INSET_EAST)]]
 
 # Flops and clock gates capture; in_valid enables the sample bank's gate
@@ -136,10 +139,11 @@ foreach side {west east} {
         }
         lassign $best cost row x
         set row_y [[$row getBBox] yMin]
-        dict set fill $row_y [expr {$side eq "west" ? $x + $width : $x}]
+        dict set fill $row_y [expr {$side eq "west" ? $x + $width + $gap : $x - $gap}]
         $register setOrient [$row getOrient]
         $register setLocation $x $row_y
         $register setPlacementStatus FIRM
+        odb::dbBoolProperty_create $register hdrm_edge 1
         set worst [expr {max($worst, $cost)}]
         incr placed
     }

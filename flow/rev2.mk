@@ -29,6 +29,9 @@ export POST_RESIZE_TCL      = $(HDRM_FLOW)/rev2_place.tcl
 # register's origin is its far side, so the row starts closer.
 export HDRM_EDGE_INSET_WEST = 12
 export HDRM_EDGE_INSET_EAST = 4
+export PRE_DETAIL_PLACE_TCL = $(HDRM_FLOW)/edge_fix.tcl
+export POST_DETAIL_PLACE_TCL = $(HDRM_FLOW)/edge_release.tcl
+export HDRM_EDGE_STATUS     = FIRM
 export HDRM_PLACE_SETUP_MARGIN = 0.3
 export SLEW_MARGIN          = 20
 export CAP_MARGIN           = 20
