@@ -11,14 +11,20 @@
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
-# The register or clock gate on the far side of a port buffer
-proc edge_register {buffer} {
+# The register on the far side of a port buffer: the driver of
+# an output buffer's input, or a load of an input buffer's output. Scan
+# stitching puts other flops on the same nets, so the direction matters.
+proc edge_register {buffer input} {
     foreach iterm [$buffer getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        if {$input && ![$iterm isOutputSignal]} continue
+        if {!$input && ![$iterm isInputSignal]} continue
         foreach other [[$iterm getNet] getITerms] {
             set inst [$other getInst]
             if {$inst eq $buffer} continue
-            if {[regexp {^sg13g2_(\w*df\w*|\w*lgcp\w*)$} [[$inst getMaster] getName]]} {
+            if {!$input && ![$other isOutputSignal]} continue
+            if {$input && ![$other isInputSignal]} continue
+            if {[regexp {^sg13g2_\w*df\w*$} [[$inst getMaster] getName]]} {
                 return $inst
             }
         }
@@ -34,7 +40,7 @@ foreach bterm [$block getBTerms] {
     foreach iterm [[$bterm getNet] getITerms] {
         set buffer [$iterm getInst]
         if {![string match "sg13g2_buf_*" [[$buffer getMaster] getName]]} continue
-        set register [edge_register $buffer]
+        set register [edge_register $buffer [string match "in_*" $name]]
         if {$register eq "NULL"} continue
         set y [lindex [$register getLocation] 1]
         set width [[$buffer getMaster] getWidth]
@@ -45,6 +51,7 @@ foreach bterm [$block getBTerms] {
         } else {
             set x [expr {[$core xMax] - $offset - $width}]
         }
+        $buffer setOrient [$register getOrient]
         $buffer setLocation $x $y
         odb::dbBoolProperty_create $buffer hdrm_edge 1
         incr moved
