@@ -10,6 +10,7 @@
 source $::env(HDRM_FLOW)/setup.tcl
 set block   [ord::get_db_block]
 set keep    $::env(HDRM_DECAP_KEEP)
+set prefix  [expr {[info exists ::env(HDRM_GAP_PREFIX)] ? $::env(HDRM_GAP_PREFIX) : "decap_"}]
 set masters {}
 foreach name $::env(HDRM_DECAP_CELLS) {
     lappend masters [[ord::get_db] findMaster $name]
@@ -41,7 +42,7 @@ foreach row [$block getRows] {
         set end   [expr {min($x0, [$box xMax]) - $keep * $site_w}]
         foreach master $masters {
             while {$start + [$master getWidth] <= $end} {
-                set inst [odb::dbInst_create $block $master decap_$count]
+                set inst [odb::dbInst_create $block $master $prefix$count]
                 $inst setOrient [$row getOrient]
                 $inst setLocation $start $y
                 $inst setPlacementStatus PLACED
@@ -54,4 +55,4 @@ foreach row [$block getRows] {
     }
 }
 global_connect
-utl::info FLW 1430 [format "Decap cells: %d, %.0f um2." $count $area]
+utl::info FLW 1430 [format "Cells %s*: %d, %.0f um2." $prefix $count $area]

@@ -217,8 +217,13 @@ for {set round 2} {$round <= 3} {incr round} {
 # ----------------------------------------------------------------------------
 # Fill and record
 # ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
+# The detailed placer does not see the decap that decap.tcl put in after its
+# last legalisation, so filler_placement would lay fill over it. Fill takes
+# the remaining gaps by the same row walk instead, widest cell first.
+set ::env(HDRM_DECAP_CELLS) [lsort -decreasing $::env(FILL_CELLS)]
+set ::env(HDRM_DECAP_KEEP) 0
+set ::env(HDRM_GAP_PREFIX) FILLER_
+source $::env(HDRM_FLOW)/decap.tcl
 check_placement -verbose
 
 set added 0

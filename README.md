@@ -73,11 +73,12 @@ kit in `$PDK_ROOT`. `make mutant-proof` also needs SymbiYosys with Z3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: model test, bench cases, net and four-state checks, `signoff` bench, coverage, mutants and faults, the flow to detailed placement with its checks, scan flush |
-| `make signoff` | Release 1.0 to GDS, the ECO on it, `signoff` on both and the own checks on both |
-| `make handoff` | Views of the ECO's database for chip integration in `build/handoff`, each read back |
-| `make margin` | The timing ECO alone, on a built base and its sign-off run |
-| `make clock-check`, `make gating-check`, `make power`, `make scan-check`, `make xcheck` | Own checks of what `signoff` does not measure |
+| `make ci` | The test command, which `.ci/run` calls: model test, bench cases, net and four-state checks, `signoff` bench, coverage, mutants and faults, the flow of releases 1.0 and 2.0 to detailed placement with the early sign-off, floorplan and interface-register checks, scan flush |
+| `make signoff` | Release 2.0: release 1.0's netlist, floorplan and pins, the `rev2` stages to GDS, `signoff` with `signoff/hdrm_rev2.toml` and every own check |
+| `make signoff-1.1` | Release 1.0 to GDS, the ECO on it, `signoff` on both and the own checks on both, as release 1.1 was signed off |
+| `make handoff` | Views of release 2.0's database for chip integration in `build/handoff`, each read back |
+| `make margin` | Release 1.1's timing ECO alone, on a built base and its sign-off run |
+| `make clock-check`, `make gating-check`, `make power`, `make scan-check`, `make xcheck`, `make io-check`, `make spare-check`, `make rev2-correlation` | Own checks of what `signoff` does not measure |
 | `make image` | The layout picture above |
 | `make mutant-proof` | Equivalence search on the surviving control mutant |
 
