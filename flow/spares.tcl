@@ -102,9 +102,10 @@ for {set column 0} {$column < $columns} {incr column} {
         incr clusters
     }
 }
-# dont_touch only once every pin is connected, since it bars connect too
+# dont_touch only once every pin is connected, supply pins too, since it
+# bars connect and global_connect alike
+global_connect
 foreach object $created {
     $object setDoNotTouch 1
 }
-global_connect
 utl::info FLW 1420 "Spare cells: $cells in $clusters clusters on a [hdrm_um $x_step] x [hdrm_um $y_step] um grid."
