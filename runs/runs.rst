@@ -92,6 +92,20 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 |            | both, hand-off,  |          |          |          |          |       |             |                      |
 |            | release          |          |          |          |          |       |             |                      |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| rev2-1     | detailed         | +0.390   | 0.000    | --       | --       | --    | 592,489     | Release 2.0          |
+|            | placement        |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| rev2-2     | clock tree,      | --       | --       | --       | --       | --    | --          | Release 2.0          |
+|            | stopped          |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| rev2-3     | global route;    | +0.780   | 0.000    | +0.150   | 0        | 0     | --          | Release 2.0          |
+|            | route, sign-off  |          |          |          |          |       |             |                      |
+|            | in part          |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| rev2-4     | clock tree       | +0.592   | 0.000    | +0.150   | --       | --    | 695,447     | Release 2.0          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| rev2-5     | global route     | +0.312   | 0.000    | +0.150   | 0        | --    | --          | Release 2.0          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
