@@ -237,9 +237,16 @@ for {set index 0} {$index < [llength $raw_reset]} {incr index} {
         }
     }
 }
+# Spare flops (release 2.0) are in no chain by design and are counted apart
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match "spare_*" [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
 set stitched 0
 set chains 0
@@ -262,7 +269,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
             [expr {$last eq "" ? "nothing" : [$last getName]}] [expr {$length > 450 ? " (over the plan of 450)" : ""}]]
 }
 check [expr {$chains == $::env(HDRM_CHAINS)}] "$chains scan chains (plan $::env(HDRM_CHAINS))"
-check [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on the chains"
+check [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on the chains, $spare_flops spare flops apart"
 
 if {$failures} {
     utl::error FLW 950 "$failures floorplan check(s) failed."
