@@ -85,8 +85,8 @@ proc kind {inst} {
         return [expr {[string match sg13g2_tie* $name] ? "spare tie cells" : "spare cells"}]
     }
     if {$type eq "BLOCK"} { return macros }
-    if {[string match sg13g2_fill* $name] || $type eq "CORE_SPACER"} { return fill }
     if {[string match sg13g2_decap* $name]} { return decap }
+    if {[string match sg13g2_fill* $name] || $type eq "CORE_SPACER"} { return fill }
     if {[string match sg13g2_antenna* $name] || $type eq "CORE_ANTENNACELL"} { return "antenna diodes" }
     if {$type eq "CORE_WELLTAP"} { return taps }
     if {[string match sg13g2_tie* $name]} { return "tie cells" }
