@@ -168,7 +168,7 @@ REV2_PLACE_INPUTS  = $(REV2_COMMON) flow/rev2.mk flow/edges.tcl flow/setup.tcl f
 REV2_CTS_INPUTS    = $(REV2_COMMON) flow/rev2.mk $(CTS_INPUTS) flow/rev2_clock.tcl flow/edge_gates.tcl flow/spares.tcl
 REV2_GRT_INPUTS    = $(REV2_COMMON) flow/rev2.mk $(GRT_INPUTS) flow/rev2_global_route.tcl
 REV2_ROUTE_INPUTS  = $(REV2_COMMON) flow/rev2.mk flow/route.mk flow/decap.tcl
-REV2_REPAIR_INPUTS = $(REV2_COMMON) flow/repair.mk flow/repair.tcl flow/clock_sizing.tcl flow/decap.tcl eco/extract.tcl
+REV2_REPAIR_INPUTS = $(REV2_COMMON) flow/repair.mk flow/repair.tcl flow/clock_fanout.tcl flow/clock_sizing.tcl flow/decap.tcl eco/extract.tcl
 
 .PHONY: rev2-place rev2-cts rev2-grt rev2-route rev2-repair rev2-final rev2-gds
 

@@ -129,6 +129,8 @@ proc route_round {names label} {
 remove_fillers
 set start [snapshot]
 detailed_placement
+source $::env(HDRM_FLOW)/clock_fanout.tcl
+global_connect
 source $::env(HDRM_FLOW)/clock_sizing.tcl
 
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
