@@ -492,6 +492,7 @@ HANDOFF         ?= build/handoff
 HANDOFF_MODELS  := hdrm_func_slow.lib hdrm_func_typ.lib hdrm_func_fast.lib
 HANDOFF_RESULTS ?= $(REV2_RESULTS)
 HANDOFF_SIGNOFF ?= $(REV2_SIGNOFF)
+HANDOFF_EXTRA_SDC ?= constraints/slew.sdc
 
 include scripts/handoff.mk scripts/model.mk scripts/doc.mk
 

@@ -12,6 +12,8 @@ HANDOFF_KIT      ?= $(KIT)
 HANDOFF_LOGS     ?= $(HANDOFF)-logs
 HANDOFF_DAMAGED  ?= $(HANDOFF)-damaged
 HANDOFF_THREADS  ?= 4
+# Constraint files that the sign-off configuration adds to each mode's own
+HANDOFF_EXTRA_SDC ?=
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 HANDOFF_MODES   := func shift
@@ -91,7 +93,8 @@ $(HANDOFF_WRITE): handoff-sdc-%:
 	HANDOFF_ODB=$(abspath $(HANDOFF_RESULTS))/6_final.odb \
 	HANDOFF_SPEF=$(call handoff_spef,$(call handoff_corner,$*)) \
 	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$*),$(abspath $(HANDOFF_KIT)))" \
-	HANDOFF_ROOT=$(CURDIR) HANDOFF_SDC=$(abspath $(HANDOFF))/hdrm_$(subst -,_,$*).sdc \
+	HANDOFF_ROOT=$(CURDIR) HANDOFF_EXTRA_SDC="$(HANDOFF_EXTRA_SDC)" \
+	HANDOFF_SDC=$(abspath $(HANDOFF))/hdrm_$(subst -,_,$*).sdc \
 	HANDOFF_REPORTS=$(abspath $(HANDOFF))/reports \
 	openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
