@@ -50,7 +50,8 @@ handoff_liberty = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(1)).l
 # The sessions run in a make of this file alone, three at a time
 handoff_make = $(MAKE) --no-print-directory -f $(HANDOFF_MK) HANDOFF_RESULTS=$(HANDOFF_RESULTS) \
                HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_KIT=$(HANDOFF_KIT) \
-               HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_THREADS=$(HANDOFF_THREADS)
+               HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+               HANDOFF_EXTRA_SDC="$(HANDOFF_EXTRA_SDC)"
 
 .PHONY: handoff-views handoff-manifest handoff-check handoff-check-damaged handoff-abstract \
         $(HANDOFF_WRITE) $(HANDOFF_READ)
