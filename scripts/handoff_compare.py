@@ -22,7 +22,7 @@ COMMANDS = {
 QUERIES = {
     "get_ports", "get_pins", "get_cells", "get_nets", "get_clocks",
     "get_lib_cells", "get_lib_pins", "all_inputs", "all_outputs",
-    "all_clocks", "all_registers",
+    "all_clocks", "all_registers", "current_design",
 }
 CLASSES = (
     ("input setup", "max", "input"),
@@ -61,7 +61,7 @@ def lint(path, lines):
         bare = re.sub(r"\{[^{}]*\}", "", line)
         if "$" in bare:
             fail(f"{path}: Tcl variable in {line[:100]}")
-        for query in re.findall(r"\[\s*(\S+)", bare):
+        for query in re.findall(r"\[\s*([^\s\]]+)", bare):
             if query not in QUERIES:
                 fail(f"{path}: '{query}' is no object query: {line[:100]}")
 
