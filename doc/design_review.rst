@@ -210,7 +210,7 @@ table).
 |     |                                     |          | sinks is repaired with the rest.       | "Release 1.1", section 4.3 |
 +-----+-------------------------------------+----------+----------------------------------------+----------------------------+
 | R26 | The ``in_sof`` register stands      | minor    | None in the ECO, which keeps the       | Record "Release 1.1",      |
-|     | 1.27 mm from its west pin behind a  |          | placement. Closed by release 2.0       | section 4.4, and release-3 |
+|     | 1.27 mm from its west pin behind a  |          | placement. Closed by release 2.0       | section 4.4, release-3b    |
 |     | hold delay cell that drives 147 fF, |          | (section 5).                           |                            |
 |     | and the worst output register       |          |                                        |                            |
 |     | 450 um from its east pin at single  |          |                                        |                            |
@@ -225,7 +225,7 @@ table).
 
 Release 1.1, its flow and its README were read once more before release
 2.0, which the flow builds as the variant ``rev2`` and whose sign-off run is
-release-3.
+release-3b.
 
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
 | No. | Failing case                        | Severity | Fix                                          | Covered by                 |
@@ -233,7 +233,7 @@ release-3.
 | R27 | The ECO's own targets are not in    | minor    | ``[[goal]]`` entries in the release 1.1      | The ``signoff`` goals in   |
 |     | its sign-off configuration.         |          | configuration, with a minimum of 0.300 on    | runs signoff-1.1 rebuild   |
 |     | ``signoff/hdrm_margin.toml``        |          | ``setup_slack_func_slow_1p08V_125C_ns`` and  | (``make signoff-1.1``) and |
-|     | includes the locked limits and a    |          | of 0.100 on                                  | release-3                  |
+|     | includes the locked limits and a    |          | of 0.100 on                                  | release-3b                 |
 |     | ``[frozen]`` table, but setup of    |          | ``hold_slack_func_fast_1p32V_m40C_ns`` and   |                            |
 |     | +0.3 ns (func, slow corner) and     |          | ``hold_slack_shift_fast_1p32V_m40C_ns``.     |                            |
 |     | hold of +0.1 ns (fast corner, func  |          | Release 2.0's configuration has the same     |                            |
@@ -289,14 +289,14 @@ of release 2.0 that covers it.
 +=====+=======================================+==========+==============================================+============================+
 | R30 | The first placement of release 2.0    | medium   | A trace ends at a register or a clock gate.  | make io-check on the       |
 |     | traced ``in_valid`` through the       |          | The gate is moved to the pin of ``in_valid`` | placed database (CI) and   |
-|     | sample bank's clock gate onto all 27  |          | after the tree, since the tree builder puts  | on release-3's final one   |
+|     | sample bank's clock gate onto all 27  |          | after the tree, since the tree builder puts  | on release-3b's final one  |
 |     | sample registers and placed them at   |          | it at the centre of its bank, about 120 um   |                            |
 |     | its pin, up to 185.5 um from their    |          | away.                                        |                            |
 |     | own pins (``in_small[10]``).          |          |                                              |                            |
 +-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
 | R31 | Balance by sizing on the tree stage's | medium   | Balance by sizing in the routed repair, on   | make clock-check with      |
 |     | estimate misplaces the early          |          | the flow's own extraction of the slow        | bounds 0.450, 0.344 and    |
-|     | subtrees. A trial sized 32 nodes and  |          | corner, to a goal of 0.40 ns, as the release | 0.222 ns on release-3      |
+|     | subtrees. A trial sized 32 nodes and  |          | corner, to a goal of 0.40 ns, as the release | 0.222 ns on release-3b     |
 |     | took the estimated skew from 0.481 to |          | 1.1 ECO did (0.399 ns predicted, 0.401 ns    |                            |
 |     | 0.640 ns. On release 1.0 the estimate |          | routed).                                     |                            |
 |     | puts the sinks under ``clk_htree_0``  |          |                                              |                            |
@@ -307,19 +307,19 @@ of release 2.0 that covers it.
 | R32 | The input hold budget left out the 5% | medium   | Budget with the derate, D >= (0.136 + 1.05   | signoff hold goals (func   |
 |     | derate. With L = 0.839 ns of mean     |          | d) / 0.95 ns. The routed repair times        | and shift, fast corner, at |
 |     | fast latency the check loses 0.1 L =  |          | derated paths, and the west inset holds two  | least 0.100 ns) and make   |
-|     | 0.084 ns, so an input register 0.222  |          | ``dlygate4sd3_1`` beside the port buffer.    | io-check on release-3      |
+|     | 0.084 ns, so an input register 0.222  |          | ``dlygate4sd3_1`` beside the port buffer.    | io-check on release-3b     |
 |     | ns late needs 0.388 ns from pin to D, |          |                                              |                            |
 |     | more than the buffer and the two      |          |                                              |                            |
 |     | delay cells that the plan counted     |          |                                              |                            |
 |     | (0.355 ns).                           |          |                                              |                            |
 +-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
 | R33 | 350 spares are 0.78% of the about     | medium   | A 10 x 8 grid, 200 um across and 160 um up:  | make spare-check on        |
-|     | 44,800 cells that release 2.0 will    |          | 400 spares, 1.20% of the synthesized logic   | release-3                  |
+|     | 44,800 cells that release 2.0 will    |          | 400 spares, 1.20% of the synthesized logic   | release-3b                 |
 |     | place, delay cells and ties included, |          | and 0.89% of the placed cells.               |                            |
 |     | under the spare check's 0.8% bound.   |          |                                              |                            |
 +-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
 | R34 | The spare coverage rule named no      | minor    | The specification states straight-line       | make spare-check on        |
-|     | metric and no exemption. Over the     |          | distance from a row point to a cluster       | release-3                  |
+|     | metric and no exemption. Over the     |          | distance from a row point to a cluster       | release-3b                 |
 |     | rows the worst point lies 132 um from |          | centre and leaves the soft-blocked mouth,    |                            |
 |     | a cluster in a straight line but 187  |          | which holds no logic, out. The denser grid   |                            |
 |     | um by Manhattan distance, and the     |          | of R33 lowers both.                          |                            |
@@ -328,20 +328,20 @@ of release 2.0 that covers it.
 +-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
 | R35 | The hold margins of the routed repair | medium   | Routed repair hold 0.15 ns (0.10 + 0.02 +    | signoff hold goals and     |
 |     | (0.13 ns) and of mending (0.115 ns)   |          | 0.028) and mending 0.135 ns (0.10 + 0.02 +   | make rev2-correlation on   |
-|     | left out the 20 ps by which the flow  |          | 0.015).                                      | release-3                  |
+|     | left out the 20 ps by which the flow  |          | 0.015).                                      | release-3b                 |
 |     | may differ from sign-off, which the   |          |                                              |                            |
 |     | setup margin counts. An endpoint      |          |                                              |                            |
 |     | mended to +0.116 ns could read +0.096 |          |                                              |                            |
 |     | ns at sign-off.                       |          |                                              |                            |
 +-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
 | R36 | The data slew bound of 1.0 ns is      | minor    | The lower limit holds at every pin. The      | signoff electrical on      |
-|     | looser than the SRAM inputs' Liberty  |          | repair applies its margins to it, and        | release-3                  |
+|     | looser than the SRAM inputs' Liberty  |          | repair applies its margins to it, and        | release-3b                 |
 |     | limit of 0.595 ns.                    |          | signoff judges Liberty's limits as well as   |                            |
 |     |                                       |          | the SDC's.                                   |                            |
 +-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
 | R37 | Spare flops have their clock tied     | minor    | Both checks and the gated-flop share leave   | make scan-check, clock-    |
 |     | low. The scan flush would count them  |          | flops named ``spare_*`` out and say how      | check, gating-check and    |
-|     | against the chain file and the clock  |          | many. The spare check holds their ties and   | spare-check on release-3   |
+|     | against the chain file and the clock  |          | many. The spare check holds their ties and   | spare-check on release-3b  |
 |     | check would stop on clock pins        |          | keeps them out of the chains.                |                            |
 |     | without a clock.                      |          |                                              |                            |
 +-----+---------------------------------------+----------+----------------------------------------------+----------------------------+

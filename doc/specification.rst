@@ -964,6 +964,11 @@ the tree stage, on that estimate, sized 32 nodes and raised the estimated
 skew from 0.481 to 0.640 ns, because a weaker leaf buffer loads its
 driver less and arrives earlier there.
 
+The routed repair also splits a clock buffer that drives more than eight
+loads, the kit's fanout limit, into groups of at most eight behind new
+buffers of its own cell, before the balance. The tree builder left one such
+buffer in release 2.0's run release-3 (record "Release 2.0", section 5.4).
+
 Port budgets count from the mean register arrival. An input register
 clocked d after the mean needs at least d + 0.05 ns (hold uncertainty) + its
 hold time + 0.10 ns of delay from pin to D at the fast corner, before

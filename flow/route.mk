@@ -25,6 +25,8 @@ export MAX_ROUTING_LAYER = Metal5
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Decap cells break the kit's Metal1 spacing rule (M1.b), so only plain fill
-# cells are placed.
+# Decap placed as fill after routing broke the kit's Metal1 spacing rule
+# (M1.b). Placed before detailed routing it is clean (release 2.0's decap.tcl,
+# runs rev2-3 and release-3b). Release 1.0 keeps plain fill, so that it
+# rebuilds unchanged.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

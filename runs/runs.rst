@@ -106,6 +106,15 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 | rev2-5     | global route     | +0.312   | 0.000    | +0.150   | 0        | --    | --          | Release 2.0          |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| release-3  | GDS, sign-off    | +0.861   | 0.000    | +0.138   | 0        | 0     | 698,132     | Release 2.0          |
+|            | (failed on one   |          |          |          |          |       |             |                      |
+|            | fanout)          |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| release-3b | GDS from the     | +0.861   | 0.000    | +0.138   | 0        | 0     | 698,239     | Release 2.0          |
+|            | routed repair,   |          |          |          |          |       |             |                      |
+|            | sign-off, hand-  |          |          |          |          |       |             |                      |
+|            | off, release     |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -139,6 +148,18 @@ rules ran. Their rows give the ECO's figures. The sign-off figures of the
 last such run are in ``runs/signoff.csv``, which ``signoff run --record``
 writes, one row group for each configuration, and earlier runs' figures are
 in that file's history.
+
+Runs rev2-1 to rev2-5 are trials of release 2.0's flow (record "Release
+2.0", section 3). Their timing is the flow's own: rev2-1 after the placement
+repair on ideal clocks, rev2-3 after the routed repair on the flow's
+extraction of a copy of its build, rev2-4 and rev2-5 after the tree stage's
+repair. Run release-3 is ``make signoff`` of release 2.0 from a fresh clone
+with an empty build folder, which failed sign-off only on one clock buffer
+over the fanout limit. Run release-3b is ``make signoff`` in the same clone
+after the fix, which reused release-3's stages up to detailed routing, then
+``make handoff`` and ``signoff run --release``. Beside them,
+``make signoff-1.1`` in a fresh clone rebuilt releases 1.0 and 1.1 byte for
+byte.
 
 2. Checks of the flow
 =====================

@@ -35,3 +35,21 @@ hdrm-margin,setup_slack_ns,0.516555
 hdrm-margin,synth_cells,35100
 hdrm-margin,timed_endpoints,19361
 hdrm-margin,wire_length_um,1.77525e+06
+hdrm-rev2,bench_cycles,23024
+hdrm-rev2,bench_latency_max_cycles,23
+hdrm-rev2,bench_pixels_per_cycle,1
+hdrm-rev2,bench_power_end_ns,145099
+hdrm-rev2,bench_power_start_ns,37440.5
+hdrm-rev2,cell_area_um2,698239
+hdrm-rev2,core_area_um2,2.44345e+06
+hdrm-rev2,die_area_um2,2.6404e+06
+hdrm-rev2,excepted_endpoints,1932
+hdrm-rev2,exceptions,8
+hdrm-rev2,hold_slack_ns,0.138294
+hdrm-rev2,max_delays_ns,8.333
+hdrm-rev2,period_ns,8.333
+hdrm-rev2,power_mw,48.186
+hdrm-rev2,setup_slack_ns,0.860725
+hdrm-rev2,synth_cells,35100
+hdrm-rev2,timed_endpoints,19332
+hdrm-rev2,wire_length_um,1.77837e+06

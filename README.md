@@ -13,31 +13,44 @@ SRAMs.
 
 ## Status
 
-Release 1.1 is signed off. It is release 1.0 with a timing ECO on its
-routed database, and run release-2 built it from a clean clone of commit
-`3ba8315`, with SIGNOFF PASS on release 1.0, on the ECO and in the release
-run (record "Release 1.1"). Release 1.0 still rebuilds unchanged as the
-flow variant `base`, and the ECO is the variant `margin`. Release 2.0 is
-being built as the variant `rev2` and is not signed off yet.
+Release 2.0 is signed off. It is release 1.0's netlist, floorplan and pins,
+placed, clocked and routed again as the flow variant `rev2`, with the
+interface registers at their pins, a data slew bound, margins from the flow
+itself, spare cells and decap, and chip integration can drop it in where
+release 1.1 stands, since its pins are the same. Run release-3 built it
+from a clean clone of commit `722b5dd` and failed sign-off on one clock
+buffer over the fanout limit. Run release-3b, `make signoff` at commit
+`8f9abe8` in the same clone after the routed repair learnt to split such a
+buffer, rebuilt the stages from that repair on and gave SIGNOFF PASS with
+every own check passing (record "Release 2.0"). Release 1.1 is the previous
+release. `make signoff-1.1` rebuilds it with release 1.0, and at commit
+`722b5dd` it reproduced both of their databases byte for byte with SIGNOFF
+PASS on each.
 
 ## Targets and results
 
-Every figure comes from run release-2 ([run table](runs/runs.rst)), on the
-ECO's database unless the row says otherwise. The ECO's own targets come
-first, with release 1.0's figures beside them.
+Every figure comes from run release-3b ([run table](runs/runs.rst)) unless
+the row says otherwise, with release 1.1's from run release-2 beside it.
+Release 2.0's own targets come first.
 
-| ECO target | Bound | Release 1.0 | Release 1.1 | Check |
+| Release 2.0 target | Bound | Release 1.1 | Release 2.0 | Check |
 |---|---|---|---|---|
-| Clock skew, all sinks, func | 0.450 slow, 0.344 typical, 0.222 fast | 0.544, 0.344, 0.222 | 0.401, 0.262, 0.172 | `make clock-check` with the ECO's bounds |
-| Clock insertion delay | 2.7 ns at every corner | 2.236, 1.424, 0.969 | 2.202, 1.401, 0.953 | `make clock-check` |
-| Hold, fast corner | +0.100 ns in func and shift | +0.054, +0.054 | +0.118, +0.118 | `signoff` slack |
-| Setup, slow corner | +0.300 ns in func, shift met | +0.191, +3.456 | +0.517, +3.457 | `signoff` slack |
-| Idle power | 15% of full load | 12.7% slow, 12.9% typical | 12.6% slow, 12.8% typical | `make power` on the ECO netlist |
-| Low-light power | 65% of full load | 56.2% slow, 56.5% typical | 56.2% slow, 56.4% typical | `make power` on the ECO netlist |
-| Logic, ports, pins, pin order, outline, placement | unchanged from release 1.0 | | unchanged; 384 cells added, 3 resized, none moved or removed | `signoff` frozen |
+| Interface cells from their pin | 100 um | 1,327.6 um (`in_sof` register) | 86.3 um (a port buffer); registers 76.3 um | `make io-check` |
+| Output drive | buffer or double strength | port buffers | port buffers | `make io-check` |
+| Data slew, every pin, corner and mode | 1.0 ns | 131 nets over at the slow corner | none over | `signoff` electrical with `max_slew_ns`, `make slew-report` |
+| Setup, func, slow corner | +0.300 ns | +0.517 | +0.861 | `signoff` goal |
+| Hold, fast corner, func and shift | +0.100 ns | +0.118, +0.118 | +0.138, +0.138 | `signoff` goals |
+| Flow against sign-off, worst 100 setup and hold endpoints a mode | 20 ps | | 0.0 ps | `make rev2-correlation` |
+| Clock skew, all sinks, func | 0.450 slow, 0.344 typical, 0.222 fast | 0.401, 0.262, 0.172 | 0.446, 0.291, 0.201 | `make clock-check` |
+| Clock insertion delay | 2.7 ns at every corner | 2.202, 1.401, 0.953 | 2.323, 1.479, 1.006 | `make clock-check` |
+| Spare cells | about 1% of the logic, clusters 200 um apart | none | 400 in 80 clusters, 0.90% of the placed function cells, 1.20% of the synthesized logic | `make spare-check` |
+| Decap | in the free rows, before detailed routing | none | 55,882 cells, 692,709 um2 | `make cell-report`; `signoff` drc |
+| Idle power | 15% of full load | 12.6% slow, 12.8% typical | 12.4% slow, 12.7% typical | `make power` |
+| Low-light power | 65% of full load | 56.2% slow, 56.4% typical | 55.5% slow, 55.7% typical | `make power` |
+| Ports, pins, pin order, outline | unchanged from release 1.0 | unchanged | unchanged | `signoff` frozen |
 
-Every other target holds as release 1.0 has it. Power is standard-cell
-power from each workload's gate-level run (integration notes, section 7).
+Every other target holds as before. Power is standard-cell power from each
+workload's gate-level run (integration notes, section 7).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -47,20 +60,20 @@ power from each workload's gate-level run (integration notes, section 7).
 | Coverage, all runs | 90% lines and branches | 100% lines, 100% branches | `signoff` coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (one survivor, open) | `signoff` mutants |
 | Control outputs known after reset, test-mode reset included | no X (four-state) | none unknown | `make xcheck` (Icarus), on the RTL |
-| Equivalence with the synthesized netlist | every point | passed, ECO netlist and base | `signoff` equiv |
+| Equivalence with the synthesized netlist | every point | passed | `signoff` equiv |
 | Cells | about 32,000 planned, 64,000 ceiling | 33,265 logic cells, 35,100 as `signoff` counts the synthesized netlist, 4,193 flops | `signoff` size |
 | Utilization at the floorplan | 53% | 53.13% | `make check-floorplan` |
-| Outline | 1.5:1, fixed at RTL freeze | 1,990.08 x 1,326.78 um, aspect 1.49993 | `make check-floorplan` on the ECO's database |
-| Setup, every corner, both modes | no negative slack | +0.517 ns func slow; met everywhere | `signoff` slack |
-| Hold, every corner and mode | no negative slack | +0.118 ns func and shift fast | `signoff` slack |
+| Outline | 1.5:1, fixed at RTL freeze | 1,990.08 x 1,326.78 um, aspect 1.49993 | `make check-floorplan` on the final database |
+| Setup, every corner, both modes | no negative slack | +0.861 ns func slow; met everywhere | `signoff` slack |
+| Hold, every corner and mode | no negative slack | +0.138 ns func and shift fast | `signoff` slack |
 | Slew, load and fanout | Liberty's limits | met at every corner | `signoff` electrical |
-| Clock insertion delay | 2.7 ns | 2.202 slow, 1.401 typical, 0.953 fast | `make clock-check` |
-| Clock skew, all sinks | 0.6 ns | 0.401 slow, 0.262 typical, 0.172 fast | `make clock-check` |
-| Clock-pin slew, typical corner | 150 ps | 131 ps on the tree's pins, 51 ps at the clock pins as `signoff` reads them | `make clock-check`, `signoff` clocks |
-| Flops behind clock gates | 90% | 98.77% (4,088 of 4,139) | `make gating-check` |
-| Scan chains | 10, at most 600 flops | 10 of 413 to 414, each flushed in the ECO's netlist | `make scan-check` |
+| Clock insertion delay | 2.7 ns | 2.323 slow, 1.479 typical, 1.006 fast | `make clock-check` |
+| Clock skew, all sinks | 0.6 ns | 0.446 slow, 0.291 typical, 0.201 fast | `make clock-check` |
+| Clock-pin slew, typical corner | 150 ps | 79 ps at the clock pins as `signoff` reads them; 165 ps at the inputs of two bank buffers inside the tree (open) | `signoff` clocks, `make clock-check` |
+| Flops behind clock gates | 90% | 98.77% (4,088 of 4,139, the 80 spare flops left out) | `make gating-check` |
+| Scan chains | 10, at most 600 flops | 10 of 413 to 414, each flushed in the final netlist | `make scan-check` |
 | DRC, LVS, antennas, routing | clean | clean, and the kit's extra DRC rules clean on the same layout | `signoff` drc, lvs, antenna, routing; `signoff/hdrm_extra_rules.toml` |
-| Static IR drop | 3% per rail | 0.04% (0.51 mV), fed at the TopMetal1 pins | `signoff` ir |
+| Static IR drop | 3% per rail | 0.04%, fed at the TopMetal1 pins | `signoff` ir |
 
 ## Tools
 
@@ -87,18 +100,22 @@ target, the folders of the repository and the stage keys.
 
 ## Closed and open
 
-The ECO of release 1.1 closed R23, a single-strength flop at the start of
-the worst setup path (now +0.517 ns), R24, hold at the fast corner
-(+0.118 ns, was +0.054 ns), and R25, slow-corner skew (0.401 ns, was
-0.544 ns), as the design review and the record "Release 1.1" give in their
-sections 4. R29, a README that was not short, is closed by this one.
+Release 2.0 closes R26, interface registers far from their pins (now at
+most 76.3 um away), R27, the ECO's targets missing from its sign-off
+configuration (both configurations now hold them as goals), R28, a base
+flow that repaired on lighter parasitics than sign-off's (release 2.0's
+flow holds +0.861 ns of setup and +0.138 ns of hold by itself, with no data
+net over 1.0 ns), and R29, a README that was not short, as the design
+review gives in its section 5. The plan review's findings R30 to R37 are
+fixed (design review, section 6). Release 1.1's ECO had closed R23 to R25.
 
 Nothing that sign-off or the own checks measure is open. These remain.
 
-- R26, interface registers far from their pins, R27, the ECO's own targets
-  missing from its sign-off configuration, and R28, a base flow that repairs
-  on lighter parasitics than sign-off's. Release 2.0 carries their fixes
-  (design review, section 5).
+- The clock balance sized one bank buffer down to `buf_1`, whose two loads
+  see 165 ps of slew at the typical corner inside the tree, while every
+  register and SRAM clock pin stays at 79 ps or less. The split of the
+  clock buffer over the fanout limit sits in the routed repair, where it
+  belongs in the clock stage (record "Release 2.0", sections 5.3 and 5.4).
 - One control mutant, `odd_valid` without its reset, survives and is not
   proved harmless (implementation flow, section 7).
 - Idle power rests on the energy of the tree ahead of the bank gates,
@@ -108,4 +125,4 @@ Nothing that sign-off or the own checks measure is open. These remain.
   fill and density, glitch power, flat timing with the chip (integration
   notes, section 8), the kit's `A_DOUT` limit and what the timing models
   leave out (section 6 there), and read-back of the hand-off views beyond
-  OpenSTA, OpenROAD and KLayout (record "Release 1.1", section 8).
+  OpenSTA, OpenROAD and KLayout (record "Release 2.0", section 8).
