@@ -15,18 +15,63 @@ takes the large and the small photodiode sample of each pixel from the
 column-readout aggregator on its west edge and sends one merged 20-bit pixel
 a cycle to the output formatter on its east edge. It is one flat hardened
 level in IHP SG13G2 with 33,265 logic cells, six single-port SRAM macros and,
-in the final netlist, 4,139 flip-flops, all of them on scan chains. Release
-1.1 is release 1.0 with a timing ECO on its routed database, which sized
-three cells and added 384 delay cells without moving any
-other. It runs
-from the single clock ``clk`` at 120 MHz (8.333 ns). Its ports and their
-meaning are given in the interface document, section 1.
+in the final netlist, 4,139 flip-flops, all of them on scan chains, besides
+80 spare flip-flops (section 1.4). It runs from the single clock ``clk`` at
+120 MHz (8.333 ns). Its ports and their meaning are given in the interface
+document, section 1.
 
-Every figure in these notes comes from run release-2 (``make signoff`` at
-commit ``3ba8315`` in a fresh clone, SIGNOFF PASS on release 1.0 and on the
-ECO, then ``make handoff`` and the release run) on the ECO's database unless
-it names another source. Figures marked as measured were taken by the script
-named with them, on the lane1-2 build where they did not change since.
+These notes describe release 2.0, which is the release handed to the chip
+and replaces release 1.1. Release 2.0 keeps release 1.0's netlist,
+floorplan, scan chains and pin placement, and places, clocks and routes the
+block again as the flow variant ``rev2`` (specification, section 15).
+Release 1.1 was release 1.0 with a timing ECO on its routed database.
+
+Every figure in these notes comes from run release-3b unless it names
+another source. Run release-3 built release 2.0 with ``make signoff`` from a
+fresh clone at commit ``722b5dd`` with an empty build folder, and failed
+sign-off only on one clock buffer over the kit's fanout limit. Run
+release-3b is ``make signoff`` at commit ``8f9abe8`` in the same clone,
+whose routed repair splits that buffer. It reused release-3's stages up to
+detailed routing, whose inputs had not changed, and rebuilt the repair,
+final and GDS stages. Sign-off gave SIGNOFF PASS on 31 checks, and every
+own check passed. Figures marked as measured were taken by the script named
+with them on release-3b's final database.
+
+Nothing changed at the pins. The outline, the macros, the ports, the pin
+shapes and their order are release 1.1's, and the hand-off LEF is the same
+file (section 6), so the pin table of section 2 is unchanged. Inside the
+outline every cell is placed and routed anew. The table gives what changed
+for the chip against release 1.1.
+
++--------------------------------+------------------------------+------------------------------------+
+| Item                           | Release 1.1                  | Release 2.0                        |
++================================+==============================+====================================+
+| Outline, macros, ports, pin    | Release 1.0's                | The same                           |
+| shapes and order, LEF          |                              |                                    |
++--------------------------------+------------------------------+------------------------------------+
+| Placement, clock tree and      | Release 1.0's, with a timing | New, with no ECO                   |
+| routing                        | ECO after routing            |                                    |
++--------------------------------+------------------------------+------------------------------------+
+| Interface registers, worst     | 1,334.5 um (``in_large[3]``) | 76.3 um (section 4.2)              |
+| distance from their pin        |                              |                                    |
++--------------------------------+------------------------------+------------------------------------+
+| Spare cells                    | None                         | 400 in 80 clusters (section 1.4)   |
++--------------------------------+------------------------------+------------------------------------+
+| Decap                          | None                         | 55,882 cells (section 3.4)         |
++--------------------------------+------------------------------+------------------------------------+
+| Data nets over 1.0 ns of slew, | 131                          | None (section 4.2)                 |
+| slow corner                    |                              |                                    |
++--------------------------------+------------------------------+------------------------------------+
+| Setup, func, slow corner       | +0.517 ns                    | +0.861 ns (section 4.3)            |
++--------------------------------+------------------------------+------------------------------------+
+| Hold, func and shift, fast     | +0.118 ns                    | +0.138 ns (section 4.3)            |
+| corner                         |                              |                                    |
++--------------------------------+------------------------------+------------------------------------+
+| Skew, all sinks, slow corner   | 0.401 ns                     | 0.446 ns (section 4.1)             |
++--------------------------------+------------------------------+------------------------------------+
+| Reference pins of the port     | Release 1.1's registers      | Other registers (section 6)        |
+| budgets in the SDC files       |                              |                                    |
++--------------------------------+------------------------------+------------------------------------+
 
 1.1 Outline
 -----------
@@ -82,12 +127,70 @@ table gives the use of each layer.
 The LEF defines no halo around the block. Its obstruction covers Metal1 to
 TopMetal1 from the origin to (1,990.08, 1,313.04), which is the bounding box
 of the block's shapes. The band of 13.74 um along the north edge, above the
-supply ring, is left out because no pin lies on that edge. The GDS of run
-lane1-2 holds no drawn shape in that band. Apart from the band, only
-TopMetal2 may cross the block.
+supply ring, is left out because no pin lies on that edge. Release 2.0's
+final database has the same bounding box and holds no shape in that band.
+Apart from the band, only TopMetal2 may cross the block.
 
 The GDS holds no metal fill, so the chip's fill must cover the block's area
 as well (section 8).
+
+1.4 Spare cells
+---------------
+
+Release 2.0 carries 400 spare cells, so that a later fix of the logic can be
+made in the metal layers alone. They stand in 80 clusters, one at each point
+of a grid of 10 x 8 points, 192.96 um across and 158.29 um up, which keeps
+within 200 um across and 160 um up (specification, section 15.2). A point on
+a macro or its halo moves to the nearest rows clear of it. Every cluster
+holds the cells in the table.
+
++----------------------+--------------+--------+----------------------------+
+| Cell                 | In a cluster | In all | Inputs tied low            |
++======================+==============+========+============================+
+| ``sg13g2_nand2_1``   | 1            | 80     | A, B                       |
++----------------------+--------------+--------+----------------------------+
+| ``sg13g2_nor2_1``    | 1            | 80     | A, B                       |
++----------------------+--------------+--------+----------------------------+
+| ``sg13g2_a21oi_1``   | 1            | 80     | A1, A2, B1                 |
++----------------------+--------------+--------+----------------------------+
+| ``sg13g2_mux2_1``    | 1            | 80     | A0, A1, S                  |
++----------------------+--------------+--------+----------------------------+
+| ``sg13g2_sdfrbpq_1`` | 1            | 80     | D, SCD, SCE, CLK, RESET_B  |
++----------------------+--------------+--------+----------------------------+
+| ``sg13g2_tielo``     | 2            | 160    | --                         |
++----------------------+--------------+--------+----------------------------+
+
+Each cluster's 15 inputs, the flop's clock, reset, scan enable and scan
+input among them, are tied low by its two ``sg13g2_tielo`` cells, which
+drive eight and seven inputs because of the kit's fanout limit of 8. The
+outputs are left open. Cells are named ``spare_<column>_<row>_<index>``,
+tie cells ``spare_<column>_<row>_tie<index>`` and their nets
+``spare_<column>_<row>_low<index>``. Every spare and tie cell carries
+dont_touch. The spare flops are in no scan chain, and a fix that uses one
+must also connect its clock and reset.
+
+The spares take 8,419 um2 and their tie cells 1,161 um2.
+``make spare-check`` read the figures in the table from the final database.
+The function's cells are all standard cells except fill, decap, antenna
+diodes, spares and their ties. Distances to a cluster are straight lines
+from its centre, and the core points lie on a 25 um grid outside the
+macros, their 10 um halos and the two soft blockages.
+
++-------------------------------------------------+---------------+-------------+
+| Figure                                          | Bound         | Release 2.0 |
++=================================================+===============+=============+
+| Spares against the function's 44,508 cells      | 0.8% to 1.5%  | 0.90%       |
++-------------------------------------------------+---------------+-------------+
+| Spare cell to its cluster centre, worst         | 30 um         | 22.0 um     |
++-------------------------------------------------+---------------+-------------+
+| Cluster to its nearest neighbour, largest       | 200 um        | 159.8 um    |
++-------------------------------------------------+---------------+-------------+
+| Core point to the nearest cluster centre, worst | 150 um        | 126.1 um    |
++-------------------------------------------------+---------------+-------------+
+
+The gated-flop share (``make gating-check``), the scan flush
+(``make scan-check``) and the clock check leave the 80 spare flops out and
+count them apart.
 
 2. Pins
 =======
@@ -111,7 +214,8 @@ pins on TopMetal1 only, in upright straps that run the height of the supply
 ring. Each net has 51 straps of 3.2 um on a pitch of 37.8 um, and the two
 upright sides of its ring loop, which are 5 um wide. A ``VSS`` strap lies
 3.2 um west of each ``VDD`` strap. The table gives the shapes as the hand-off
-LEF of run release-2 holds them. Positions are strap centres.
+LEF of release 2.0 holds them, which are release 1.1's. Positions are strap
+centres.
 
 +-------------------+-------+------------+------------+--------------------------+----------------------+
 | Shapes            | Count | Width (um) | Pitch (um) | x of centres (um)        | y span (um)          |
@@ -149,8 +253,8 @@ only the chip's straps and rings are subject to the rule.
 3.3 Static IR drop
 ------------------
 
-The static IR drop of the block is 0.51 mV (0.04%) on ``VDD`` and 0.47 mV
-(0.04%) on ``VSS``, at 48.4 mW from 1.20 V, the typical corner's power at
+The static IR drop of the block is 0.47 mV (0.04%) on ``VDD`` and 0.46 mV
+(0.04%) on ``VSS``, at 48.2 mW from 1.20 V, the typical corner's power at
 full load. The analysis holds every TopMetal1 pin shape at its ideal voltage
 over its whole length. It therefore leaves out the drop in the chip's grid,
 and the drop along the TopMetal1 straps between the chip's TopVia2 landings.
@@ -160,7 +264,40 @@ the block's pins must keep within the part of the limit that the block does
 not use.
 
 The block draws about 40 mA from ``VDD`` at full load at the typical corner
-(48.36 mW at 1.20 V, section 7).
+(48.19 mW at 1.20 V, section 7).
+
+3.4 Decap
+---------
+
+Decap cells (``decap_*``) take three quarters of the row area that the
+standard cells leave free, 28% of the core, and plain fill takes the gaps
+that remain. The table gives the cells of the final database.
+
++----------------------------+----------+------------+
+| Cells                      | Count    | Area (um2) |
++============================+==========+============+
+| ``sg13g2_decap_8``         | 52,752   | 669,993    |
++----------------------------+----------+------------+
+| ``sg13g2_decap_4``         | 3,130    | 22,716     |
++----------------------------+----------+------------+
+| Decap in all               | 55,882   | 692,709    |
++----------------------------+----------+------------+
+| Fill (``sg13g2_fill_*``)   | 69,293   | 228,845    |
++----------------------------+----------+------------+
+
+Decap is placed in the row gaps before detailed routing, with four sites
+kept free at each end of a gap, so that the router lays its Metal1 around
+it. Placed as fill after routing it broke the kit's Metal1 spacing rule
+M1.b (specification, section 15.2), which is why release 1.1 carries plain
+fill only. Sign-off DRC of run release-3b ran M1.b among the kit's 590
+rules and found no marker.
+
+The decap leaks 0.043 mW at the typical corner and 0.011 mW at the slow one
+(the Liberty leakage of each cell times its count). The block's leakage rose
+from 0.011 to 0.055 mW at the typical corner and from 0.054 to 0.066 mW at
+the slow one against release 1.1, nearly all of it the decap's. It raises
+the idle share of full load by about 0.1 point (section 7). The decap's
+capacitance and its effect on dynamic drop were not measured (section 8).
 
 4. Clock
 ========
@@ -172,38 +309,49 @@ The ``clk`` pin drives a single ``sg13g2_buf_16``, the first buffer of the
 block's trunk, whose input lies 11 um east of the pin and 32 um into the
 block. From there the trunk, an H-tree and the tree builder's buffers reach
 the six SRAM clock pins and 4,139 register clock pins, 4,088 of them behind
-the 214 clock gates (specification, section 9.3). The same tree serves the
-functional mode and scan shift.
+the 199 clock gates (specification, section 9.3). The same tree serves the
+functional mode and scan shift. The routed repair balanced the tree by
+sizing seven of its nodes down (specification, section 15.3). The clock
+pins of the spare flops are tied low and are not on the tree.
 
-The clock figures of run release-2 (``make clock-check``) are given in the
+The clock figures of run release-3b (``make clock-check``) are given in the
 table below. Insertion delay is the latest arrival at any sink after the
 ``clk`` pin, and skew is the spread of the late arrivals over all sinks. The
 mean register arrival is the mean over the register clock pins of the
 midpoint between early and late arrival, and the port budgets count from it
 (section 4.2). The pin load is the total capacitance on the ``clk`` net, the
 buffer's input and the wire. It was measured with sign-off's extraction by
-``scripts/clock_pin_load.tcl`` (``make clock-pin-load``) and is the same on
-the ECO's database as on release 1.0's.
+``scripts/clock_pin_load.tcl`` (``make clock-pin-load``) on release 2.0's
+final database.
 
-+-----------------+-----------------+-----------+---------------------+-------------------+
-| Corner          | Insertion delay | Skew (ns) | Mean register       | Pin load (fF)     |
-|                 | (ns)            |           | arrival (ns)        |                   |
-+=================+=================+===========+=====================+===================+
-| slow_1p08V_125C | 2.202           | 0.401     | 1.916               | 21.0              |
-+-----------------+-----------------+-----------+---------------------+-------------------+
-| typ_1p20V_25C   | 1.401           | 0.262     | 1.218               | 21.6              |
-+-----------------+-----------------+-----------+---------------------+-------------------+
-| fast_1p32V_m40C | 0.953           | 0.172     | 0.828               | 22.4              |
-+-----------------+-----------------+-----------+---------------------+-------------------+
++-----------------+-----------------+-----------+-------------+-----------------+-----------+
+| Corner          | Insertion delay | Skew (ns) | Skew bound  | Mean register   | Pin load  |
+|                 | (ns)            |           | (ns)        | arrival (ns)    | (fF)      |
++=================+=================+===========+=============+=================+===========+
+| slow_1p08V_125C | 2.323           | 0.446     | 0.450       | 1.975           | 20.9      |
++-----------------+-----------------+-----------+-------------+-----------------+-----------+
+| typ_1p20V_25C   | 1.479           | 0.291     | 0.344       | 1.253           | 21.5      |
++-----------------+-----------------+-----------+-------------+-----------------+-----------+
+| fast_1p32V_m40C | 1.006           | 0.201     | 0.222       | 0.848           | 22.3      |
++-----------------+-----------------+-----------+-------------+-----------------+-----------+
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at every corner
-(specification, section 9.3). The arrivals are taken from the ``clk`` pin,
-with no source latency and with the driving cell that the block's
-constraints put on every input (``sg13g2_buf_4``). The slowest transition at
-any pin of the tree is 131 ps at the typical corner, against a limit of
-150 ps, at the inputs of the two buffers below the H-tree buffer that the ECO
-sized down. Release 1.0 had 2.236, 1.424 and 0.969 ns of insertion delay and
-0.544, 0.344 and 0.222 ns of skew.
+(specification, section 9.3), and release 2.0 keeps its skew within the
+tighter bounds of the table (specification, section 15.1). The arrivals are
+taken from the ``clk`` pin, with no source latency and with the driving
+cell that the block's constraints put on every input (``sg13g2_buf_4``).
+
+At the typical corner every clock pin of a register or an SRAM sees at most
+117 ps of transition (79 ps at the worst register, by sign-off), against a
+limit of 150 ps. Inside the tree the slowest transition is 165 ps, at the
+inputs of the two buffers below ``clkbuf_0_u_config/g_shadow[26].write_clk``,
+which the balance sized down to ``sg13g2_buf_1``.
+
+Release 1.1 had 2.202, 1.401 and 0.953 ns of insertion delay, 0.401, 0.262
+and 0.172 ns of skew, a mean register arrival of 1.916, 1.218 and 0.828 ns
+and a pin load of 21.0, 21.6 and 22.4 fF. The insertion delay of release 2.0
+is 0.05 to 0.12 ns longer, and its latest sinks are registers of the merge
+lane (``u_merge/g_lane[0].stage11_*``).
 
 4.2 Port budgets
 ----------------
@@ -214,12 +362,28 @@ budget against the clock pin of the register whose arrival is nearest that
 mean (``-reference_pin`` in the hand-off SDC). The aggregator's and the
 formatter's port registers must therefore be clocked at the same latency as
 the block's registers, that is the chip tree's delay to the ``clk`` pin plus
-the mean register arrival above, within the 0.6 ns skew limit. An
+the mean register arrival of section 4.1, within the 0.6 ns skew limit. An
 aggregator register clocked later than that, or a formatter register clocked
 earlier, loses the difference from the setup budget at the port. The
-opposite offsets come out of the hold margin. The 71 registers at the
-block's ports lie within 0.200 ns of the mean at the slow corner. The table
-gives the budgets of both modes.
+opposite offsets come out of the hold margin.
+
+Sign-off's clock check gives the offset from the mean of the port register
+furthest from it, among the block's 71 port registers. It is
+``u_input/valid_q`` at every corner, early of the mean. The table gives the
+offsets beside release 1.1's.
+
++-----------------+-----------------+-----------------+-------------+--------------+
+| Corner          | Mean register   | Earliest port   | Offset (ns) | Release 1.1  |
+|                 | arrival (ns)    | register (ns)   |             | offset (ns)  |
++=================+=================+=================+=============+==============+
+| slow_1p08V_125C | 1.975           | 1.787           | 0.188       | 0.200        |
++-----------------+-----------------+-----------------+-------------+--------------+
+| typ_1p20V_25C   | 1.253           | 1.131           | 0.122       | 0.133        |
++-----------------+-----------------+-----------------+-------------+--------------+
+| fast_1p32V_m40C | 0.848           | 0.767           | 0.081       | 0.084        |
++-----------------+-----------------+-----------------+-------------+--------------+
+
+The table gives the budgets of both modes.
 
 +---------------------------------+-------+--------------------+--------------------+
 | Ports                           | Mode  | Input delay, max / | Output delay, max /|
@@ -241,27 +405,67 @@ Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
 uncertainty, and 5% derates on cells and wires. The functional period is
 8.333 ns, and scan shift runs at 25 MHz (40 ns).
 
+Release 2.0's constraints also bound every transition to 1.0 ns in both
+modes (``set_max_transition``), and sign-off holds the bound. No data net
+exceeds it at the slow corner (``make slew-report``, 0 of 43,254 nets),
+where release 1.1 had 131 (record "Release 2.0", section 4). Where a Liberty
+limit is lower it holds instead. The worst pin against such a limit is an
+SRAM address input, at 0.454 ns of its 0.595 ns at the slow corner.
+
+The interface registers stand at their pins. Every register that captures
+an ``in_*`` input or launches an ``out_*`` output, and every cell between it
+and its pin, lies within 100 um of the pin, measured from the pin's centre
+to the cell's origin (Manhattan). ``make io-check`` traced 158 such cells
+on the 51 ports of the final database. The table gives them by edge, with
+the worst distance of each kind.
+
++------+------------------------------------------+-------+------------+--------------------+
+| Edge | Cells                                    | Count | Worst (um) | At port            |
++======+==========================================+=======+============+====================+
+| West | Registers                                | 28    | 60.9       | ``in_small[6]``    |
++------+------------------------------------------+-------+------------+--------------------+
+| West | Clock gate of the sample bank            | 1     | 47.3       | ``in_valid``       |
++------+------------------------------------------+-------+------------+--------------------+
+| West | Port buffers (``sg13g2_buf_1``)          | 28    | 86.3       | ``in_small[9]``    |
++------+------------------------------------------+-------+------------+--------------------+
+| West | Delay cells (``sg13g2_dlygate4sd3_1``)   | 52    | 74.3       | ``in_small[8]``    |
++------+------------------------------------------+-------+------------+--------------------+
+| East | Registers                                | 23    | 76.3       | ``out_pixel[18]``  |
++------+------------------------------------------+-------+------------+--------------------+
+| East | Port buffers (``sg13g2_buf_1``)          | 23    | 56.6       | ``out_pixel[11]``  |
++------+------------------------------------------+-------+------------+--------------------+
+| East | Other buffers (``sg13g2_buf_2``)         | 3     | 77.6       | ``out_pixel[8]``   |
++------+------------------------------------------+-------+------------+--------------------+
+
+Each input reaches its register through its port buffer and one or two
+delay cells. Each output is driven through a port buffer. The interface
+registers are 25 ``sg13g2_sdfrbpq_1`` and 26 ``sg13g2_sdfrbpq_2``.
+
 4.3 Timing margins
 ------------------
 
 The worst slacks of the block, as sign-off reads them on its own extraction
-of each corner in run release-2, are given in the table below. The setup
+of each corner in run release-3b, are given in the table below. The setup
 figures of scan shift come from its 40 ns period.
 
 +-----------------+------------------+------------------+------------------+------------------+
 | Corner          | Setup, func (ns) | Hold, func (ns)  | Setup, shift     | Hold, shift (ns) |
 |                 |                  |                  | (ns)             |                  |
 +=================+==================+==================+==================+==================+
-| slow_1p08V_125C | +0.517           | +0.327           | +3.457           | +0.346           |
+| slow_1p08V_125C | +0.861           | +0.363           | +4.536           | +0.416           |
 +-----------------+------------------+------------------+------------------+------------------+
-| typ_1p20V_25C   | +3.264           | +0.196           | +5.450           | +0.196           |
+| typ_1p20V_25C   | +3.102           | +0.224           | +6.051           | +0.244           |
 +-----------------+------------------+------------------+------------------+------------------+
-| fast_1p32V_m40C | +3.737           | +0.118           | +6.617           | +0.118           |
+| fast_1p32V_m40C | +3.579           | +0.138           | +6.917           | +0.138           |
 +-----------------+------------------+------------------+------------------+------------------+
 
 The chip's routing over the block and its own derates come on top of these.
-The block holds at least 0.3 ns of setup and 0.1 ns of hold for them, which
-release 1.0 did not (+0.191 and +0.054 ns).
+Release 2.0 holds +0.861 ns of setup and +0.138 ns of hold for them, against
+its targets of +0.300 and +0.100 ns, and the margins come from the flow with
+no ECO. Release 1.1 held +0.517 and +0.118 ns after its ECO. On the worst
+100 setup and the worst 100 hold endpoints of each mode the flow's own
+extraction and sign-off's give the same slack to within 0.1 ps
+(``make rev2-correlation``, limit 20 ps).
 
 5. Reset and test
 =================
@@ -303,9 +507,9 @@ function.
 
 The block has ten scan chains of 4,139 flip-flops in all, stitched in
 placement order. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
-table gives the chain lengths of the final netlist. In run release-2
-``make scan-check`` flushed a pattern through every chain of release 1.0's
-netlist and of the ECO's.
+table gives the chain lengths of the final netlist. In run release-3b
+``make scan-check`` flushed a pattern through every chain of release 2.0's
+final netlist. The 80 spare flops are in no chain.
 
 +----------------------+-------------------+---------------------+
 | Chains               | Flip-flops each   | Ports               |
@@ -325,11 +529,10 @@ inputs low.
 6. Hand-off views
 =================
 
-``make handoff`` writes the views below into ``build/handoff`` from the ECO's
-final database and its sign-off run, and then reads each back in a fresh
-session. The GDS and the LEF are read with the kit's views, and the netlist
-with each corner's SPEF and each mode's SDC in OpenSTA. The release set was
-made by run release-2 of the run table, at commit ``3ba8315``. The table
+``make handoff`` writes the views below into ``build/handoff`` from release
+2.0's final database and its sign-off run, and then reads each back in a
+fresh session. The GDS and the LEF are read with the kit's views, and the
+netlist with each corner's SPEF and each mode's SDC in OpenSTA. The table
 gives the views.
 
 +-------------------------------+-------+---------+------------------------------------------------+
@@ -400,42 +603,103 @@ unit of 1 pF. The block was built and signed off with copies that set it to
 64 fF, and a chip-level session that reads the kit's files unchanged sees
 every ``A_DOUT`` over its limit.
 
+The views of release 2.0 were written by ``make handoff`` on run
+release-3b's build, with the hand-off scripts of commit ``636473c``, and
+every view read back. Their LEF is the same file as release 1.1's, and
+``make pins-table-check`` found the pin table of section 2 unchanged. The
+timing models came within 6.17, 4.11 and 3.28 ps of the block's own timing
+on 143 arcs at the slow, typical and fast corners. The netlist, the GDS, the
+SPEF and the SDC files are new. The SDC files carry the data slew bound of
+section 4.2 (``set_max_transition 1.0`` on the design) and resolve the port
+budgets against other registers than release 1.1's
+(``u_line_buffer/u_lb_large/read_data[8]$_DFF_P_/CLK`` at the slow corner),
+so release 1.1's SDC files must not be used with release 2.0.
+``signoff run signoff/hdrm_rev2.toml --release`` then judged the same build
+in an output folder of its own and gave SIGNOFF PASS on 32 checks (record
+"Release 2.0", section 7).
+
 7. Power
 ========
 
 The power of the three bench workloads at 120 MHz was measured by sign-off
 on the final netlist with extracted parasitics, from each workload's own
-gate-level run (record "Loei-HDRM standard-cell power, release 1.1", run
-release-2). Full
-load merges every pixel, low light has 86% of its pixels below
-``LOW_LEVEL``, and idle is vertical blanking with the clock running. The
-table gives the totals and the SRAMs' part, which is the macro group of the
-power report.
+gate-level run (record "Loei-HDRM standard-cell power, release 2.0", run
+release-3b). Full load merges every pixel, low light has 86% of its pixels
+below ``LOW_LEVEL``, and idle is vertical blanking with the clock running.
+The table gives the totals and the SRAMs' part, which is the macro group of
+the power report, beside release 1.1's figures (record "Loei-HDRM
+standard-cell power, release 1.1"). The change is that of standard-cell
+power.
 
-+-----------------+-----------+------------+------------+------------+---------------------+
-| Corner          | Workload  | Total (mW) | SRAMs (mW) | SRAM share | Standard cells (mW) |
-+=================+===========+============+============+============+=====================+
-| typ_1p20V_25C   | full load | 48.457     | 9.553      | 19.7%      | 38.905              |
-+-----------------+-----------+------------+------------+------------+---------------------+
-| typ_1p20V_25C   | low light | 31.189     | 9.244      | 29.6%      | 21.945              |
-+-----------------+-----------+------------+------------+------------+---------------------+
-| typ_1p20V_25C   | idle      | 5.205      | 0.241      | 4.6%       | 4.964               |
-+-----------------+-----------+------------+------------+------------+---------------------+
-| slow_1p08V_125C | full load | 39.570     | 7.757      | 19.6%      | 31.813              |
-+-----------------+-----------+------------+------------+------------+---------------------+
-| slow_1p08V_125C | low light | 25.405     | 7.530      | 29.6%      | 17.874              |
-+-----------------+-----------+------------+------------+------------+---------------------+
-| slow_1p08V_125C | idle      | 4.340      | 0.335      | 7.7%       | 4.005               |
-+-----------------+-----------+------------+------------+------------+---------------------+
++-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
+| Corner          | Workload  | Total  | SRAMs  | Standard  | Release 1.1 | Release 1.1     | Change |
+|                 |           | (mW)   | (mW)   | cells     | total (mW)  | standard cells  |        |
+|                 |           |        |        | (mW)      |             | (mW)            |        |
++=================+===========+========+========+===========+=============+=================+========+
+| typ_1p20V_25C   | full load | 48.186 | 9.553  | 38.633    | 48.457      | 38.905          | -0.7%  |
++-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
+| typ_1p20V_25C   | low light | 30.779 | 9.244  | 21.535    | 31.189      | 21.945          | -1.9%  |
++-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
+| typ_1p20V_25C   | idle      | 5.130  | 0.241  | 4.889     | 5.205       | 4.964           | -1.5%  |
++-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
+| slow_1p08V_125C | full load | 39.363 | 7.757  | 31.606    | 39.570      | 31.813          | -0.7%  |
++-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
+| slow_1p08V_125C | low light | 25.071 | 7.530  | 17.541    | 25.405      | 17.874          | -1.9%  |
++-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
+| slow_1p08V_125C | idle      | 4.263  | 0.335  | 3.928     | 4.340       | 4.005           | -1.9%  |
++-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
+
+The specification limits idle to 15% and low light to 65% of full-load
+standard-cell power at both corners (specification, section 9.4). The table
+gives the ratios.
+
++-----------------+--------------+-------------+--------------+-------------+
+| Corner          | Low light /  | Release 1.1 | Idle / full  | Release 1.1 |
+|                 | full load    |             | load         |             |
++=================+==============+=============+==============+=============+
+| typ_1p20V_25C   | 55.7%        | 56.4%       | 12.7%        | 12.8%       |
++-----------------+--------------+-------------+--------------+-------------+
+| slow_1p08V_125C | 55.5%        | 56.2%       | 12.4%        | 12.6%       |
++-----------------+--------------+-------------+--------------+-------------+
+| Limit           | 65%          | 65%         | 15%          | 15%         |
++-----------------+--------------+-------------+--------------+-------------+
+
+No workload changed by more than 3% at either corner. The groups of the
+power report at full load are given in the table. Clock and combinational
+power moved by more than 3%, and leakage rose fivefold at the typical
+corner.
+
++----------------------+---------------+---------------+---------------+---------------+
+| Group                | Release 1.1,  | Release 2.0,  | Release 1.1,  | Release 2.0,  |
+|                      | typ (mW)      | typ (mW)      | slow (mW)     | slow (mW)     |
++======================+===============+===============+===============+===============+
+| Clock                | 18.598        | 17.961        | 14.773        | 14.282        |
++----------------------+---------------+---------------+---------------+---------------+
+| Sequential           | 14.812        | 14.578        | 12.551        | 12.367        |
++----------------------+---------------+---------------+---------------+---------------+
+| Combinational        | 5.494         | 6.095         | 4.489         | 4.957         |
++----------------------+---------------+---------------+---------------+---------------+
+| Leakage, within the  | 0.011         | 0.055         | 0.054         | 0.066         |
+| groups above         |               |               |               |               |
++----------------------+---------------+---------------+---------------+---------------+
+
+Clock power fell by 3.4% at the typical corner and 3.3% at the slow one. The
+tree of release 2.0 has 1,640 buffers and inverters and 199 clock gates,
+against 1,702 and 214 in release 1.1 (``make cell-report``). Combinational
+power rose by 10.9% and 10.4%. It holds the data-path buffers, the delay
+cells and the decap, and release 2.0 has 1,718 delay cells and 3,315 other
+buffers against release 1.1's 1,223 and 2,559, besides the decap of section
+3.4. The decap's leakage accounts for 0.043 mW of the 0.601 mW at the
+typical corner. In idle the combinational group rose by the leakage alone,
+from 0.005 to 0.048 mW at the typical corner, which raises the idle share by
+about 0.1 point. The lower clock power more than offsets it.
 
 The SRAM figures rest on the power tables of the kit's Liberty views of the
 macros and are estimates. Leakage of every instance together, macros
-included, is 0.011 mW at the typical corner and 0.054 to 0.055 mW at the slow one,
-and is counted within the groups above. The ECO's cells raised full-load
-standard-cell power by 0.25% and low light by 0.16%, and idle fell by
-0.5%. The idle figures hold once the last
-row has left and the estimator has finished, when every clock gate is closed
-and every SRAM is deselected.
+included, is 0.055 mW at the typical corner and 0.066 to 0.067 mW at the
+slow one, and is counted within the groups above. The idle figures hold once
+the last row has left and the estimator has finished, when every clock gate
+is closed and every SRAM is deselected.
 
 8. Not checked
 ==============
@@ -447,6 +711,8 @@ The items below were not checked on the block or are left to the chip.
 - The IR drop was analysed with every TopMetal1 pin held at its ideal
   voltage, not with the chip's straps and TopVia2 landings. The drop of the
   chip's grid adds to it.
+- Dynamic IR drop was not analysed, and the capacitance of the decap was
+  not measured, so its effect on supply noise is not known.
 - The chip's TopMetal2 over the block, and its spacing by rule TM2.bR, are
   the chip's and were not checked here.
 - The GDS has no metal fill, and the kit's density rules were not checked on
@@ -454,14 +720,22 @@ The items below were not checked on the block or are left to the chip.
 - DRC and LVS treat the SRAM macros as black boxes, which are the kit's own.
   The kit's extra DRC rules, which routine sign-off leaves out for a block of
   over 10,000 cells, ran once on the layout of each release and found no
-  marker (run records "Release 1.0" and "Release 1.1").
+  marker (run records "Release 1.0", "Release 1.1" and "Release 2.0").
 - The timing models are functional only and were not checked against the
   shift mode. Shift timing at chip level takes the netlist with the SPEF and
   the shift SDC.
 - Scan capture (``test_mode`` high, ``scan_en`` low) was not timed as a mode
   of its own. Its data paths are the functional ones, and the reset bypass
   is timed in the shift mode.
+- The final netlist is proved equal to the synthesized one. Against the RTL,
+  17 of 14,215 compare points rest on 20,000 random cycles and not on a
+  proof (13 in release 1.1).
+- The spare cells are not exercised by the bench, the equivalence checks or
+  scan, which see only their tied inputs. A metal fix that uses them must be
+  verified and timed with the fix.
 - The slow and fast extractions scale the kit's nominal capacitance by 1.12
-  and 0.88. They are not extractions of process corners.
+  and 0.88. They are not extractions of process corners. The flow's own
+  extraction uses the same rules and scaling, so the timing correlation of
+  section 4.3 does not test the extraction itself.
 - No flat timing of the block with the chip has been run. The interfaces are
   checked only against the port budgets of section 4.2.

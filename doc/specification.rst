@@ -892,7 +892,9 @@ The 11.1 um that remain cover legalisation and a register that repair sizes to
 (section 15.3), all within 72.1 um of the pin. Every output register drives
 its pin through a port buffer.
 
-Spare cells are placed after the clock tree, one cluster at each point of a
+Spare cells let a later metal-only fix add or change a few gates or a flop
+anywhere in the block, with new wiring only and the base layers kept. They
+are placed after the clock tree, one cluster at each point of a
 grid of at most 200 um across and 160 um up, 10 x 8 points at
 192.96 x 158.29 um. A point on a macro or its halo moves to the nearest
 height four rows clear of the halo. A cluster (``spare_<column>_<row>_<index>``)
@@ -1001,7 +1003,8 @@ Release 2.0's tree stage will give their latency against the mean.
 ----------------------------------
 
 The flow's constraints and sign-off bound every transition to 1.0 ns,
-which 129 data nets of release 1.1 passed at the slow corner. Where a
+which 131 data nets of release 1.1 passed at the slow corner (129 in
+release 1.0). Where a
 Liberty limit is lower it holds instead: the SRAM inputs allow 0.595 ns,
 and the repair applies its margins to that. Every stage
 scales capacitance by 1.12 at the slow corner and 0.88 at the fast one, as

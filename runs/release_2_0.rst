@@ -196,9 +196,9 @@ release 1.1" and "Loei-HDRM standard-cell power, release 2.0").
 +----------------------------------------------------+----------------------------+------------------------------------------+
 | Data nets over 1.0 ns, slow corner                 | 131                        | 0 of 43,254                              |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Interface cells, farthest from the pin (um)        | 1,327.6 (in_sof register)  | 86.3 (a port buffer)                     |
+| Interface cells, farthest from the pin (um)        | 1,334.5 (a register)       | 86.3 (a port buffer)                     |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Input / output registers, farthest (um)            | 1,327.6 / 454.3            | 60.9 / 76.3                              |
+| Input / output registers, farthest (um)            | 1,334.5 / 454.3            | 60.9 / 76.3                              |
 +----------------------------------------------------+----------------------------+------------------------------------------+
 | Wire length (um) / vias                            | 1,775,254 / 265,156        | 1,778,367 / 272,544                      |
 +----------------------------------------------------+----------------------------+------------------------------------------+
@@ -239,8 +239,8 @@ leakage rose by 0.044 mW with the decap.
 5.1 Interface registers at their pins
 -------------------------------------
 
-Release 1.1's ``in_sof`` register stood 1,327.6 um from its pin and the
-``out_pixel[2]`` register 454.3 um (``make io-check`` on release 1.1's
+Release 1.1's ``in_large[3]`` register stood 1,334.5 um from its pin, the
+``in_sof`` register 1,327.6 um and the ``out_pixel[2]`` register 454.3 um (``make io-check`` on release 1.1's
 database, Manhattan distance, which fails it with 99 cells over the bound).
 Release 2.0's interface registers stand at most 60.9 um (inputs) and
 76.3 um (outputs) from their pins, the ``in_valid`` clock gate 47.3 um, and
@@ -287,7 +287,7 @@ round routed again, the split branch among them. The balance sized one bank
 buffer (``clkbuf_0_u_config/g_shadow[26].write_clk``) from ``buf_16`` to
 ``buf_1``, and its two loads see 0.245 ns of slew at the slow corner and
 0.165 ns at the typical one, above the 150 ps that the clock pins are held
-to, while every register and SRAM clock pin stays at or under 79 ps. The
+to, while every register and SRAM clock pin stays at or under 117 ps. The
 balance should keep a floor on the size of a buffer that drives buffers,
 and the goal leaves too little for a round that routes clock nets again.
 Both are open.

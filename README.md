@@ -35,7 +35,7 @@ Release 2.0's own targets come first.
 
 | Release 2.0 target | Bound | Release 1.1 | Release 2.0 | Check |
 |---|---|---|---|---|
-| Interface cells from their pin | 100 um | 1,327.6 um (`in_sof` register) | 86.3 um (a port buffer); registers 76.3 um | `make io-check` |
+| Interface cells from their pin | 100 um | 1,334.5 um (`in_large[3]` register) | 86.3 um (a port buffer); registers 76.3 um | `make io-check` |
 | Output drive | buffer or double strength | port buffers | port buffers | `make io-check` |
 | Data slew, every pin, corner and mode | 1.0 ns | 131 nets over at the slow corner | none over | `signoff` electrical with `max_slew_ns`, `make slew-report` |
 | Setup, func, slow corner | +0.300 ns | +0.517 | +0.861 | `signoff` goal |
@@ -69,7 +69,7 @@ workload's gate-level run (integration notes, section 7).
 | Slew, load and fanout | Liberty's limits | met at every corner | `signoff` electrical |
 | Clock insertion delay | 2.7 ns | 2.323 slow, 1.479 typical, 1.006 fast | `make clock-check` |
 | Clock skew, all sinks | 0.6 ns | 0.446 slow, 0.291 typical, 0.201 fast | `make clock-check` |
-| Clock-pin slew, typical corner | 150 ps | 79 ps at the clock pins as `signoff` reads them; 165 ps at the inputs of two bank buffers inside the tree (open) | `signoff` clocks, `make clock-check` |
+| Clock-pin slew, typical corner | 150 ps | 117 ps at the SRAM and register clock pins, 79 ps at the worst register as `signoff` reads it; 165 ps at the inputs of two bank buffers inside the tree (open) | `signoff` clocks, `make clock-check` |
 | Flops behind clock gates | 90% | 98.77% (4,088 of 4,139, the 80 spare flops left out) | `make gating-check` |
 | Scan chains | 10, at most 600 flops | 10 of 413 to 414, each flushed in the final netlist | `make scan-check` |
 | DRC, LVS, antennas, routing | clean | clean, and the kit's extra DRC rules clean on the same layout | `signoff` drc, lvs, antenna, routing; `signoff/hdrm_extra_rules.toml` |
@@ -113,7 +113,8 @@ Nothing that sign-off or the own checks measure is open. These remain.
 
 - The clock balance sized one bank buffer down to `buf_1`, whose two loads
   see 165 ps of slew at the typical corner inside the tree, while every
-  register and SRAM clock pin stays at 79 ps or less. The split of the
+  register and SRAM clock pin stays at 117 ps or less (79 ps at the worst
+  register, as `signoff` reads it). The split of the
   clock buffer over the fanout limit sits in the routed repair, where it
   belongs in the clock stage (record "Release 2.0", sections 5.3 and 5.4).
 - One control mutant, `odd_valid` without its reset, survives and is not
