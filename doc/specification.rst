@@ -1078,3 +1078,174 @@ leave out the spare cells. Otherwise the scan flush would find 80 scan
 flops beyond the chain file, and the clock check 80 register clock pins
 without a clock. The gated-flop share counts them apart and leaves them
 out.
+
+16. Release 2.1 clock energy
+============================
+
+16.1 What stays and what is new
+-------------------------------
+
+Release 2.1 clocks and routes release 2.0's placed database again, as the
+flow variant ``rev21``. Netlist, outline, macro places and orientations,
+ports, pin shapes and pin order, the trunk, the H-tree, the interface
+registers, spares and decap stay as in release 2.0. New are the tree below
+the taps and gates (section 16.3), a tree structure and slew that the clock
+stage settles (section 16.4), and a clock transition bound of 0.200 ns at
+every tree pin in both modes (``constraints/clock_slew.sdc``).
+
+16.2 Where release 2.0's clock energy goes
+------------------------------------------
+
+The clock group is every cell whose output carries the clock. At full load
+it takes 17.961 mW of release 2.0's 38.633 mW of standard-cell power at the
+typical corner. The table splits it by part of the tree (run release-3b's
+power runs, ``make clock-power-split``). Cells count buffers, inverters and
+gates; wire is the routed length of the nets that they drive.
+
+==========================  =====  ========  =======  =======  =======  =======
+Part                        Cells  Area um2  Wire um  Full     Idle     Full
+                                                      typ mW   typ mW   slow mW
+==========================  =====  ========  =======  =======  =======  =======
+Trunk                       3      136       1,538    0.095    0.095    0.078
+H-tree and taps             30     1,243     7,595    0.805    0.805    0.649
+Tap nets down to the gates  125    4,870     21,446   2.846    2.846    2.288
+Clock gates                 199    6,138     2,530    0.850    0.358    0.655
+Gated subtrees              1,138  51,582    122,097  12.835   0.002    10.178
+Padding                     69     675       2,160    0.259    0.241    0.210
+SRAM branches               21     381       2,911    0.216    0.216    0.177
+Dummy loads                 254    1,417     0        0.055    0.013    0.046
+Clock group                 1,839  66,442    160,278  17.961   4.575    14.282
+==========================  =====  ========  =======  =======  =======  =======
+
+Gated subtrees take 71% of it at full load. Every one of their 1,137
+buffers is ``sg13g2_buf_16``, as are 89 of the 125 buffers on the tap nets.
+The tree builder takes its buffers from its buffer list, which held
+``sg13g2_buf_16`` alone; the leaf buffer setting of section 9.3 only steers
+its clustering, so the ``sg13g2_buf_8`` leaves that section 9.3 names were
+never built. A gated net also gets a root buffer and a level of leaves even
+for a few registers, and a net of more than 64 registers a third level.
+
+16.3 Energy a transition and the changes
+----------------------------------------
+
+The table gives the internal energy of one clock cycle (a rise and a fall)
+at 0.1 ns of input slew and 20 fF of load, and the input capacitance, at
+the typical corner (Liberty). A fully active cell dissipates its energy
+times 120 MHz, and every femtofarad that a clock net drives adds
+1 fF x (1.2 V)^2 x 120 MHz = 0.173 uW.
+
+================  ==========  ==========  ==================
+Cell              Energy pJ   Input fF    At 120 MHz, uW
+================  ==========  ==========  ==================
+``buf_1``         0.0115      2.26        1.4
+``buf_2``         0.0193      2.62        2.3
+``buf_4``         0.0360      3.70        4.3
+``buf_8``         0.0719      8.57        8.6
+``buf_16``        0.1427      17.05       17.1
+``slgcp_1``       0.0146      4.98        1.8
+================  ==========  ==========  ==================
+
+The gated subtrees ran at 46% of full activity on average at full load
+(9.064 mW of internal power over 1,137 buffers of 17.1 uW). Release 2.1
+makes three changes below the taps and gates.
+
+1. Every buffer that the tree builder places is ``sg13g2_buf_4``, root,
+   levels and leaves. A leaf drives at most eight register clock pins of
+   2.9 fF and about 100 um of wire at 0.2 fF/um, about 45 fF, where
+   ``buf_4`` gives 0.09 ns of slew at the slow corner. Internal energy falls
+   to a quarter, and each buffer input loads its driver with 13.3 fF less.
+   Expected saving at full load, typical corner: 6.8 mW of internal and
+   1.2 mW of switching power in the gated subtrees, and about 1.3 mW on the
+   tap nets.
+2. A gate copy serves at most 32 registers (64 in release 2.0), so that a
+   gated net needs one root and at most four leaves of eight. A net of 73
+   registers took three levels in a first trial of release 2.1's tree, and
+   its branch came 0.65 ns after the earliest one at the slow corner. A
+   copy costs one gate, 1.8 uW at full activity and 5 fF (0.9 uW) on its
+   tap net, less than the ``buf_4`` level that it saves. The diameter bound
+   of 350 um stays, and it sets most copies: 92 against release 2.0's 72.
+3. The clock stage sizes up every tree driver whose load pins see more than
+   0.160 ns at the slow corner on its estimate, splits a buffer that drives
+   more than eight loads, and pads early branches as in section 9.3.
+
+On release 2.0's activity, the clock group of the trial with all three
+changes estimates at 8.903 mW at full load and 3.443 mW in idle (typical),
+and 7.231 and 2.787 mW at the slow corner, against 18.246, 4.686, 14.535 and
+3.766 mW for release 2.0's tree by the same estimate (placement parasitics,
+``scripts/clock_power_estimate.tcl``; sign-off read 17.961, 4.575, 14.282
+and 3.674 mW). The estimate counts activity by pin name, and a tree pin that
+release 2.0 lacks takes the activity of the first annotated sink below it.
+
+16.4 Slew, fanout and the routed repair
+---------------------------------------
+
+The clock stage settles the tree. After it, no clock-tree cell is added,
+removed or split. The routed repair checks that every clock buffer drives at
+most eight loads and stops otherwise, and its balance (section 15.3) may
+only size tree cells. A weaker size is refused where it would take a node's
+loads over 0.185 ns at the slow corner on the repair's own extraction. In
+release 2.0 the balance took ``clk_htree_0`` to ``buf_4`` and
+``clkbuf_0_u_config/g_shadow[26].write_clk`` to ``buf_1``, whose loads then
+saw 0.204 and 0.245 ns at the slow corner.
+
+The placement estimate misses part of a routed net's slew. On release 2.0
+the worst H-tree pin read 0.153 ns at the tree stage and 0.204 ns routed,
+most of it from the sizing above. The tree stage's goal of 0.160 ns leaves
+0.040 ns of the bound to routing, and the repair's 0.185 ns leaves 0.015 ns
+to the nets that it routes again.
+
+16.5 Latency, skew, hold and idle share
+---------------------------------------
+
+Smaller buffers add delay. At the tree stage (slow corner, placement
+parasitics) the trial reads 2.108 to 2.623 ns of late latency, 0.515 ns of
+skew, against 1.904 to 2.387 ns and 0.483 ns for release 2.0, which routed
+to 2.323 ns and, after the balance, 0.446 ns. The same drop would put
+release 2.1's insertion delay near 2.56 ns, inside the 2.7 ns limit, and
+the balance must again bring the skew to its goal of 0.40 ns. The skew
+bounds of release 2.0 (0.450, 0.344 and 0.222 ns) stay.
+
+Mean latency rises by about 0.2 ns at the slow corner, and by about 0.1 ns
+at the fast one. Port budgets count from the mean register arrival, so the
+inputs' hold budget moves with the latest register against the mean, not
+with the mean (section 15.3). The hold repair at global route and after
+routing works on the new latencies, and the hold goal of 0.100 ns in both
+modes holds the outcome.
+
+Idle power hardly moves when the gated subtrees get cheaper, so the idle
+share rises as full load falls. With F and I the full and idle
+standard-cell power of release 2.0 (38.633 and 4.889 mW typical), and the
+estimated fractions of the clock group kept (0.488 at full load, 0.735 in
+idle), full load falls to about 29.4 mW and idle to about 3.68 mW, 12.5% of
+full load. At the slow corner the same reckoning gives 2.97 of 24.4 mW,
+12.2%. Low light keeps about half of the gated subtrees' activity and falls
+to about 54%. The idle share has 2.5 points of margin, so a tree cell that
+runs in blanking (trunk, H-tree, tap nets, padding, SRAM branches) must not
+grow by more than about 0.7 mW at the typical corner.
+
+16.6 Targets
+------------
+
+Every locked limit and every target of section 15.1 holds. The table gives
+release 2.1's own targets.
+
+===========================================  ===================================
+Target                                       Limit
+===========================================  ===================================
+Clock group at full load, typ / slow         15.27 / 12.14 mW (85% of release
+                                             2.0's)
+Standard-cell power of each workload         No higher than release 2.0's
+Clock slew, every tree pin, corner and mode  0.200 ns
+Clock buffer fanout                          8, as built by the clock stage
+Tree cells added after the clock stage       None
+Skew, all sinks, func, slow / typ / fast     0.450 / 0.344 / 0.222 ns
+Insertion delay, every corner                2.7 ns
+===========================================  ===================================
+
+``signoff`` with ``signoff/hdrm_rev21.toml`` holds the locked limits, the
+goals of section 15.1, the clock transition bound of the SDC and the clock
+group at the typical corner (a goal on ``clock_power_mw``). ``make
+clock-check`` holds the skew, insertion delay and clock slew at every tree
+pin on sign-off's extraction, ``make power-targets`` the clock group at
+both corners and the three workloads against release 2.0's figures, and
+``make power`` the idle and low-light shares.
