@@ -209,6 +209,53 @@ rev2-gds: rev2-final
 	    $(ORFS_REV2) do-gds)
 
 # ----------------------------------------------------------------------------
+# Release 2.1
+# ----------------------------------------------------------------------------
+# Release 2.0's placed database, clocked and routed anew by the settings of
+# flow/rev21.mk. The clock stage adds the clock transition bound to the SDC.
+REV21_RESULTS := $(WORK)/results/ihp-sg13g2/hdrm/rev21
+ORFS_REV21     = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rev21.mk FLOW_VARIANT=rev21
+REV21_IMPORTS  = $(REV2_IMPORTS) 2_floorplan.sdc 3_place.odb
+
+REV21_COMMON        = $(REV2_COMMON) constraints/clock_slew.sdc flow/rev2.mk flow/rev21.mk
+REV21_CTS_INPUTS    = $(REV21_COMMON) $(CTS_INPUTS) flow/rev21_tree.tcl flow/rev21_clock.tcl flow/clock_fanout.tcl \
+                      flow/clock_slew.tcl flow/edge_gates.tcl flow/spares.tcl
+REV21_GRT_INPUTS    = $(REV21_COMMON) $(GRT_INPUTS) flow/rev2_global_route.tcl
+REV21_ROUTE_INPUTS  = $(REV21_COMMON) flow/route.mk flow/decap.tcl
+REV21_REPAIR_INPUTS = $(REV21_COMMON) flow/repair.mk flow/repair.tcl flow/clock_fanout_check.tcl flow/clock_sizing.tcl \
+                      flow/decap.tcl eco/extract.tcl
+
+.PHONY: rev21-cts rev21-grt rev21-route rev21-repair rev21-final rev21-gds
+
+rev21-cts: rev2-place
+	$(call stage,rev21-cts,$(call key,rev21-cts,$(REV21_CTS_INPUTS),rev2-place),$(REV21_RESULTS)/4_cts.odb,\
+	    mkdir -p $(REV21_RESULTS) && \
+	    for file in $(REV21_IMPORTS); do cp $(REV2_RESULTS)/$$file $(REV21_RESULTS)/$$file || exit 1; done && \
+	    cat $(REV2_RESULTS)/3_place.sdc constraints/clock_slew.sdc > $(REV21_RESULTS)/3_place.sdc && \
+	    $(ORFS_REV21) do-cts)
+
+rev21-grt: rev21-cts
+	$(call stage,rev21-grt,$(call key,rev21-grt,$(REV21_GRT_INPUTS),rev21-cts),$(REV21_RESULTS)/5_1_grt.odb,\
+	    $(ORFS_REV21) do-grt)
+
+rev21-route: rev21-grt
+	$(call stage,rev21-route,$(call key,rev21-route,$(REV21_ROUTE_INPUTS),rev21-grt),$(REV21_RESULTS)/5_3_fillcell.odb,\
+	    $(ORFS_REV21) do-5_2_route do-5_3_fillcell)
+
+rev21-repair: rev21-route
+	$(call stage,rev21-repair,$(call key,rev21-repair,$(REV21_REPAIR_INPUTS),rev21-route),$(REV21_RESULTS)/5_route.odb,\
+	    cp $(REV21_RESULTS)/5_1_grt.sdc $(REV21_RESULTS)/5_route.sdc && \
+	    $(ORFS_REV21) run RUN_SCRIPT=$(ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_5_repair)
+
+rev21-final: rev21-repair
+	$(call stage,rev21-final,$(call key,rev21-final,,rev21-repair),$(REV21_RESULTS)/6_final.odb,\
+	    $(ORFS_REV21) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+rev21-gds: rev21-final
+	$(call stage,rev21-gds,$(call key,rev21-gds,,rev21-final),$(REV21_RESULTS)/6_final.gds,\
+	    $(ORFS_REV21) do-gds)
+
+# ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 reports: place
@@ -250,18 +297,19 @@ early: place
 	$(SIGNOFF) run $(EARLY_CONFIG) --early $(EARLY_ODB)
 
 # Released layout for the README, as a palette PNG of about 150 kB, of
-# release 2.0
-image: rev2-gds
+# release 2.1
+image: rev21-gds
 	@mkdir -p $(RUNS)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=hdrm_image FLOW_VARIANT=rev2 \
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=hdrm_image FLOW_VARIANT=rev21 \
 	    OPENROAD_ARGS="-no_init -gui -threads $(NUM_CORES)" HDRM_IMAGE_STAGE=6_final \
 	    HDRM_IMAGE=$(WORK)/hdrm_final_rgba.png
 	python3 flow/png_palette.py $(WORK)/hdrm_final_rgba.png $(RUNS)/hdrm_final.png
 
-# Synthesis to detailed placement of release 1.0 and release 2.0, then the
-# checks. Each check runs even when another fails, and the target fails if
-# any did.
-REV2_CI_VARS = EARLY_CONFIG=signoff/hdrm_rev2.toml EARLY_ODB=$(REV2_RESULTS)/3_place.odb \
+# Synthesis to detailed placement of release 1.0 and of release 2.0, whose
+# placement release 2.1 clocks, then the checks, the early sign-off with
+# release 2.1's configuration. Each check runs even when another fails, and
+# the target fails if any did.
+REV2_CI_VARS = EARLY_CONFIG=signoff/hdrm_rev21.toml EARLY_ODB=$(REV2_RESULTS)/3_place.odb \
                HDRM_CHECK_ODB=$(REV2_RESULTS)/3_place.odb IO_CHECK_ODB=$(REV2_RESULTS)/3_place.odb
 
 ci-flow:
@@ -442,8 +490,8 @@ REV2_VARS         = FLOW_VARIANT=rev2 RESULTS=$(REV2_RESULTS) SIGNOFF_OUT=$(REV2
                     POWER_OUT=build/signoff/power-rev2 POWER_REPORT=$(RUNS)/power_rev2.rst \
                     POWER_TITLE="Loei-HDRM standard-cell power, release 2.0"
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff-2.0
+signoff-2.0:
 	@start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory rev2-gds || failed="rev2-gds"; \
 	if [ -z "$$failed" ]; then \
@@ -451,6 +499,36 @@ signoff:
 	        -j $(NUM_CORES) --out $(REV2_SIGNOFF) --record || failed="signoff-run"; \
 	    for target in $(REV2_CHECKS); do \
 	        $(MAKE) --no-print-directory $$target $(REV2_VARS) || failed="$$failed $$target"; \
+	    done; \
+	fi; \
+	echo "signoff-2.0: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# Release 2.1: the base stages through placement, release 2.0's placement,
+# the rev21 stages to GDS, the sign-off command with release 2.1's
+# configuration, then the own checks on its database. The clock check adds
+# the clock transition bound, and the power targets hold the clock group and
+# the three workloads to release 2.0's figures of run release-3b.
+REV21_SIGNOFF     ?= build/signoff/hdrm-rev21
+REV21_CHECKS      := clock-check gating-check xcheck check-floorplan power power-targets scan-check io-check \
+                     spare-check tree-check rev2-correlation rev2-grt-correlation cell-report slew-report clock-power-split
+REV21_VARS         = FLOW_VARIANT=rev21 RESULTS=$(REV21_RESULTS) REV2_RESULTS=$(REV21_RESULTS) \
+                     SIGNOFF_OUT=$(REV21_SIGNOFF) REV2_STAGE=6_final REV2_OUT=build/rev21-checks \
+                     CLOCK_SKEW_LIMITS="$(REV2_SKEW_LIMITS)" CLOCK_SLEW_LIMIT=0.200 \
+                     HDRM_CHECK_ODB=$(REV21_RESULTS)/6_final.odb SCAN_STAGE=6_final SCAN_OUT=build/scan/rev21 \
+                     POWER_CONFIG=signoff/hdrm_rev21.toml POWER_OUT=build/signoff/power-rev21 \
+                     POWER_REPORT=$(RUNS)/power_rev21.rst POWER_TITLE="Loei-HDRM standard-cell power, release 2.1" \
+                     CORR_EXTRA_SDC="constraints/slew.sdc constraints/clock_slew.sdc"
+
+.PHONY: signoff
+signoff:
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory rev21-gds || failed="rev21-gds"; \
+	if [ -z "$$failed" ]; then \
+	    $(SIGNOFF) run signoff/hdrm_rev21.toml -D results=$(REV21_RESULTS) -D base=$(RESULTS) \
+	        -j $(NUM_CORES) --out $(REV21_SIGNOFF) --record || failed="signoff-run"; \
+	    for target in $(REV21_CHECKS); do \
+	        $(MAKE) --no-print-directory $$target $(REV21_VARS) || failed="$$failed $$target"; \
 	    done; \
 	fi; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
@@ -485,19 +563,19 @@ signoff-1.1:
 # mode and corner, a functional timing model of each corner and a manifest in
 # build/handoff, then every view read back in a fresh session. The folder is
 # cleared first, because the manifest lists whatever it holds.
-# Release 2.0 hands off its own database with its own sign-off run.
+# Release 2.1 hands off its own database with its own sign-off run.
 # Release 1.1's views come from HANDOFF_RESULTS=$(MARGIN_RESULTS) and
 # HANDOFF_SIGNOFF=$(MARGIN_SIGNOFF).
 HANDOFF         ?= build/handoff
 HANDOFF_MODELS  := hdrm_func_slow.lib hdrm_func_typ.lib hdrm_func_fast.lib
-HANDOFF_RESULTS ?= $(REV2_RESULTS)
-HANDOFF_SIGNOFF ?= $(REV2_SIGNOFF)
-HANDOFF_EXTRA_SDC ?= constraints/slew.sdc
+HANDOFF_RESULTS ?= $(REV21_RESULTS)
+HANDOFF_SIGNOFF ?= $(REV21_SIGNOFF)
+HANDOFF_EXTRA_SDC ?= constraints/slew.sdc constraints/clock_slew.sdc
 
 include scripts/handoff.mk scripts/model.mk scripts/doc.mk
 
 .PHONY: handoff
-handoff: rev2-gds
+handoff: rev21-gds
 	@start=$$(date +%s); failed=""; \
 	rm -rf $(HANDOFF) $(HANDOFF)-logs; \
 	$(MAKE) --no-print-directory handoff-views handoff-models handoff-manifest || failed="views"; \

@@ -111,14 +111,99 @@ proc weaker_masters {master} {
 # slows the topmost early subtrees, trying each weaker size of the node that
 # drives them, until the whole subtree lies inside the goal. A node that no
 # size fits is left as it is, and its children are tried in the next round.
+# Worst slew at the pins that a node drives, at any loaded corner
+proc load_slew {inst_name} {
+    set worst 0.0
+    foreach output [get_pins -of_objects [get_cells $inst_name] -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {$net eq ""} continue
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
 set block [ord::get_db_block]
 set skew_goal $::env(HDRM_SKEW_GOAL)
+
+# Release 2.1 bounds clock slew. A weaker size that takes a node's loads
+# over this bound is not taken. Release 2.0 had no bound here.
+set slew_bound [expr {[info exists ::env(HDRM_REPAIR_CLOCK_SLEW)] ? $::env(HDRM_REPAIR_CLOCK_SLEW) : ""}]
 set balanced [dict create]
 set skip [dict create]
 tree_walk [[$block findBTerm clk] getNet] clk
 tree_arrivals
 lassign [tree_skew] low high skew
 utl::info FLW 1441 [format "Clock skew before balance %.3f ns (%.3f to %.3f)." $skew $low $high]
+
+# ----------------------------------------------------------------------------
+# Latest paths
+# ----------------------------------------------------------------------------
+# Release 2.1's slew bound leaves the weaker sizes little room, so the latest
+# sinks are first brought forward. On the path from the latest sink up to
+# the port, the lowest node that a stronger size of its family takes ahead
+# without passing the earliest sink, or pushing its driver's loads over the
+# bound, keeps that size. Each round starts again from the latest sink.
+proc stronger_masters {master} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size]} { return {} }
+    set result {}
+    foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [get_lib_cells -quiet */${family}_$candidate] ne ""} {
+            lappend result ${family}_$candidate
+        }
+    }
+    return $result
+}
+
+if {[info exists ::env(HDRM_BALANCE_LATE)] && $::env(HDRM_BALANCE_LATE)} {
+    set parent [dict create]
+    dict for {node children} $::tree_children {
+        foreach child $children { dict set parent $child $node }
+    }
+    set tried [dict create]
+    set hastened 0
+    for {set round 1} {$round <= 60} {incr round} {
+        lassign [tree_skew] low high skew
+        if {$skew <= $skew_goal} break
+        set latest ""
+        foreach sink $::tree_sinks {
+            if {[dict get $::arrival $sink] >= $high} { set latest $sink }
+        }
+        set accepted 0
+        set node [dict get $parent $latest]
+        while {$node ne "clk" && !$accepted} {
+            set inst_name [file dirname $node]
+            set original [[$block findInst $inst_name] getMaster]
+            set original [$original getName]
+            set driver [dict get $parent $node]
+            foreach master [stronger_masters $original] {
+                if {[dict exists $tried $inst_name $master]} continue
+                dict set tried $inst_name $master 1
+                replace_cell [get_cells $inst_name] $master
+                tree_arrivals
+                lassign [tree_skew] new_low new_high new_skew
+                set driver_ok [expr {$slew_bound eq "" || $driver eq "clk" || \
+                                     [load_slew [file dirname $driver]] <= $slew_bound}]
+                if {$new_skew < $skew - 0.001 && $driver_ok} {
+                    dict set balanced $inst_name [list $original $master]
+                    utl::info FLW 1444 [format "Latest path: %s %s -> %s, skew %.3f -> %.3f ns (%.3f to %.3f)." \
+                        $inst_name $original $master $skew $new_skew $new_low $new_high]
+                    incr hastened
+                    set accepted 1
+                    break
+                }
+                replace_cell [get_cells $inst_name] $original
+                tree_arrivals
+            }
+            set node $driver
+        }
+        if {!$accepted} break
+    }
+    lassign [tree_skew] low high skew
+    utl::info FLW 1445 [format "Clock skew after the latest paths %.3f ns (%.3f to %.3f), %d nodes sized up." \
+        $skew $low $high $hastened]
+}
 for {set round 1} {$round <= 12} {incr round} {
     lassign [tree_skew] low high skew
     if {$skew <= $skew_goal} break
@@ -134,6 +219,7 @@ for {set round 1} {$round <= 12} {incr round} {
         foreach master [weaker_masters $original] {
             replace_cell [get_cells $inst_name] $master
             tree_arrivals
+            if {$slew_bound ne "" && [load_slew $inst_name] > $slew_bound} break
             lassign [dict get $::range $pin] new_low new_high
             if {$new_high > $high} break
             set chosen $master

@@ -128,8 +128,21 @@ proc route_round {names label} {
 # ----------------------------------------------------------------------------
 remove_fillers
 set start [snapshot]
+set repair_start $start
 detailed_placement
-source $::env(HDRM_FLOW)/clock_fanout.tcl
+
+# Release 2.0 split clock buffers over the fanout limit here. From release
+# 2.1 on the clock stage settles the tree, and the repair only sizes it.
+# A tree driver whose loads read over the bound on the routed extraction
+# takes a stronger size before the balance.
+set tree_settled [expr {[info exists ::env(HDRM_TREE_SETTLED)] && $::env(HDRM_TREE_SETTLED)}]
+if {$tree_settled} {
+    source $::env(HDRM_FLOW)/clock_fanout_check.tcl
+    set clock_slew_goal $::env(HDRM_REPAIR_CLOCK_SLEW)
+    source $::env(HDRM_FLOW)/clock_slew.tcl
+} else {
+    source $::env(HDRM_FLOW)/clock_fanout.tcl
+}
 global_connect
 source $::env(HDRM_FLOW)/clock_sizing.tcl
 
@@ -228,14 +241,20 @@ set ::env(HDRM_GAP_PREFIX) FILLER_
 source $::env(HDRM_FLOW)/decap.tcl
 check_placement -verbose
 
+# Antenna diodes of the routed rounds load the tree too
+if {$tree_settled} {
+    source $::env(HDRM_FLOW)/clock_fanout_check.tcl
+}
+
+# The fill's row walk reuses the name start, so the count reads the copy.
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match "FILLER*" $name] || [string match "decap_*" $name]} continue
-    if {![dict exists $start $name]} {
+    if {![dict exists $repair_start $name]} {
         incr added
-    } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $repair_start $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
     }
 }

@@ -12,6 +12,9 @@ SIGNOFF_SPEFS ?= $(or $(SIGNOFF_OUT),build/signoff/hdrm)/parasitics
 # Skew bound at each corner, the specification's unless an ECO tightens it
 CLOCK_SKEW_LIMITS ?= slow=0.6 typ=0.6 fast=0.6
 
+# Clock transition bound at every tree pin, for a release whose SDC sets one
+CLOCK_SLEW_LIMIT ?=
+
 # The checks read the final database as it stands and build nothing, so that
 # they never start a stage under a running sign-off; make signoff builds the
 # database first.
@@ -36,11 +39,11 @@ clock-check:
 	        echo "clock-check FAIL: no skew bound for the $$corner corner in '$(CLOCK_SKEW_LIMITS)'"; \
 	        status=1; continue; \
 	    fi; \
-	    echo "clock-check: $$corner corner, parasitics from $$spef, skew bound $$limit ns"; \
+	    echo "clock-check: $$corner corner, parasitics from $$spef, skew bound $$limit ns$(if $(CLOCK_SLEW_LIMIT), and clock slew bound $(CLOCK_SLEW_LIMIT) ns)"; \
 	    for mode in $(CLOCK_MODES); do \
 	        $(call run,scripts/clock_report.tcl,hdrm_clock_check_$${mode}_$$corner) \
 	            CORNERS=$$corner HDRM_STAGE=6_final HDRM_MODE=$$mode HDRM_SPEF=$$spef \
-	            HDRM_SKEW_LIMIT=$$limit || status=1; \
+	            HDRM_SKEW_LIMIT=$$limit $(if $(CLOCK_SLEW_LIMIT),HDRM_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)) || status=1; \
 	    done; \
 	done; \
 	echo "clock-check: exit $$status"; exit $$status

@@ -16,7 +16,10 @@ set spef  [expr {[info exists ::env(HDRM_SPEF)] ? $::env(HDRM_SPEF) : ""}]
 # The specification's limits, or a tighter bound of an ECO
 set insertion_limit [expr {[info exists ::env(HDRM_INSERTION_LIMIT)] ? $::env(HDRM_INSERTION_LIMIT) : 2.7}]
 set skew_limit      [expr {[info exists ::env(HDRM_SKEW_LIMIT)] ? $::env(HDRM_SKEW_LIMIT) : 0.6}]
-foreach limit [list $insertion_limit $skew_limit] {
+set slew_limit      [expr {[info exists ::env(HDRM_CLOCK_SLEW_LIMIT)] ? $::env(HDRM_CLOCK_SLEW_LIMIT) : ""}]
+set limits [list $insertion_limit $skew_limit]
+if {$slew_limit ne ""} { lappend limits $slew_limit }
+foreach limit $limits {
     if {![string is double -strict $limit] || $limit <= 0.0} {
         utl::error FLW 977 "Clock limit '$limit' is not a positive number."
     }
@@ -285,6 +288,19 @@ while {[llength $frontier] > 0} {
     set frontier $next
 }
 
+# Output pins of the tree's buffers, inverters and gates count too
+foreach name [dict keys $tree_pins] {
+    set pin [dict get $tree_pins $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set inst [$pin instance]
+    set cell [get_full_name [get_lib_cells -of_objects $inst]]
+    if {![regexp {sg13g2_(buf|inv)_|lgcp} $cell]} continue
+    foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+        if {[get_nets -quiet -of_objects $output] eq ""} continue
+        dict set tree_pins [get_full_name $output] $output
+    }
+}
+
 puts $report "\nTree cells"
 dict for {master count} $buffers {
     puts $report [format "%-26s %6d" $master $count]
@@ -350,6 +366,20 @@ set slews [lsort -real -decreasing -index 0 $slews]
 puts $report "\nSlowest clock-pin slews of [llength $slews] tree pins (ns)"
 foreach item [lrange $slews 0 4] {
     puts $report [format "%8.3f  %s" {*}$item]
+}
+
+# The clock transition bound of an SDC that sets one, where the caller
+# names it
+set slew_over {}
+if {$slew_limit ne ""} {
+    foreach item $slews {
+        if {[lindex $item 0] > $slew_limit} { lappend slew_over $item }
+    }
+    puts $report [format "Clock slew limit %.3f ns: %d of %d tree pins over  %s" $slew_limit \
+        [llength $slew_over] [llength $slews] [expr {[llength $slew_over] ? "MISSED" : "met"}]]
+    foreach item [lrange $slew_over 0 9] {
+        puts $report [format "%8.3f  %s" {*}$item]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -418,6 +448,10 @@ sta::redirect_file_end
 
 puts [exec cat $report_name]
 
+if {[llength $slew_over] > 0} {
+    utl::error FLW 983 [format "Clock slew over %.3f ns at %d tree pins in mode %s at the %s corner, worst %.3f ns at %s." \
+        $slew_limit [llength $slew_over] $mode $corner {*}[lindex $slew_over 0]]
+}
 if {!$insertion_met || !$skew_met} {
     utl::error FLW 976 [format "Clock limits missed in mode %s at the %s corner: insertion %.3f ns, skew %.3f ns." \
         $mode $corner $late_max $skew]

@@ -42,3 +42,31 @@ power:
 	    --results $(RESULTS) --report $(POWER_REPORT) --config $(POWER_CONFIG) --title "$(POWER_TITLE)" \
 	    $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Power against the previous release
+# ----------------------------------------------------------------------------
+# Release 2.0's figures of run release-3b: standard-cell power of each
+# workload and the clock group at full load, at both power corners. Release
+# 2.1 holds the clock group to 85% of them and each workload to no more.
+.PHONY: power-targets clock-power-split
+
+PREVIOUS_CELL_MW  ?= typ_1p20V_25C:full=38.633 typ_1p20V_25C:lowlight=21.535 typ_1p20V_25C:idle=4.889 \
+                     slow_1p08V_125C:full=31.606 slow_1p08V_125C:lowlight=17.541 slow_1p08V_125C:idle=3.928
+PREVIOUS_CLOCK_MW ?= typ_1p20V_25C=17.961 slow_1p08V_125C=14.282
+CLOCK_SHARE       ?= 0.85
+
+power-targets:
+	python3 scripts/power_targets.py --out $(POWER_OUT) $(addprefix --corner ,$(POWER_CORNERS)) \
+	    --cell $(PREVIOUS_CELL_MW) --clock $(PREVIOUS_CLOCK_MW) --clock-share $(CLOCK_SHARE)
+
+# Clock power of the six runs by part of the tree, a report
+CLOCK_SPLIT_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPLIT_OUT ?= $(POWER_OUT)-clock-split
+
+clock-power-split:
+	@mkdir -p $(CLOCK_SPLIT_OUT)
+	openroad -python -no_splash scripts/clock_parts.py $(abspath $(CLOCK_SPLIT_ODB)) $(abspath $(CLOCK_SPLIT_OUT))/parts.tsv
+	python3 scripts/clock_power_split.py --parts $(CLOCK_SPLIT_OUT)/parts.tsv \
+	    $(foreach corner,$(POWER_CORNERS),$(foreach case,$(POWER_CASES),--run $(case)_$(firstword $(subst _, ,$(corner)))=$(POWER_OUT)-$(corner)-$(case))) \
+	    > $(CLOCK_SPLIT_OUT)/split.txt; status=$$?; cat $(CLOCK_SPLIT_OUT)/split.txt; exit $$status

@@ -9,13 +9,27 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
     utl::error FLW 1300 "Load exactly one corner, not '$corner'."
 }
+
+# Parasitics from a SPEF, or estimated on the global routes of the database
+# (HDRM_SLACK_PARASITICS=global_route)
+set source spef
+if {[info exists ::env(HDRM_SLACK_PARASITICS)] && $::env(HDRM_SLACK_PARASITICS) ne ""} {
+    set source $::env(HDRM_SLACK_PARASITICS)
+}
+if {$source ni {spef global_route}} {
+    utl::error FLW 1320 "Parasitics '$source' are neither spef nor global_route."
+}
 foreach name {HDRM_SLACK_ODB HDRM_SLACK_SPEF HDRM_SLACK_SDC HDRM_SLACK_CHECK HDRM_SLACK_VIEW HDRM_SLACK_TABLE} {
+    if {$name eq "HDRM_SLACK_SPEF" && $source ne "spef"} continue
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         utl::error FLW 1301 "$name is not set."
     }
 }
 set odb   $::env(HDRM_SLACK_ODB)
-set spef  $::env(HDRM_SLACK_SPEF)
+set spef  {}
+if {$source eq "spef"} {
+    set spef $::env(HDRM_SLACK_SPEF)
+}
 set check $::env(HDRM_SLACK_CHECK)
 set view  $::env(HDRM_SLACK_VIEW)
 set table $::env(HDRM_SLACK_TABLE)
@@ -28,7 +42,11 @@ switch $check {
     hold    { set path_delay min }
     default { utl::error FLW 1302 "Check '$check' is neither setup nor hold." }
 }
-foreach file [concat [list $odb $spef] $sdcs] {
+set inputs [list $odb]
+if {$source eq "spef"} {
+    lappend inputs $spef
+}
+foreach file [concat $inputs $sdcs] {
     if {![file readable $file]} {
         utl::error FLW 1303 "$file not found."
     }
@@ -52,14 +70,16 @@ set block [ord::get_db_block]
 
 # A SPEF of another design leaves most nets bare with warnings only, so its
 # header is compared with the block first.
-set handle [open $spef]
-set header [read $handle 2000]
-close $handle
-if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> design]} {
-    utl::error FLW 1305 "$spef has no *DESIGN line."
-}
-if {$design ne [$block getName]} {
-    utl::error FLW 1306 "$spef is an extraction of $design, the database holds [$block getName]."
+if {$source eq "spef"} {
+    set handle [open $spef]
+    set header [read $handle 2000]
+    close $handle
+    if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> design]} {
+        utl::error FLW 1305 "$spef has no *DESIGN line."
+    }
+    if {$design ne [$block getName]} {
+        utl::error FLW 1306 "$spef is an extraction of $design, the database holds [$block getName]."
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -68,7 +88,37 @@ if {$design ne [$block getName]} {
 # Sign-off's order: parasitics, the SDC with propagated clocks, then the
 # parasitics again, because a set_load that follows read_spef is timed
 # wrongly until the SPEF is read again.
-read_spef $spef
+if {$source eq "spef"} {
+    read_spef $spef
+    set parasitics $spef
+} else {
+    # Wire values of the global-route stage at this corner. flow/corners.tcl
+    # sets both corners and cannot be sourced with one loaded, so its
+    # scaling of the platform's values is repeated here for this corner.
+    set scale_name HDRM_CAP_SCALE_[string toupper $corner]
+    if {![info exists ::env($scale_name)] || ![string is double -strict $::env($scale_name)]} {
+        utl::error FLW 1321 "$scale_name is not set."
+    }
+    set scale $::env($scale_name)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set platform_rc [read $handle]
+    close $handle
+    set scaled 0
+    foreach line [split $platform_rc \n] {
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer res cap]} {
+            set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+            incr scaled
+        } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind res cap]} {
+            set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
+            incr scaled
+        }
+    }
+    if {$scaled < 7} {
+        utl::error FLW 1322 "Only $scaled wire values found in the platform's setRC.tcl."
+    }
+    set parasitics "global routes of $odb, wire capacitance x$scale"
+}
 set ::clock_tree_built 1
 foreach sdc $sdcs {
     read_sdc $sdc
@@ -77,7 +127,17 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
-read_spef $spef
+if {$source eq "spef"} {
+    read_spef $spef
+} else {
+    # The stage's database keeps its global routes as guides, and the
+    # estimate on them gives the stage's own worst slack. The routes of
+    # route.guide (read_guides) and a fresh global_route both give another.
+    if {![grt::have_routes]} {
+        utl::error FLW 1323 "$odb holds no global routes."
+    }
+    estimate_parasitics -global_routing
+}
 sta::find_timing
 
 # Drivers without a load (clkload outputs, unused SRAM outputs, open spare
@@ -103,7 +163,7 @@ if {$sections != 2} {
     utl::error FLW 1307 "Unreadable parasitic annotation report."
 }
 if {[llength $unannotated] > 0} {
-    utl::error FLW 1308 "[llength $unannotated] loaded drivers have no parasitics in $spef,\
+    utl::error FLW 1308 "[llength $unannotated] loaded drivers have no parasitics in $parasitics,\
         first [lindex $unannotated 0]."
 }
 
@@ -151,7 +211,7 @@ set output [open $table w]
 puts $output "# Generated by scripts/slack_table.tcl"
 puts $output "# view $view"
 puts $output "# database $odb"
-puts $output "# parasitics $spef"
+puts $output "# parasitics $parasitics"
 puts $output "# check $check"
 puts $output "# mode $mode ([join $::env(HDRM_SLACK_SDC) {, }]), $corner corner"
 puts $output [format "# worst %.6f tns %.6f failing %d endpoints %d" $worst $total $failing [dict size $slacks]]
