@@ -345,3 +345,105 @@ of release 2.0 that covers it.
 |     | check would stop on clock pins        |          | keeps them out of the chains.                |                            |
 |     | without a clock.                      |          |                                              |                            |
 +-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+
+7. Release 2.1 review
+=====================
+
+Release 2.0 (run release-3b) was read once more before release 2.1, which
+the flow builds as the variant ``rev21`` and whose sign-off run is
+release-4.
+
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| No. | Failing case                        | Severity | Fix                                          | Covered by                 |
++=====+=====================================+==========+==============================================+============================+
+| R38 | Release 2.0's sign-off is not a     | medium   | Release 2.0 rebuilt by ``make signoff`` in a | Run rebuild-2.0 (record    |
+|     | build from an empty folder. Run     |          | fresh clone of its release commit with an    | "Release 2.0", section 9)  |
+|     | release-3b reused release-3's       |          | empty build folder at 8 threads, and its     |                            |
+|     | stages up to detailed routing, and  |          | final database's SHA-1 compared with         |                            |
+|     | no build of the release commit from |          | release-3b's. A release run that fails and   |                            |
+|     | an empty folder was run.            |          | is fixed is run again from an empty folder.  |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R39 | The tree's structure is changed     | medium   | The clock stage splits a buffer over the     | make tree-check and make   |
+|     | after routing. The fanout split ran |          | fanout limit and sizes tree drivers for a    | clock-check with the clock |
+|     | in the routed repair, and the       |          | slew goal of 0.160 ns. The routed repair     | slew bound, on release-4   |
+|     | balance took                        |          | checks fanout, may only size tree cells, and |                            |
+|     | ``clkbuf_0_u_config/g_shadow[26].`` |          | refuses a weaker size over 0.170 ns          |                            |
+|     | ``write_clk`` to ``buf_1`` and      |          | (specification, section 16.4).               |                            |
+|     | ``clk_htree_0`` to ``buf_4``, so    |          |                                              |                            |
+|     | their loads saw 0.245 and 0.204 ns  |          |                                              |                            |
+|     | at the slow corner. Routed skew     |          |                                              |                            |
+|     | came out 0.446 ns against a         |          |                                              |                            |
+|     | predicted 0.394 ns, 4 ps inside its |          |                                              |                            |
+|     | bound.                              |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R40 | Clock energy. No split of the clock | medium   | The split at full load, low light and idle   | make clock-power-split and |
+|     | power by part of the tree existed   |          | (specification, section 16.2). Every buffer  | make power-targets on      |
+|     | at full load. Every buffer that the |          | of the tree builder is ``buf_4``, gate       | release-4                  |
+|     | tree builder placed was ``buf_16``, |          | copies serve at most 32 registers            |                            |
+|     | because its buffer list held that   |          | (section 16.3).                              |                            |
+|     | cell alone, and gated subtrees took |          |                                              |                            |
+|     | 12.835 of 17.961 mW. A gated net    |          |                                              |                            |
+|     | gets a root and a level of leaves   |          |                                              |                            |
+|     | even for a few registers.           |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R41 | The flow-to-sign-off correlation    | minor    | ``make rev2-grt-correlation`` reports the    | make rev2-grt-correlation  |
+|     | holds trivially on the final        |          | global-route estimate against sign-off on    | on release-3b and          |
+|     | database, where both use the same   |          | sign-off's worst 100 endpoints of each check | release-4                  |
+|     | extraction.                         |          | and mode, with no bound. On release-3b hold  |                            |
+|     |                                     |          | in func read up to 0.077 ns better at global |                            |
+|     |                                     |          | route (mean 0.011 ns), so release 2.1        |                            |
+|     |                                     |          | repairs hold there to 0.18 ns.               |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R42 | The routed repair's closing line    | minor    | The count reads a copy of the repair's       | The repair log of          |
+|     | counts every cell as added, because |          | snapshot that the fill does not overwrite.   | release-4 against the cell |
+|     | the final fill's row walk reuses    |          |                                              | report                     |
+|     | the snapshot's variable name.       |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+
+8. Release 2.1 plan review
+==========================
+
+The plan of release 2.1 (specification, section 16) was given with the
+requirements to one reviewer who had no part in it, to hunt faults against
+the budgets. The table gives the faults found, with their failing cases,
+and the plan has been fixed as stated.
+
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| No. | Failing case                          | Severity | Fix                                          | Covered by                 |
++=====+=======================================+==========+==============================================+============================+
+| R43 | The routed balance cannot reach its   | serious  | The balance first brings the latest paths    | make clock-check at all    |
+|     | goal under the slew bound. Release    |          | forward by stronger sizes, lowest node       | corners on release-4; the  |
+|     | 2.0's two large moves (``clk_htree_0``|          | first. The clock stage pads early branches   | balance's predicted skew   |
+|     | to ``buf_4``, a gated root to         |          | to within 0.04 ns of the target, not 0.08.   | beside sign-off's in the   |
+|     | ``buf_1``, 0.133 ns each) are refused |          | A replay on release 2.0's routed database    | record "Release 2.1"       |
+|     | at 0.185 ns, a ``buf_4`` node can be  |          | brought 0.550 ns to 0.455 ns.                |                            |
+|     | slowed by about 0.027 ns at most, and |          |                                              |                            |
+|     | the tree stage reads 0.515 ns against |          |                                              |                            |
+|     | release 2.0's 0.483 ns.               |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R44 | An antenna diode on a full clock net  | medium   | The fanout check counts diodes, runs at the  | The repair's fanout checks |
+|     | breaks the fanout limit of 8. The     |          | start of the routed repair (after the        | and signoff electrical on  |
+|     | diode's pin has no ``fanout_load``,   |          | route's antenna repair) and after its last   | release-4                  |
+|     | so Liberty's default of 1 counts it,  |          | round, and stops the repair. Release 2.0 had |                            |
+|     | and a leaf of eight pins with one     |          | no diode on a clock net.                     |                            |
+|     | diode reads 9.                        |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R45 | A clock slew overrun after routing    | medium   | The repair sizes up any tree driver over     | make clock-check with the  |
+|     | cannot be repaired. 0.040 ns of       |          | 0.170 ns before its balance and, in each     | 0.200 ns bound at every    |
+|     | slack to the bound is 28 fF on a      |          | mending round, any over 0.190 ns on that     | corner and mode on         |
+|     | ``buf_4`` driving 88 fF. In release   |          | round's extraction; a fourth round may       | release-4                  |
+|     | 2.0 a resized H-tree net came back    |          | follow. The balance refuses a weaker size    |                            |
+|     | from its new route with 48% more wire |          | over 0.170 ns.                               |                            |
+|     | (59 to 88 fF).                        |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R46 | No check held "no tree cell added     | minor    | ``make tree-check`` compares the tree cells  | make tree-check on         |
+|     | after the clock stage" on the final   |          | of the clock stage with the final database.  | release-4; it fails on     |
+|     | database.                             |          |                                              | release-3b (2 added)       |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+| R47 | The output hold text compared slack   | minor    | The text states the 0.100 ns goal and the    | signoff hold goals on      |
+|     | with zero. At d = 0 an output path    |          | delay cell that each output path needs, and  | release-4                  |
+|     | has about 0.014 ns, so each needs     |          | the derate's 0.010 ns on inputs.             |                            |
+|     | about 0.09 ns of delay for the goal.  |          |                                              |                            |
+|     | The input budget loses 0.010 ns to    |          |                                              |                            |
+|     | the derate on the larger mean.        |          |                                              |                            |
++-----+---------------------------------------+----------+----------------------------------------------+----------------------------+

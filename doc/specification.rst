@@ -1147,33 +1147,39 @@ Cell              Energy pJ   Input fF    At 120 MHz, uW
 
 The gated subtrees ran at 46% of full activity on average at full load
 (9.064 mW of internal power over 1,137 buffers of 17.1 uW). Release 2.1
-makes three changes below the taps and gates.
+makes four changes below the taps and gates.
 
-1. Every buffer that the tree builder places is ``sg13g2_buf_4``, root,
-   levels and leaves. A leaf drives at most eight register clock pins of
-   2.9 fF and about 100 um of wire at 0.2 fF/um, about 45 fF, where
-   ``buf_4`` gives 0.09 ns of slew at the slow corner. Internal energy falls
-   to a quarter, and each buffer input loads its driver with 13.3 fF less.
-   Expected saving at full load, typical corner: 6.8 mW of internal and
-   1.2 mW of switching power in the gated subtrees, and about 1.3 mW on the
-   tap nets.
-2. A gate copy serves at most 32 registers (64 in release 2.0), so that a
-   gated net needs one root and at most four leaves of eight. A net of 73
-   registers took three levels in a first trial of release 2.1's tree, and
-   its branch came 0.65 ns after the earliest one at the slow corner. A
-   copy costs one gate, 1.8 uW at full activity and 5 fF (0.9 uW) on its
-   tap net, less than the ``buf_4`` level that it saves. The diameter bound
+1. Every buffer that the tree builder places is ``sg13g2_buf_4``. A leaf
+   drives at most eight register clock pins of 2.9 fF and about 100 um of
+   wire at 0.2 fF/um, about 45 fF, where ``buf_4`` gives 0.09 ns of slew at
+   the slow corner. Internal energy falls to a quarter, and each buffer
+   input loads its driver with 13.3 fF less. Expected saving at full load,
+   typical corner: 6.8 mW of internal and 1.2 mW of switching power in the
+   gated subtrees, and about 1.3 mW on the tap nets.
+2. A gate copy serves at most 32 registers (64 in release 2.0). A net of 73
+   registers took three levels below its gate in a trial with ``buf_4``
+   throughout, and its branch came 0.65 ns after the earliest one at the
+   slow corner. A copy costs one gate, 1.8 uW at full activity and 5 fF
+   (0.9 uW) on its tap net, less than a ``buf_4`` level. The diameter bound
    of 350 um stays, and it sets most copies: 92 against release 2.0's 72.
-3. The clock stage sizes up every tree driver whose load pins see more than
+3. A node that drives other buffers (a root or an inner level) is then
+   sized to ``sg13g2_buf_8``, and the leaves keep ``buf_4``. With ``buf_4``
+   throughout, the latest branch passed three ``buf_4`` levels on its tap
+   net and three below its gate, about 0.22 ns each at the slow corner, and
+   the global-route estimate read 2.631 ns of insertion delay. ``buf_8``
+   saves about 0.05 ns a level for 4.3 uW more at full activity, and the
+   334 inner nodes cost about 1 mW at full load, 0.3 mW of it in idle.
+4. The clock stage sizes up every tree driver whose load pins see more than
    0.160 ns at the slow corner on its estimate, splits a buffer that drives
    more than eight loads, and pads early branches as in section 9.3.
 
-On release 2.0's activity, the clock group of the trial with all three
-changes estimates at 8.903 mW at full load and 3.443 mW in idle (typical),
-and 7.231 and 2.787 mW at the slow corner, against 18.246, 4.686, 14.535 and
-3.766 mW for release 2.0's tree by the same estimate (placement parasitics,
-``scripts/clock_power_estimate.tcl``; sign-off read 17.961, 4.575, 14.282
-and 3.674 mW). The estimate counts activity by pin name, and a tree pin that
+On release 2.0's activity, the clock group of the trial with all four
+changes (trial-21f) estimates at 9.821 mW at full load and 3.726 mW in idle
+(typical), and 7.953 and 3.010 mW at the slow corner, against 18.246, 4.686,
+14.535 and 3.766 mW for release 2.0's tree by the same estimate (placement
+parasitics after the tree stage, ``scripts/clock_power_estimate.tcl``;
+sign-off read 17.961, 4.575, 14.282 and 3.674 mW on release 2.0's final
+layout). The estimate counts activity by pin name, and a tree pin that
 release 2.0 lacks takes the activity of the first annotated sink below it.
 
 16.4 Slew, fanout and the routed repair
@@ -1181,47 +1187,70 @@ release 2.0 lacks takes the activity of the first annotated sink below it.
 
 The clock stage settles the tree. After it, no clock-tree cell is added,
 removed or split. The routed repair checks that every clock buffer drives at
-most eight loads and stops otherwise, and its balance (section 15.3) may
-only size tree cells. A weaker size is refused where it would take a node's
-loads over 0.185 ns at the slow corner on the repair's own extraction. In
-release 2.0 the balance took ``clk_htree_0`` to ``buf_4`` and
+most eight loads, antenna diodes counted, since their pin has no
+``fanout_load`` and Liberty's default of 1 applies, and stops otherwise. It
+checks again after its last routed round. It may only size tree cells, in
+three steps on its own extraction at the slow corner. A tree driver whose
+loads read over 0.185 ns takes the next size of its family. The balance
+then brings the latest sinks forward, trying a stronger size for each node
+on the path from the latest sink upwards, lowest first, and keeping a size
+that lowers the skew without taking the node's driver over 0.185 ns.
+Last, the balance of section 15.3 slows the early subtrees, refusing a
+weaker size that would take a node's loads over 0.185 ns. In release 2.0
+that balance took ``clk_htree_0`` to ``buf_4`` and
 ``clkbuf_0_u_config/g_shadow[26].write_clk`` to ``buf_1``, whose loads then
-saw 0.204 and 0.245 ns at the slow corner.
+saw 0.204 and 0.245 ns at the slow corner. Under the bound a ``buf_4``
+node can be slowed by about 0.03 ns at most, a quarter of what release 2.0
+took, so the clock stage pads early branches to within 0.04 ns of the
+target latency instead of 0.08 ns.
 
 The placement estimate misses part of a routed net's slew. On release 2.0
 the worst H-tree pin read 0.153 ns at the tree stage and 0.204 ns routed,
 most of it from the sizing above. The tree stage's goal of 0.160 ns leaves
-0.040 ns of the bound to routing, and the repair's 0.185 ns leaves 0.015 ns
-to the nets that it routes again.
+0.040 ns of the bound to routing, about 28 fF on a ``buf_4`` driving
+88 fF, and the repair's 0.185 ns leaves 0.015 ns to the nets that it routes
+again.
 
 16.5 Latency, skew, hold and idle share
 ---------------------------------------
 
 Smaller buffers add delay. At the tree stage (slow corner, placement
-parasitics) the trial reads 2.108 to 2.623 ns of late latency, 0.515 ns of
-skew, against 1.904 to 2.387 ns and 0.483 ns for release 2.0, which routed
-to 2.323 ns and, after the balance, 0.446 ns. The same drop would put
-release 2.1's insertion delay near 2.56 ns, inside the 2.7 ns limit, and
-the balance must again bring the skew to its goal of 0.40 ns. The skew
-bounds of release 2.0 (0.450, 0.344 and 0.222 ns) stay.
+parasitics) trial-21f reads 2.009 to 2.409 ns of late latency, 0.400 ns of
+skew, against 1.904 to 2.387 ns and 0.483 ns for release 2.0's tree at the
+same stage, which routed to 2.323 ns and, after the balance, 0.446 ns. With
+``buf_4`` at every level the same stage read 2.623 ns and 0.515 ns. The
+skew bounds of release 2.0 (0.450, 0.344 and 0.222 ns) stay.
 
-Mean latency rises by about 0.2 ns at the slow corner, and by about 0.1 ns
-at the fast one. Port budgets count from the mean register arrival, so the
-inputs' hold budget moves with the latest register against the mean, not
-with the mean (section 15.3). The hold repair at global route and after
-routing works on the new latencies, and the hold goal of 0.100 ns in both
-modes holds the outcome.
+Mean latency rises by about 0.06 ns at the slow corner. Port budgets count from the mean register arrival, so the
+inputs' hold budget moves mostly with the latest register against the mean
+(section 15.3). The derate's 0.1 L term grows with the mean, by about
+0.010 ns at the fast corner, so at the skew bound an input needs
+(0.146 + 1.05 d) / 0.95 = 0.399 ns from pin to D, still below the 0.516 ns
+of the port buffer and two ``dlygate4sd3_1``. An output register's hold
+slack must reach the goal of 0.100 ns, not zero. At d = 0 it is about
+0.014 ns, so each output path needs about 0.09 ns more, which one
+``dlygate4sd3_1`` gives, as in release 2.0. The hold repair at global route
+and after routing works on the new latencies, and the hold goal of
+0.100 ns in both modes holds the outcome.
+
+At global route the hold margin is 0.18 ns. On release 2.0 the global-route
+estimate read hold up to 0.077 ns better than sign-off did on sign-off's
+worst 100 endpoints of func (mean 0.011 ns), and setup 0.023 ns worse on
+average, 0.058 ns at most (``make rev2-grt-correlation`` on run
+release-3b). The goal plus that gap, rounded up, is repaired there, so that
+the routed repair has fewer endpoints to mend. Setup keeps its margin of
+0.35 ns, which the estimate's pessimism only widens.
 
 Idle power hardly moves when the gated subtrees get cheaper, so the idle
 share rises as full load falls. With F and I the full and idle
 standard-cell power of release 2.0 (38.633 and 4.889 mW typical), and the
-estimated fractions of the clock group kept (0.488 at full load, 0.735 in
-idle), full load falls to about 29.4 mW and idle to about 3.68 mW, 12.5% of
-full load. At the slow corner the same reckoning gives 2.97 of 24.4 mW,
-12.2%. Low light keeps about half of the gated subtrees' activity and falls
-to about 54%. The idle share has 2.5 points of margin, so a tree cell that
+estimated fractions of the clock group kept (0.538 at full load, 0.795 in
+idle), full load falls to about 30.3 mW and idle to about 3.95 mW, 13.0% of
+full load. At the slow corner the same reckoning gives 3.19 of 25.1 mW,
+12.7%. Low light keeps about half of the gated subtrees' activity and falls
+to about 55%. The idle share has 2 points of margin, so a tree cell that
 runs in blanking (trunk, H-tree, tap nets, padding, SRAM branches) must not
-grow by more than about 0.7 mW at the typical corner.
+grow by more than about 0.6 mW at the typical corner.
 
 16.6 Targets
 ------------
@@ -1248,4 +1277,6 @@ group at the typical corner (a goal on ``clock_power_mw``). ``make
 clock-check`` holds the skew, insertion delay and clock slew at every tree
 pin on sign-off's extraction, ``make power-targets`` the clock group at
 both corners and the three workloads against release 2.0's figures, and
-``make power`` the idle and low-light shares.
+``make power`` the idle and low-light shares. ``make tree-check`` compares the tree
+cells of the clock stage with the final database and fails on any cell
+added or removed.

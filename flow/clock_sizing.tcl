@@ -112,7 +112,7 @@ proc weaker_masters {master} {
 # drives them, until the whole subtree lies inside the goal. A node that no
 # size fits is left as it is, and its children are tried in the next round.
 # Worst slew at the pins that a node drives, at any loaded corner
-proc load_slew {inst_name} {
+proc node_load_slew {inst_name} {
     set worst 0.0
     foreach output [get_pins -of_objects [get_cells $inst_name] -filter "direction==output"] {
         set net [get_nets -quiet -of_objects $output]
@@ -184,7 +184,7 @@ if {[info exists ::env(HDRM_BALANCE_LATE)] && $::env(HDRM_BALANCE_LATE)} {
                 tree_arrivals
                 lassign [tree_skew] new_low new_high new_skew
                 set driver_ok [expr {$slew_bound eq "" || $driver eq "clk" || \
-                                     [load_slew [file dirname $driver]] <= $slew_bound}]
+                                     [node_load_slew [file dirname $driver]] <= $slew_bound}]
                 if {$new_skew < $skew - 0.001 && $driver_ok} {
                     dict set balanced $inst_name [list $original $master]
                     utl::info FLW 1444 [format "Latest path: %s %s -> %s, skew %.3f -> %.3f ns (%.3f to %.3f)." \
@@ -219,7 +219,7 @@ for {set round 1} {$round <= 12} {incr round} {
         foreach master [weaker_masters $original] {
             replace_cell [get_cells $inst_name] $master
             tree_arrivals
-            if {$slew_bound ne "" && [load_slew $inst_name] > $slew_bound} break
+            if {$slew_bound ne "" && [node_load_slew $inst_name] > $slew_bound} break
             lassign [dict get $::range $pin] new_low new_high
             if {$new_high > $high} break
             set chosen $master

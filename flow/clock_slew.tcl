@@ -57,6 +57,7 @@ proc next_size {master} {
 }
 
 set sized 0
+set clock_slew_sized {}
 set over {}
 for {set round 1} {$round <= 4} {incr round} {
     set over {}
@@ -70,6 +71,7 @@ for {set round 1} {$round <= 4} {incr round} {
             continue
         }
         replace_cell [get_cells [string map {\\ ""} [$inst getName]]] $bigger
+        lappend clock_slew_sized [$inst getName]
         incr round_sized
     }
     incr sized $round_sized

@@ -211,17 +211,34 @@ proc mend_pin {pin} {
         [get_property $pin slack_min] [get_property $pin slack_max]]
 }
 
-for {set round 2} {$round <= 3} {incr round} {
+# A routed round can lengthen a clock net whose cell it resized, so with a
+# settled tree each round's extraction also sizes up any tree driver whose
+# loads it reads over the mending bound.
+set last_round [expr {[info exists ::env(HDRM_MEND_ROUNDS)] ? $::env(HDRM_MEND_ROUNDS) + 1 : 3}]
+for {set round 2} {$round <= $last_round} {incr round} {
     extract_state round[expr {$round - 1}]
     est::set_parasitics_src placement
     report_state "after round [expr {$round - 1}]"
     set pins [hold_short $mend_margin]
-    if {![llength $pins]} break
+    set slow_tree 0
+    if {$tree_settled} {
+        foreach inst [tree_drivers] {
+            if {[load_slew $inst] > $::env(HDRM_MEND_CLOCK_SLEW)} { incr slow_tree }
+        }
+    }
+    if {![llength $pins] && !$slow_tree} break
     remove_fillers
     set before [snapshot]
     set locked [set_status [$block getInsts] PLACED LOCKED]
     foreach pin $pins {
         mend_pin $pin
+    }
+    if {$slow_tree} {
+        set clock_slew_goal $::env(HDRM_MEND_CLOCK_SLEW)
+        source $::env(HDRM_FLOW)/clock_slew.tcl
+        foreach name $clock_slew_sized {
+            [$block findInst $name] setPlacementStatus PLACED
+        }
     }
     detailed_placement
     set_status $locked LOCKED PLACED

@@ -24,6 +24,10 @@ export HDRM_TREE_BUFFERS    = sg13g2_buf_4
 export HDRM_ROOT_BUFFER     = sg13g2_buf_4
 export HDRM_LEAF_BUFFER     = sg13g2_buf_4
 export HDRM_TREE_MAX_SLEW   = 0.150
+# Nodes that drive other buffers are then sized to buf_8, 0.05 ns faster a
+# level than buf_4 at the slow corner, which keeps insertion delay inside
+# 2.7 ns with margin (2.631 ns at global route with buf_4 throughout)
+export HDRM_INNER_BUFFER    = sg13g2_buf_8
 export POST_CTS_TCL         = $(HDRM_FLOW)/rev21_clock.tcl
 # Padding lifts a branch to within 0.04 ns of the target latency, half of
 # release 2.0's tolerance, because the routed balance has less room to slow
@@ -31,15 +35,6 @@ export POST_CTS_TCL         = $(HDRM_FLOW)/rev21_clock.tcl
 export HDRM_PAD_TOLERANCE   = 0.04
 # The goal leaves 0.04 ns of the 0.200 ns bound to routing
 export HDRM_CLOCK_SLEW_GOAL = 0.160
-
-# The routed repair checks the tree's fanout and sizes tree cells for
-# balance, within the slew bound, and adds none.
-export HDRM_TREE_SETTLED    = 1
-# A size that the routed balance takes keeps the tree's slew within this,
-# which leaves 15 ps of the bound to the nets that the repair routes again.
-export HDRM_REPAIR_CLOCK_SLEW = 0.185
-# The balance first brings the latest paths forward by stronger sizes
-export HDRM_BALANCE_LATE      = 1
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -50,3 +45,19 @@ export HDRM_BALANCE_LATE      = 1
 # that gap, so that the routed repair mends fewer endpoints; setup keeps
 # release 2.0's margin.
 export HDRM_GRT_HOLD_MARGIN = 0.18
+
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+# The routed repair checks the tree's fanout and only sizes tree cells. Its
+# balance first brings the latest paths forward by stronger sizes, then
+# slows early subtrees within 0.170 ns of slew. In release 2.0 a net whose
+# buffer the balance resized came back from its new route with 48% more wire
+# (clk_htree_0_net, 59 to 88 fF), which took its loads from 0.168 to
+# 0.204 ns. Each mending round therefore sizes up any tree driver whose loads
+# its extraction reads over 0.190 ns, and a fourth round may follow.
+export HDRM_TREE_SETTLED      = 1
+export HDRM_BALANCE_LATE      = 1
+export HDRM_REPAIR_CLOCK_SLEW = 0.170
+export HDRM_MEND_CLOCK_SLEW   = 0.190
+export HDRM_MEND_ROUNDS       = 3

@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 # Structure and slew are settled here. Later stages may size tree cells but
 # never add, remove or split one.
 source $::env(HDRM_FLOW)/clock_fanout.tcl
+source $::env(HDRM_FLOW)/clock_levels.tcl
 set clock_slew_goal $::env(HDRM_CLOCK_SLEW_GOAL)
 estimate_parasitics -placement
 source $::env(HDRM_FLOW)/clock_slew.tcl
