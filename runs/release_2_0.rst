@@ -400,3 +400,47 @@ boxes there, and density was not checked.
   ``A_DOUT`` limit, what the timing models leave out, and read-back of the
   views beyond OpenSTA, OpenROAD and KLayout. The surviving ``odd_valid``
   mutant is still only bounded, not proved.
+
+9. Rebuild from an empty folder
+===============================
+
+Run rebuild-2.0 is ``make signoff-2.0`` as it stood at the release commit
+(``make signoff`` at ``8f9abe8``) in a fresh clone with an empty build
+folder on eight threads, in the session that built release 2.1 and beside
+its first trials. It built every stage and failed nothing::
+
+   run rebuild-2.0 (commit 8f9abe8, fresh clone, empty build folder):
+   synth 43 s, floorplan 9 s, place 162 s, rev2-place 181 s, rev2-cts 91 s,
+   rev2-grt 525 s, rev2-route 4547 s, rev2-repair 2100 s, rev2-final 164 s,
+   rev2-gds 11 s
+   SIGNOFF PASS hdrm-rev2: 31 passed; not applicable: rebuilt, levels, record
+   make signoff: 9566 s, failed: none
+
+Its final database does not equal release-3b's. The SHA-1 is
+``c5eead439b2a5c8befc875215ff0d8fd27255452`` against
+``44b676fdba498cf8d88f098b5a613e761833381b``, and the GDS
+``81c2a3a46f514a277e319dd255e67029aefb377f`` against
+``61f9f839dc21c21b10c2a447c227725cb10809d1``. Every database of the base
+stages is equal to release-3's (``1_synth.odb``, ``2_floorplan.odb``,
+``3_2_place_iop.odb``, ``3_place.odb``), and so are the inputs and the log
+of ``rev2-place`` up to the global placer's initial placement, whose first
+conjugate-gradient residual already differs. From there every stage
+differs. Release 2.1's run release-4, in another fresh clone in the same
+session, gave the same ``rev2-place`` database as rebuild-2.0
+(``3_place.odb``, SHA-1 beginning ``440469b5``), and the build folder of the
+previous session the same one as release-3 (``a859b267``). The placer thus
+repeats within a session but not across the two, with identical inputs and
+thread count. The host was an ``Intel(R) Xeon(R) Processor @ 2.60GHz`` with
+AVX-512 in this session; the previous session's host was not recorded. The
+base stages' global placement, the same command without the interface-
+register step (``flow/edges.tcl``) ahead of it, repeated exactly, and the
+cause was not found.
+
+Rebuild-2.0 meets release 2.0's targets with different figures: setup
++0.609 ns (func, slow), hold +0.136 ns (func and shift, fast), skew 0.421,
+0.263 and 0.170 ns and insertion delay 2.251, 1.418 and 0.961 ns at the
+slow, typical and fast corners, clock group 18.190 mW at full load at the
+typical corner (17.961 in release-3b), cell area 699,638 um2. Release 2.0
+stays the database of release-3b, whose checksums the hand-off manifest of
+that run holds. A rebuild gives a layout that passes the same sign-off, not
+the same bytes.
