@@ -356,7 +356,7 @@ release-4.
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
 | No. | Failing case                        | Severity | Fix                                          | Covered by                 |
 +=====+=====================================+==========+==============================================+============================+
-| R38 | Release 2.0's sign-off is not a     | medium   | Release 2.0 rebuilt by ``make signoff`` in a | Run rebuild-2.0 (record    |
+| R38 | Release 2.0's sign-off is not a     | medium   | Release 2.0 rebuilt by ``make signoff`` in a | Run rebuild-3b (record     |
 |     | build from an empty folder. Run     |          | fresh clone of its release commit with an    | "Release 2.0", section 9)  |
 |     | release-3b reused release-3's       |          | empty build folder at 8 threads, and its     |                            |
 |     | stages up to detailed routing, and  |          | final database's SHA-1 compared with         |                            |
@@ -399,6 +399,17 @@ release-4.
 |     | the final fill's row walk reuses    |          |                                              | report                     |
 |     | the snapshot's variable name.       |          |                                              |                            |
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R48 | Interface cells move at global      | medium   | Keep the interface cells FIRM through the    | Open: not built in release |
+|     | route. In run release-4b the        |          | global-route stage's legalisation, as        | 2.1; ``signoff/pending``   |
+|     | global-route stage's                |          | through placement's. Not built in release    | row ``io-check``           |
+|     | legalisation, among the hold        |          | 2.1.                                         |                            |
+|     | cells of its 0.18 ns margin,        |          |                                              |                            |
+|     | moved the port buffer of            |          |                                              |                            |
+|     | ``in_small[8]`` 47 um inward, to    |          |                                              |                            |
+|     | 103.4 um from its pin against       |          |                                              |                            |
+|     | the bound of 100 um.                |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+
 
 8. Release 2.1 plan review
 ==========================

@@ -20,57 +20,59 @@ in the final netlist, 4,139 flip-flops, all of them on scan chains, besides
 120 MHz (8.333 ns). Its ports and their meaning are given in the interface
 document, section 1.
 
-These notes describe release 2.0, which is the release handed to the chip
-and replaces release 1.1. Release 2.0 keeps release 1.0's netlist,
-floorplan, scan chains and pin placement, and places, clocks and routes the
-block again as the flow variant ``rev2`` (specification, section 15).
-Release 1.1 was release 1.0 with a timing ECO on its routed database.
+These notes describe release 2.1, which replaces release 2.0. Release 2.1
+keeps release 2.0's netlist, floorplan, pins and placement, and builds the
+clock tree again for energy as the flow variant ``rev21`` (specification,
+section 16). Release 2.0 placed, clocked and routed release 1.0's netlist
+again as the variant ``rev2`` (specification, section 15).
 
-Every figure in these notes comes from run release-3b unless it names
-another source. Run release-3 built release 2.0 with ``make signoff`` from a
-fresh clone at commit ``722b5dd`` with an empty build folder, and failed
-sign-off only on one clock buffer over the kit's fanout limit. Run
-release-3b is ``make signoff`` at commit ``8f9abe8`` in the same clone,
-whose routed repair splits that buffer. It reused release-3's stages up to
-detailed routing, whose inputs had not changed, and rebuilt the repair,
-final and GDS stages. Sign-off gave SIGNOFF PASS on 31 checks, and every
-own check passed. Figures marked as measured were taken by the script named
-with them on release-3b's final database.
+Every figure in these notes comes from run release-4b unless it names
+another source, except where a section names run release-3b: release 2.1
+keeps release 2.0's spares, grid and decap plan, and sections 1.4 and 3
+give release 2.0's figures for them. Run release-4b built release 2.1 with ``make signoff`` from
+a fresh clone at commit ``0409a80`` with an empty build folder. Sign-off
+gave SIGNOFF PASS on 31 checks, and 32 with ``--release``, and every own
+check passed but one: a port buffer of ``in_small[8]`` stands 103.4 um from
+its pin, over the block's own bound of 100 um for interface cells (section
+4.2). Figures marked as measured were taken by the script named with them
+on release-4b's final database.
 
 Nothing changed at the pins. The outline, the macros, the ports, the pin
-shapes and their order are release 1.1's, and the hand-off LEF is the same
-file (section 6), so the pin table of section 2 is unchanged. Inside the
-outline every cell is placed and routed anew. The table gives what changed
-for the chip against release 1.1.
+shapes and their order are release 2.0's, and the hand-off LEF is the same
+file (section 6), so the pin table of section 2 is unchanged. The table
+gives what changed for the chip against release 2.0.
 
 +--------------------------------+------------------------------+------------------------------------+
-| Item                           | Release 1.1                  | Release 2.0                        |
+| Item                           | Release 2.0                  | Release 2.1                        |
 +================================+==============================+====================================+
-| Outline, macros, ports, pin    | Release 1.0's                | The same                           |
+| Outline, macros, ports, pin    | Release 1.0's                | The same, LEF byte-equal           |
 | shapes and order, LEF          |                              |                                    |
 +--------------------------------+------------------------------+------------------------------------+
-| Placement, clock tree and      | Release 1.0's, with a timing | New, with no ECO                   |
-| routing                        | ECO after routing            |                                    |
+| Placement                      | New                          | Release 2.0's, with the tree's and |
+|                                |                              | the repair's cells added           |
 +--------------------------------+------------------------------+------------------------------------+
-| Interface registers, worst     | 1,334.5 um (``in_large[3]``) | 76.3 um (section 4.2)              |
-| distance from their pin        |                              |                                    |
+| Clock tree and routing         | New                          | New (section 4.1)                  |
 +--------------------------------+------------------------------+------------------------------------+
-| Spare cells                    | None                         | 400 in 80 clusters (section 1.4)   |
+| Clock transition bound in the  | None                         | 0.200 ns on every clock path       |
+| SDC files                      |                              | (section 4.2)                      |
 +--------------------------------+------------------------------+------------------------------------+
-| Decap                          | None                         | 55,882 cells (section 3.4)         |
+| Standard-cell power, full      | 38.633 mW                    | 30.452 mW (section 7)              |
+| load, typical corner           |                              |                                    |
 +--------------------------------+------------------------------+------------------------------------+
-| Data nets over 1.0 ns of slew, | 131                          | None (section 4.2)                 |
-| slow corner                    |                              |                                    |
+| Skew, all sinks, slow corner   | 0.446 ns                     | 0.380 ns (section 4.1)             |
 +--------------------------------+------------------------------+------------------------------------+
-| Setup, func, slow corner       | +0.517 ns                    | +0.861 ns (section 4.3)            |
+| Insertion delay, slow corner   | 2.323 ns                     | 2.241 ns (section 4.1)             |
 +--------------------------------+------------------------------+------------------------------------+
-| Hold, func and shift, fast     | +0.118 ns                    | +0.138 ns (section 4.3)            |
+| Setup, func, slow corner       | +0.861 ns                    | +0.835 ns (section 4.3)            |
++--------------------------------+------------------------------+------------------------------------+
+| Hold, func and shift, fast     | +0.138 ns                    | +0.143 and +0.153 ns (section 4.3) |
 | corner                         |                              |                                    |
 +--------------------------------+------------------------------+------------------------------------+
-| Skew, all sinks, slow corner   | 0.401 ns                     | 0.446 ns (section 4.1)             |
+| Interface cells, worst         | 86.3 um                      | 103.4 um, one port buffer          |
+| distance from their pin        |                              | (section 4.2)                      |
 +--------------------------------+------------------------------+------------------------------------+
-| Reference pins of the port     | Release 1.1's registers      | Other registers (section 6)        |
-| budgets in the SDC files       |                              |                                    |
+| Spare cells                    | 400 in 80 clusters           | The same, each kept at its grid    |
+|                                |                              | point (section 1.4)                |
 +--------------------------------+------------------------------+------------------------------------+
 
 1.1 Outline
@@ -309,49 +311,42 @@ The ``clk`` pin drives a single ``sg13g2_buf_16``, the first buffer of the
 block's trunk, whose input lies 11 um east of the pin and 32 um into the
 block. From there the trunk, an H-tree and the tree builder's buffers reach
 the six SRAM clock pins and 4,139 register clock pins, 4,088 of them behind
-the 199 clock gates (specification, section 9.3). The same tree serves the
-functional mode and scan shift. The routed repair balanced the tree by
-sizing seven of its nodes down (specification, section 15.3). The clock
-pins of the spare flops are tied low and are not on the tree.
+the 219 clock gates (specification, sections 9.3 and 16). Below the taps
+and gates the leaves are ``sg13g2_buf_4`` and the nodes above them
+``sg13g2_buf_8``. The same tree serves the functional mode and scan shift.
+The routed repair balanced the tree by sizing six of its nodes, and added
+or removed none (``make tree-check``). The clock pins of the spare flops
+are tied low and are not on the tree.
 
-The clock figures of run release-3b (``make clock-check``) are given in the
+The clock figures of run release-4b (``make clock-check``) are given in the
 table below. Insertion delay is the latest arrival at any sink after the
 ``clk`` pin, and skew is the spread of the late arrivals over all sinks. The
-mean register arrival is the mean over the register clock pins of the
-midpoint between early and late arrival, and the port budgets count from it
-(section 4.2). The pin load is the total capacitance on the ``clk`` net, the
-buffer's input and the wire. It was measured with sign-off's extraction by
-``scripts/clock_pin_load.tcl`` (``make clock-pin-load``) on release 2.0's
-final database.
+mean register arrival is sign-off's mean over the register clock pins, and
+the port budgets count from it (section 4.2).
 
-+-----------------+-----------------+-----------+-------------+-----------------+-----------+
-| Corner          | Insertion delay | Skew (ns) | Skew bound  | Mean register   | Pin load  |
-|                 | (ns)            |           | (ns)        | arrival (ns)    | (fF)      |
-+=================+=================+===========+=============+=================+===========+
-| slow_1p08V_125C | 2.323           | 0.446     | 0.450       | 1.975           | 20.9      |
-+-----------------+-----------------+-----------+-------------+-----------------+-----------+
-| typ_1p20V_25C   | 1.479           | 0.291     | 0.344       | 1.253           | 21.5      |
-+-----------------+-----------------+-----------+-------------+-----------------+-----------+
-| fast_1p32V_m40C | 1.006           | 0.201     | 0.222       | 0.848           | 22.3      |
-+-----------------+-----------------+-----------+-------------+-----------------+-----------+
++-----------------+-----------------+-----------+-------------+-----------------+-----------------+
+| Corner          | Insertion delay | Skew (ns) | Skew bound  | Mean register   | Worst tree-pin  |
+|                 | (ns)            |           | (ns)        | arrival (ns)    | slew (ns)       |
++=================+=================+===========+=============+=================+=================+
+| slow_1p08V_125C | 2.241           | 0.380     | 0.450       | 1.970           | 0.164           |
++-----------------+-----------------+-----------+-------------+-----------------+-----------------+
+| typ_1p20V_25C   | 1.409           | 0.237     | 0.344       | 1.238           | 0.113           |
++-----------------+-----------------+-----------+-------------+-----------------+-----------------+
+| fast_1p32V_m40C | 0.948           | 0.156     | 0.222       | 0.834           | 0.088           |
++-----------------+-----------------+-----------+-------------+-----------------+-----------------+
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at every corner
-(specification, section 9.3), and release 2.0 keeps its skew within the
+(specification, section 9.3), and release 2.1 keeps its skew within the
 tighter bounds of the table (specification, section 15.1). The arrivals are
 taken from the ``clk`` pin, with no source latency and with the driving
 cell that the block's constraints put on every input (``sg13g2_buf_4``).
-
-At the typical corner every clock pin of a register or an SRAM sees at most
-117 ps of transition (79 ps at the worst register, by sign-off), against a
-limit of 150 ps. Inside the tree the slowest transition is 165 ps, at the
-inputs of the two buffers below ``clkbuf_0_u_config/g_shadow[26].write_clk``,
-which the balance sized down to ``sg13g2_buf_1``.
-
-Release 1.1 had 2.202, 1.401 and 0.953 ns of insertion delay, 0.401, 0.262
-and 0.172 ns of skew, a mean register arrival of 1.916, 1.218 and 0.828 ns
-and a pin load of 21.0, 21.6 and 22.4 fF. The insertion delay of release 2.0
-is 0.05 to 0.12 ns longer, and its latest sinks are registers of the merge
-lane (``u_merge/g_lane[0].stage11_*``).
+Every pin of the tree, buffers, gates and the register and SRAM clock pins,
+sees at most 0.200 ns of transition at every corner in both modes, the
+bound that the SDC files carry. Release 2.0 had 2.323, 1.479 and 1.006 ns
+of insertion delay and 0.446, 0.291 and 0.201 ns of skew, and 0.245 ns of
+transition inside its tree at the slow corner. The load on the ``clk`` pin
+is the trunk's first buffer, as in release 2.0 (20.9 to 22.3 fF measured
+there).
 
 4.2 Port budgets
 ----------------
@@ -370,17 +365,17 @@ opposite offsets come out of the hold margin.
 Sign-off's clock check gives the offset from the mean of the port register
 furthest from it, among the block's 71 port registers. It is
 ``u_input/valid_q`` at every corner, early of the mean. The table gives the
-offsets beside release 1.1's.
+offsets beside release 2.0's.
 
 +-----------------+-----------------+-----------------+-------------+--------------+
-| Corner          | Mean register   | Earliest port   | Offset (ns) | Release 1.1  |
+| Corner          | Mean register   | Earliest port   | Offset (ns) | Release 2.0  |
 |                 | arrival (ns)    | register (ns)   |             | offset (ns)  |
 +=================+=================+=================+=============+==============+
-| slow_1p08V_125C | 1.975           | 1.787           | 0.188       | 0.200        |
+| slow_1p08V_125C | 1.970           | 1.787           | 0.182       | 0.188        |
 +-----------------+-----------------+-----------------+-------------+--------------+
-| typ_1p20V_25C   | 1.253           | 1.131           | 0.122       | 0.133        |
+| typ_1p20V_25C   | 1.238           | 1.121           | 0.117       | 0.122        |
 +-----------------+-----------------+-----------------+-------------+--------------+
-| fast_1p32V_m40C | 0.848           | 0.767           | 0.081       | 0.084        |
+| fast_1p32V_m40C | 0.834           | 0.761           | 0.073       | 0.081        |
 +-----------------+-----------------+-----------------+-------------+--------------+
 
 The table gives the budgets of both modes.
@@ -405,66 +400,49 @@ Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
 uncertainty, and 5% derates on cells and wires. The functional period is
 8.333 ns, and scan shift runs at 25 MHz (40 ns).
 
-Release 2.0's constraints also bound every transition to 1.0 ns in both
-modes (``set_max_transition``), and sign-off holds the bound. No data net
-exceeds it at the slow corner (``make slew-report``, 0 of 43,254 nets),
-where release 1.1 had 131 (record "Release 2.0", section 4). Where a Liberty
-limit is lower it holds instead. The worst pin against such a limit is an
-SRAM address input, at 0.454 ns of its 0.595 ns at the slow corner.
+The constraints also bound every transition to 1.0 ns in both modes
+(``set_max_transition``), and sign-off holds the bound. No data net
+exceeds it at the slow corner (``make slew-report``, 0 of 44,121 nets).
+Where a Liberty limit is lower it holds instead. Release 2.1 adds a bound of
+0.200 ns on every clock path (``set_max_transition -clock_path 0.200`` on
+``clk``), which the SDC files carry and ``make clock-check`` measures at
+every tree pin (section 4.1).
 
 The interface registers stand at their pins. Every register that captures
 an ``in_*`` input or launches an ``out_*`` output, and every cell between it
-and its pin, lies within 100 um of the pin, measured from the pin's centre
-to the cell's origin (Manhattan). ``make io-check`` traced 158 such cells
-on the 51 ports of the final database. The table gives them by edge, with
-the worst distance of each kind.
-
-+------+------------------------------------------+-------+------------+--------------------+
-| Edge | Cells                                    | Count | Worst (um) | At port            |
-+======+==========================================+=======+============+====================+
-| West | Registers                                | 28    | 60.9       | ``in_small[6]``    |
-+------+------------------------------------------+-------+------------+--------------------+
-| West | Clock gate of the sample bank            | 1     | 47.3       | ``in_valid``       |
-+------+------------------------------------------+-------+------------+--------------------+
-| West | Port buffers (``sg13g2_buf_1``)          | 28    | 86.3       | ``in_small[9]``    |
-+------+------------------------------------------+-------+------------+--------------------+
-| West | Delay cells (``sg13g2_dlygate4sd3_1``)   | 52    | 74.3       | ``in_small[8]``    |
-+------+------------------------------------------+-------+------------+--------------------+
-| East | Registers                                | 23    | 76.3       | ``out_pixel[18]``  |
-+------+------------------------------------------+-------+------------+--------------------+
-| East | Port buffers (``sg13g2_buf_1``)          | 23    | 56.6       | ``out_pixel[11]``  |
-+------+------------------------------------------+-------+------------+--------------------+
-| East | Other buffers (``sg13g2_buf_2``)         | 3     | 77.6       | ``out_pixel[8]``   |
-+------+------------------------------------------+-------+------------+--------------------+
-
-Each input reaches its register through its port buffer and one or two
-delay cells. Each output is driven through a port buffer. The interface
-registers are 25 ``sg13g2_sdfrbpq_1`` and 26 ``sg13g2_sdfrbpq_2``.
+and its pin, must lie within 100 um of the pin, measured from the pin's
+centre to the cell's origin (Manhattan). In release 2.1 one cell misses
+this bound: the port buffer of ``in_small[8]`` (``input9005``) stands
+103.4 um from its pin, because the global-route stage's legalisation moved
+it 47 um inward. Its input path still meets setup and hold with the margins
+of section 4.3. Every other interface cell is within the bound, as in
+release 2.0, where the worst was 86.3 um. Each input reaches its register
+through its port buffer and one or two delay cells, and each output is
+driven through a port buffer.
 
 4.3 Timing margins
 ------------------
 
 The worst slacks of the block, as sign-off reads them on its own extraction
-of each corner in run release-3b, are given in the table below. The setup
+of each corner in run release-4b, are given in the table below. The setup
 figures of scan shift come from its 40 ns period.
 
 +-----------------+------------------+------------------+------------------+------------------+
 | Corner          | Setup, func (ns) | Hold, func (ns)  | Setup, shift     | Hold, shift (ns) |
 |                 |                  |                  | (ns)             |                  |
 +=================+==================+==================+==================+==================+
-| slow_1p08V_125C | +0.861           | +0.363           | +4.536           | +0.416           |
+| slow_1p08V_125C | +0.835           | +0.422           | +5.054           | +0.459           |
 +-----------------+------------------+------------------+------------------+------------------+
-| typ_1p20V_25C   | +3.102           | +0.224           | +6.051           | +0.244           |
+| typ_1p20V_25C   | +3.210           | +0.240           | +6.341           | +0.268           |
 +-----------------+------------------+------------------+------------------+------------------+
-| fast_1p32V_m40C | +3.579           | +0.138           | +6.917           | +0.138           |
+| fast_1p32V_m40C | +3.650           | +0.143           | +7.083           | +0.153           |
 +-----------------+------------------+------------------+------------------+------------------+
 
 The chip's routing over the block and its own derates come on top of these.
-Release 2.0 holds +0.861 ns of setup and +0.138 ns of hold for them, against
-its targets of +0.300 and +0.100 ns, and the margins come from the flow with
-no ECO. Release 1.1 held +0.517 and +0.118 ns after its ECO. On the worst
-100 setup and the worst 100 hold endpoints of each mode the flow's own
-extraction and sign-off's give the same slack to within 0.1 ps
+Release 2.1 holds +0.835 ns of setup and +0.143 ns of hold for them, against
+its targets of +0.300 and +0.100 ns, with no ECO. Release 2.0 held +0.861
+and +0.138 ns. On the worst 100 setup and the worst 100 hold endpoints of
+each mode the flow's own extraction and sign-off's give the same slack
 (``make rev2-correlation``, limit 20 ps).
 
 5. Reset and test
@@ -530,7 +508,7 @@ inputs low.
 =================
 
 ``make handoff`` writes the views below into ``build/handoff`` from release
-2.0's final database and its sign-off run, and then reads each back in a
+2.1's final database and its sign-off run, and then reads each back in a
 fresh session. The GDS and the LEF are read with the kit's views, and the
 netlist with each corner's SPEF and each mode's SDC in OpenSTA. The table
 gives the views.
@@ -603,103 +581,68 @@ unit of 1 pF. The block was built and signed off with copies that set it to
 64 fF, and a chip-level session that reads the kit's files unchanged sees
 every ``A_DOUT`` over its limit.
 
-The views of release 2.0 were written by ``make handoff`` on run
-release-3b's build, with the hand-off scripts of commit ``636473c``, and
-every view read back. Their LEF is the same file as release 1.1's, and
-``make pins-table-check`` found the pin table of section 2 unchanged. The
-timing models came within 6.17, 4.11 and 3.28 ps of the block's own timing
-on 143 arcs at the slow, typical and fast corners. The netlist, the GDS, the
-SPEF and the SDC files are new. The SDC files carry the data slew bound of
-section 4.2 (``set_max_transition 1.0`` on the design) and resolve the port
-budgets against other registers than release 1.1's
-(``u_line_buffer/u_lb_large/read_data[8]$_DFF_P_/CLK`` at the slow corner),
-so release 1.1's SDC files must not be used with release 2.0.
-``signoff run signoff/hdrm_rev2.toml --release`` then judged the same build
-in an output folder of its own and gave SIGNOFF PASS on 32 checks (record
-"Release 2.0", section 7).
+The views of release 2.1 were written by ``make handoff`` on run
+release-4b's build and every view read back in 131 s. Their LEF is byte
+for byte release 2.0's, and ``make pins-table-check`` found the pin table
+of section 2 unchanged. The timing models came within 4.38, 4.08 and
+2.91 ps of the block's own timing on 143 arcs at the slow, typical and fast
+corners. The netlist, the GDS, the SPEF and the SDC files are new. The SDC
+files carry the data slew bound and the clock transition bound of section
+4.2 (``set_max_transition -clock_path 0.200000 [get_clocks {clk}]``), so
+release 2.0's SDC files must not be used with release 2.1.
+``signoff run signoff/hdrm_rev21.toml --release`` then judged the same
+build in an output folder of its own and gave SIGNOFF PASS on 32 checks
+(record "Release 2.1", section 1).
 
 7. Power
 ========
 
 The power of the three bench workloads at 120 MHz was measured by sign-off
 on the final netlist with extracted parasitics, from each workload's own
-gate-level run (record "Loei-HDRM standard-cell power, release 2.0", run
-release-3b). Full load merges every pixel, low light has 86% of its pixels
+gate-level run (record "Loei-HDRM standard-cell power, release 2.1", run
+release-4b). Full load merges every pixel, low light has 86% of its pixels
 below ``LOW_LEVEL``, and idle is vertical blanking with the clock running.
-The table gives the totals and the SRAMs' part, which is the macro group of
-the power report, beside release 1.1's figures (record "Loei-HDRM
-standard-cell power, release 1.1"). The change is that of standard-cell
-power.
+The table gives the standard-cell power beside release 2.0's (record
+"Loei-HDRM standard-cell power, release 2.0"). The SRAMs' part is
+unchanged, 9.553 mW at full load at the typical corner.
 
-+-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
-| Corner          | Workload  | Total  | SRAMs  | Standard  | Release 1.1 | Release 1.1     | Change |
-|                 |           | (mW)   | (mW)   | cells     | total (mW)  | standard cells  |        |
-|                 |           |        |        | (mW)      |             | (mW)            |        |
-+=================+===========+========+========+===========+=============+=================+========+
-| typ_1p20V_25C   | full load | 48.186 | 9.553  | 38.633    | 48.457      | 38.905          | -0.7%  |
-+-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
-| typ_1p20V_25C   | low light | 30.779 | 9.244  | 21.535    | 31.189      | 21.945          | -1.9%  |
-+-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
-| typ_1p20V_25C   | idle      | 5.130  | 0.241  | 4.889     | 5.205       | 4.964           | -1.5%  |
-+-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
-| slow_1p08V_125C | full load | 39.363 | 7.757  | 31.606    | 39.570      | 31.813          | -0.7%  |
-+-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
-| slow_1p08V_125C | low light | 25.071 | 7.530  | 17.541    | 25.405      | 17.874          | -1.9%  |
-+-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
-| slow_1p08V_125C | idle      | 4.263  | 0.335  | 3.928     | 4.340       | 4.005           | -1.9%  |
-+-----------------+-----------+--------+--------+-----------+-------------+-----------------+--------+
++-----------------+-----------+-------------------+-------------------+--------+
+| Corner          | Workload  | Release 2.1,      | Release 2.0,      | Change |
+|                 |           | standard cells    | standard cells    |        |
+|                 |           | (mW)              | (mW)              |        |
++=================+===========+===================+===================+========+
+| typ_1p20V_25C   | full load | 30.452            | 38.633            | -21.2% |
++-----------------+-----------+-------------------+-------------------+--------+
+| typ_1p20V_25C   | low light | 16.495            | 21.535            | -23.4% |
++-----------------+-----------+-------------------+-------------------+--------+
+| typ_1p20V_25C   | idle      | 3.868             | 4.889             | -20.9% |
++-----------------+-----------+-------------------+-------------------+--------+
+| slow_1p08V_125C | full load | 25.155            | 31.606            | -20.4% |
++-----------------+-----------+-------------------+-------------------+--------+
+| slow_1p08V_125C | low light | 13.567            | 17.541            | -22.7% |
++-----------------+-----------+-------------------+-------------------+--------+
+| slow_1p08V_125C | idle      | 3.121             | 3.928             | -20.5% |
++-----------------+-----------+-------------------+-------------------+--------+
 
 The specification limits idle to 15% and low light to 65% of full-load
-standard-cell power at both corners (specification, section 9.4). The table
-gives the ratios.
+standard-cell power at both corners (specification, section 9.4). Release
+2.1 has 12.7% and 54.2% at the typical corner and 12.4% and 53.9% at the
+slow one, against release 2.0's 12.7%, 55.7%, 12.4% and 55.5%.
 
-+-----------------+--------------+-------------+--------------+-------------+
-| Corner          | Low light /  | Release 1.1 | Idle / full  | Release 1.1 |
-|                 | full load    |             | load         |             |
-+=================+==============+=============+==============+=============+
-| typ_1p20V_25C   | 55.7%        | 56.4%       | 12.7%        | 12.8%       |
-+-----------------+--------------+-------------+--------------+-------------+
-| slow_1p08V_125C | 55.5%        | 56.2%       | 12.4%        | 12.6%       |
-+-----------------+--------------+-------------+--------------+-------------+
-| Limit           | 65%          | 65%         | 15%          | 15%         |
-+-----------------+--------------+-------------+--------------+-------------+
-
-No workload changed by more than 3% at either corner. The groups of the
-power report at full load are given in the table. Clock and combinational
-power moved by more than 3%, and leakage rose fivefold at the typical
-corner.
-
-+----------------------+---------------+---------------+---------------+---------------+
-| Group                | Release 1.1,  | Release 2.0,  | Release 1.1,  | Release 2.0,  |
-|                      | typ (mW)      | typ (mW)      | slow (mW)     | slow (mW)     |
-+======================+===============+===============+===============+===============+
-| Clock                | 18.598        | 17.961        | 14.773        | 14.282        |
-+----------------------+---------------+---------------+---------------+---------------+
-| Sequential           | 14.812        | 14.578        | 12.551        | 12.367        |
-+----------------------+---------------+---------------+---------------+---------------+
-| Combinational        | 5.494         | 6.095         | 4.489         | 4.957         |
-+----------------------+---------------+---------------+---------------+---------------+
-| Leakage, within the  | 0.011         | 0.055         | 0.054         | 0.066         |
-| groups above         |               |               |               |               |
-+----------------------+---------------+---------------+---------------+---------------+
-
-Clock power fell by 3.4% at the typical corner and 3.3% at the slow one. The
-tree of release 2.0 has 1,640 buffers and inverters and 199 clock gates,
-against 1,702 and 214 in release 1.1 (``make cell-report``). Combinational
-power rose by 10.9% and 10.4%. It holds the data-path buffers, the delay
-cells and the decap, and release 2.0 has 1,718 delay cells and 3,315 other
-buffers against release 1.1's 1,223 and 2,559, besides the decap of section
-3.4. The decap's leakage accounts for 0.043 mW of the 0.601 mW at the
-typical corner. In idle the combinational group rose by the leakage alone,
-from 0.005 to 0.048 mW at the typical corner, which raises the idle share by
-about 0.1 point. The lower clock power more than offsets it.
+The clock group at full load is 9.576 mW at the typical corner and
+7.729 mW at the slow one, 53.3% and 54.1% of release 2.0's 17.961 and
+14.282 mW. The sequential group is 14.457 and 12.212 mW (-0.8% and
+-1.3%), and the combinational group 6.419 and 5.215 mW (+5.3% and +5.2%),
+which holds 2,559 hold delay cells against release 2.0's 1,718. The split
+of the clock group by part of the tree is given in the record "Release
+2.1", section 4.
 
 The SRAM figures rest on the power tables of the kit's Liberty views of the
 macros and are estimates. Leakage of every instance together, macros
-included, is 0.055 mW at the typical corner and 0.066 to 0.067 mW at the
-slow one, and is counted within the groups above. The idle figures hold once
-the last row has left and the estimator has finished, when every clock gate
-is closed and every SRAM is deselected.
+included, is 0.054 mW at the typical corner and 0.062 mW at the slow one,
+and is counted within the groups above. The idle figures hold once the last
+row has left and the estimator has finished, when every clock gate is
+closed and every SRAM is deselected.
 
 8. Not checked
 ==============
@@ -720,7 +663,8 @@ The items below were not checked on the block or are left to the chip.
 - DRC and LVS treat the SRAM macros as black boxes, which are the kit's own.
   The kit's extra DRC rules, which routine sign-off leaves out for a block of
   over 10,000 cells, ran once on the layout of each release and found no
-  marker (run records "Release 1.0", "Release 1.1" and "Release 2.0").
+  marker up to release 2.0 (run records "Release 1.0", "Release 1.1" and
+  "Release 2.0"); release 2.1's run is given in its record, section 7.
 - The timing models are functional only and were not checked against the
   shift mode. Shift timing at chip level takes the netlist with the SPEF and
   the shift SDC.

@@ -1091,7 +1091,9 @@ ports, pin shapes and pin order, the trunk, the H-tree, the interface
 registers, spares and decap stay as in release 2.0. New are the tree below
 the taps and gates (section 16.3), a tree structure and slew that the clock
 stage settles (section 16.4), and a clock transition bound of 0.200 ns at
-every tree pin in both modes (``constraints/clock_slew.sdc``).
+every tree pin in both modes (``constraints/clock_slew.sdc``). The spare
+clusters stand on release 2.0's grid, each cell at its grid point and fixed
+there, with the other cells legalised around them.
 
 16.2 Where release 2.0's clock energy goes
 ------------------------------------------

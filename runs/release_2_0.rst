@@ -404,12 +404,12 @@ boxes there, and density was not checked.
 9. Rebuild from an empty folder
 ===============================
 
-Run rebuild-2.0 is ``make signoff-2.0`` as it stood at the release commit
+Run rebuild-3b is ``make signoff-2.0`` as it stood at the release commit
 (``make signoff`` at ``8f9abe8``) in a fresh clone with an empty build
 folder on eight threads, in the session that built release 2.1 and beside
 its first trials. It built every stage and failed nothing::
 
-   run rebuild-2.0 (commit 8f9abe8, fresh clone, empty build folder):
+   run rebuild-3b (commit 8f9abe8, fresh clone, empty build folder):
    synth 43 s, floorplan 9 s, place 162 s, rev2-place 181 s, rev2-cts 91 s,
    rev2-grt 525 s, rev2-route 4547 s, rev2-repair 2100 s, rev2-final 164 s,
    rev2-gds 11 s
@@ -425,18 +425,19 @@ stages is equal to release-3's (``1_synth.odb``, ``2_floorplan.odb``,
 ``3_2_place_iop.odb``, ``3_place.odb``), and so are the inputs and the log
 of ``rev2-place`` up to the global placer's initial placement, whose first
 conjugate-gradient residual already differs. From there every stage
-differs. Release 2.1's run release-4, in another fresh clone in the same
-session, gave the same ``rev2-place`` database as rebuild-2.0
-(``3_place.odb``, SHA-1 beginning ``440469b5``), and the build folder of the
-previous session the same one as release-3 (``a859b267``). The placer thus
-repeats within a session but not across the two, with identical inputs and
-thread count. The host was an ``Intel(R) Xeon(R) Processor @ 2.60GHz`` with
-AVX-512 in this session; the previous session's host was not recorded. The
-base stages' global placement, the same command without the interface-
-register step (``flow/edges.tcl``) ahead of it, repeated exactly, and the
-cause was not found.
+differs. Two more builds of this session ran the same stage with the same
+inputs and thread count, release 2.1's runs release-4 and release-4b, each
+in a fresh clone. Release-4 gave rebuild-3b's ``3_place.odb`` (SHA-1
+beginning ``440469b5``), and release-4b gave release-3's (``a859b267``), as
+did a development build of the previous session. The
+stage therefore gives one of at least two results from identical inputs,
+and which one is not under the flow's control. The base stages' global
+placement, the same command without the interface-register step
+(``flow/edges.tcl``) ahead of it, repeated in every build, and the cause was
+not found. The host was an ``Intel(R) Xeon(R) Processor @ 2.60GHz`` with
+AVX-512.
 
-Rebuild-2.0 meets release 2.0's targets with different figures: setup
+Rebuild-3b meets release 2.0's targets with different figures: setup
 +0.609 ns (func, slow), hold +0.136 ns (func and shift, fast), skew 0.421,
 0.263 and 0.170 ns and insertion delay 2.251, 1.418 and 0.961 ns at the
 slow, typical and fast corners, clock group 18.190 mW at full load at the

@@ -115,6 +115,32 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 |            | sign-off, hand-  |          |          |          |          |       |             |                      |
 |            | off, release     |          |          |          |          |       |             |                      |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| rebuild-3b | GDS, sign-off    | +0.609   | 0.000    | +0.136   | 0        | 0     | 699,638     | Release 2.0          |
+|            | from an empty    |          |          |          |          |       |             |                      |
+|            | folder           |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-21a  | clock tree       | +0.413   | 0.000    | +0.150   | --       | --    | --          | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-21b  | clock tree       | --       | --       | --       | --       | --    | --          | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-21c  | clock tree       | +0.717   | 0.000    | --       | --       | --    | --          | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-21d  | global route     | +0.584   | 0.000    | --       | 0        | --    | --          | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-21e  | global route     | +0.540   | 0.000    | +0.167   | 0        | --    | --          | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-21f  | global route     | +0.589   | 0.000    | +0.174   | 0        | --    | --          | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| release-4  | GDS, sign-off    | +0.786   | 0.000    | +0.150   | 0        | 0     | 678,266     | Release 2.1          |
+|            | (own spare       |          |          |          |          |       |             |                      |
+|            | check failed)    |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| release-4b | GDS, sign-off,   | +0.835   | 0.000    | +0.143   | 0        | 0     | 678,275     | Release 2.1          |
+|            | hand-off,        |          |          |          |          |       |             |                      |
+|            | release (own     |          |          |          |          |       |             |                      |
+|            | interface check  |          |          |          |          |       |             |                      |
+|            | failed)          |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -160,6 +186,18 @@ after the fix, which reused release-3's stages up to detailed routing, then
 ``make handoff`` and ``signoff run --release``. Beside them,
 ``make signoff-1.1`` in a fresh clone rebuilt releases 1.0 and 1.1 byte for
 byte.
+
+Run rebuild-3b is ``make signoff`` of release 2.0 at its release commit in
+a fresh clone with an empty build folder; it passed, but its database is
+not byte-equal to release-3b's (record "Release 2.0", section 9). Runs
+trial-21a to trial-21f are trials of release 2.1's tree on release 2.0's
+placement, on four threads (record "Release 2.1", section 3); their timing
+is the flow's own at the stage reached, with hold at the fast corner for
+21e and 21f and at the slow one for 21a. Runs release-4 and release-4b are
+``make signoff`` of release 2.1 from fresh clones with empty build folders.
+Release-4 failed only the spare check; release-4b, after its fix, failed
+only the interface-register check, and ``make handoff`` and ``signoff run
+--release`` passed on its build.
 
 2. Checks of the flow
 =====================

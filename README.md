@@ -13,41 +13,49 @@ SRAMs.
 
 ## Status
 
-Release 2.0 is signed off. It is release 1.0's netlist, floorplan and pins,
-placed, clocked and routed again as the flow variant `rev2`, with the
-interface registers at their pins, a data slew bound, margins from the flow
-itself, spare cells and decap, and chip integration can drop it in where
-release 1.1 stands, since its pins are the same. Run release-3 built it
-from a clean clone of commit `722b5dd` and failed sign-off on one clock
-buffer over the fanout limit. Run release-3b, `make signoff` at commit
-`8f9abe8` in the same clone after the routed repair learnt to split such a
-buffer, rebuilt the stages from that repair on and gave SIGNOFF PASS with
-every own check passing (record "Release 2.0"). Release 1.1 is the previous
-release. `make signoff-1.1` rebuilds it with release 1.0, and at commit
-`722b5dd` it reproduced both of their databases byte for byte with SIGNOFF
-PASS on each.
+Release 2.1 is built and passes `signoff` (SIGNOFF PASS, with `--release`
+too), but not every own check: in run release-4b one port buffer stands
+103.4 um from its pin against the interface-register bound of 100 um, and
+that row stands in `signoff/pending` (record "Release 2.1", section 1).
+Release 2.1 is release 2.0's netlist, pins and placement with the clock
+tree built again for energy as the flow variant `rev21`: the clock group at
+full load is 53% of release 2.0's, the tree's structure and slew are
+settled in the clock stage, and every clock-tree pin stays under 0.200 ns.
+Its pins and hand-off LEF are release 2.0's. Run release-4b is `make
+signoff` from a clean clone of commit `0409a80` with an empty build folder;
+release-4, at `29b792f`, had failed only the spare check.
+
+Release 2.0 (run release-3b, commit `8f9abe8`) is the previous release and
+the last one signed off by every check. It is rebuilt from its release
+commit with `make signoff` there. `make signoff-2.0` at head builds it
+with repair files that it now shares with release 2.1 and was not run. A
+rebuild from an empty folder at the release commit passed
+sign-off and every own check but is not byte-equal, because its global
+placement step gives one of two results (record "Release 2.0", section 9).
+`make signoff-1.1` rebuilds release 1.1 with release 1.0.
 
 ## Targets and results
 
-Every figure comes from run release-3b ([run table](runs/runs.rst)) unless
-the row says otherwise, with release 1.1's from run release-2 beside it.
-Release 2.0's own targets come first.
+Every figure comes from run release-4b ([run table](runs/runs.rst)) unless
+the row says otherwise, with release 2.0's from run release-3b beside it.
+Release 2.1's own targets come first.
 
-| Release 2.0 target | Bound | Release 1.1 | Release 2.0 | Check |
+| Release 2.1 target | Bound | Release 2.0 | Release 2.1 | Check |
 |---|---|---|---|---|
-| Interface cells from their pin | 100 um | 1,334.5 um (`in_large[3]` register) | 86.3 um (a port buffer); registers 76.3 um | `make io-check` |
-| Output drive | buffer or double strength | port buffers | port buffers | `make io-check` |
-| Data slew, every pin, corner and mode | 1.0 ns | 131 nets over at the slow corner | none over | `signoff` electrical with `max_slew_ns`, `make slew-report` |
-| Setup, func, slow corner | +0.300 ns | +0.517 | +0.861 | `signoff` goal |
-| Hold, fast corner, func and shift | +0.100 ns | +0.118, +0.118 | +0.138, +0.138 | `signoff` goals |
-| Flow against sign-off, worst 100 setup and hold endpoints a mode | 20 ps | | 0.0 ps | `make rev2-correlation` |
-| Clock skew, all sinks, func | 0.450 slow, 0.344 typical, 0.222 fast | 0.401, 0.262, 0.172 | 0.446, 0.291, 0.201 | `make clock-check` |
-| Clock insertion delay | 2.7 ns at every corner | 2.202, 1.401, 0.953 | 2.323, 1.479, 1.006 | `make clock-check` |
-| Spare cells | about 1% of the logic, clusters 200 um apart | none | 400 in 80 clusters, 0.90% of the placed function cells, 1.20% of the synthesized logic | `make spare-check` |
-| Decap | in the free rows, before detailed routing | none | 55,882 cells, 692,709 um2 | `make cell-report`; `signoff` drc |
-| Idle power | 15% of full load | 12.6% slow, 12.8% typical | 12.4% slow, 12.7% typical | `make power` |
-| Low-light power | 65% of full load | 56.2% slow, 56.4% typical | 55.5% slow, 55.7% typical | `make power` |
-| Ports, pins, pin order, outline | unchanged from release 1.0 | unchanged | unchanged | `signoff` frozen |
+| Clock group at full load, typ / slow | 85% of release 2.0's: 15.27 / 12.14 mW | 17.961 / 14.282 mW | 9.576 / 7.729 mW (53.3% / 54.1%) | `signoff` goal (typ), `make power-targets` |
+| Standard cells, full / low light / idle, typ | no higher than release 2.0's | 38.633 / 21.535 / 4.889 mW | 30.452 / 16.495 / 3.868 mW | `make power-targets` |
+| Standard cells, full / low light / idle, slow | no higher than release 2.0's | 31.606 / 17.541 / 3.928 mW | 25.155 / 13.567 / 3.121 mW | `make power-targets` |
+| Clock slew, every tree pin, corner and mode | 0.200 ns | 0.245 ns (slow) | 0.164 / 0.113 / 0.088 ns slow / typ / fast | `make clock-check` |
+| Tree cells added after the clock stage | none | 2 (fanout split in the repair) | none (6 resized) | `make tree-check` |
+| Clock buffer fanout | 8 | 16 before the repair's split | 8 | repair's fanout check, `signoff` electrical |
+| Clock skew, all sinks, func | 0.450 slow, 0.344 typical, 0.222 fast | 0.446, 0.291, 0.201 | 0.380, 0.237, 0.156 | `make clock-check` |
+| Clock insertion delay | 2.7 ns at every corner | 2.323, 1.479, 1.006 | 2.241, 1.409, 0.948 | `make clock-check` |
+| Setup, func, slow corner | +0.300 ns | +0.861 | +0.835 | `signoff` goal |
+| Hold, fast corner, func and shift | +0.100 ns | +0.138, +0.138 | +0.143, +0.153 | `signoff` goals |
+| Interface cells from their pin | 100 um | 86.3 um | 103.4 um, one port buffer (open) | `make io-check` |
+| Spare cells | about 1% of the logic, clusters of 30 um | 400 in 80 clusters | 400 in 80 clusters, 12.1 um at worst | `make spare-check` |
+| Idle / low light against full load, slow / typ | 15% / 65% | 12.4% / 12.7%, 55.5% / 55.7% | 12.4% / 12.7%, 53.9% / 54.2% | `make power` |
+| Pins, pin order, outline, LEF pins | unchanged from release 2.0 | | unchanged, LEF byte-equal | `signoff` frozen, `make pins-table-check` |
 
 Every other target holds as before. Power is standard-cell power from each
 workload's gate-level run (integration notes, section 7).
@@ -61,19 +69,18 @@ workload's gate-level run (integration notes, section 7).
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (one survivor, open) | `signoff` mutants |
 | Control outputs known after reset, test-mode reset included | no X (four-state) | none unknown | `make xcheck` (Icarus), on the RTL |
 | Equivalence with the synthesized netlist | every point | passed | `signoff` equiv |
-| Cells | about 32,000 planned, 64,000 ceiling | 33,265 logic cells, 35,100 as `signoff` counts the synthesized netlist, 4,193 flops | `signoff` size |
+| Cells | about 32,000 planned, 64,000 ceiling | 33,265 logic cells, 35,100 as `signoff` counts the synthesized netlist, 4,139 flops | `signoff` size |
 | Utilization at the floorplan | 53% | 53.13% | `make check-floorplan` |
 | Outline | 1.5:1, fixed at RTL freeze | 1,990.08 x 1,326.78 um, aspect 1.49993 | `make check-floorplan` on the final database |
-| Setup, every corner, both modes | no negative slack | +0.861 ns func slow; met everywhere | `signoff` slack |
-| Hold, every corner and mode | no negative slack | +0.138 ns func and shift fast | `signoff` slack |
+| Setup, every corner, both modes | no negative slack | +0.835 ns func slow; met everywhere | `signoff` slack |
+| Hold, every corner and mode | no negative slack | +0.143 ns func fast | `signoff` slack |
 | Slew, load and fanout | Liberty's limits | met at every corner | `signoff` electrical |
-| Clock insertion delay | 2.7 ns | 2.323 slow, 1.479 typical, 1.006 fast | `make clock-check` |
-| Clock skew, all sinks | 0.6 ns | 0.446 slow, 0.291 typical, 0.201 fast | `make clock-check` |
-| Clock-pin slew, typical corner | 150 ps | 117 ps at the SRAM and register clock pins, 79 ps at the worst register as `signoff` reads it; 165 ps at the inputs of two bank buffers inside the tree (open) | `signoff` clocks, `make clock-check` |
+| Data slew | 1.0 ns | none of 44,121 nets over | `signoff` electrical, `make slew-report` |
+| Clock-pin slew, typical corner | 150 ps | 113 ps at the worst tree pin, a register clock pin | `signoff` clocks, `make clock-check` |
 | Flops behind clock gates | 90% | 98.77% (4,088 of 4,139, the 80 spare flops left out) | `make gating-check` |
 | Scan chains | 10, at most 600 flops | 10 of 413 to 414, each flushed in the final netlist | `make scan-check` |
 | DRC, LVS, antennas, routing | clean | clean, and the kit's extra DRC rules clean on the same layout | `signoff` drc, lvs, antenna, routing; `signoff/hdrm_extra_rules.toml` |
-| Static IR drop | 3% per rail | 0.04%, fed at the TopMetal1 pins | `signoff` ir |
+| Static IR drop | 3% per rail | 0.05%, fed at the TopMetal1 pins | `signoff` ir |
 
 ## Tools
 
@@ -86,12 +93,13 @@ kit in `$PDK_ROOT`. `make mutant-proof` also needs SymbiYosys with Z3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: model test, bench cases, net and four-state checks, `signoff` bench, coverage, mutants and faults, the flow of releases 1.0 and 2.0 to detailed placement with the early sign-off, floorplan and interface-register checks, scan flush |
-| `make signoff` | Release 2.0: release 1.0's netlist, floorplan and pins, the `rev2` stages to GDS, `signoff` with `signoff/hdrm_rev2.toml` and every own check |
+| `make ci` | The test command, which `.ci/run` calls: model test, bench cases, net and four-state checks, `signoff` bench, coverage, mutants and faults, the flow of releases 1.0 and 2.0 to detailed placement with the early sign-off of releases 1.0 and 2.1, floorplan and interface-register checks, scan flush |
+| `make signoff` | Release 2.1: release 1.0's stages through placement, release 2.0's placement, the `rev21` stages to GDS, `signoff` with `signoff/hdrm_rev21.toml` and every own check |
+| `make signoff-2.0` | Release 2.0 in the same way with `signoff/hdrm_rev2.toml`; only its release commit `8f9abe8` rebuilds it as signed off |
 | `make signoff-1.1` | Release 1.0 to GDS, the ECO on it, `signoff` on both and the own checks on both, as release 1.1 was signed off |
-| `make handoff` | Views of release 2.0's database for chip integration in `build/handoff`, each read back |
+| `make handoff` | Views of release 2.1's database for chip integration in `build/handoff`, each read back |
 | `make margin` | Release 1.1's timing ECO alone, on a built base and its sign-off run |
-| `make clock-check`, `make gating-check`, `make power`, `make scan-check`, `make xcheck`, `make io-check`, `make spare-check`, `make rev2-correlation` | Own checks of what `signoff` does not measure |
+| `make clock-check`, `make gating-check`, `make power`, `make power-targets`, `make scan-check`, `make xcheck`, `make io-check`, `make spare-check`, `make tree-check`, `make rev2-correlation`, `make rev2-grt-correlation`, `make clock-power-split` | Own checks and reports of what `signoff` does not measure |
 | `make image` | The layout picture above |
 | `make mutant-proof` | Equivalence search on the surviving control mutant |
 
@@ -100,30 +108,27 @@ target, the folders of the repository and the stage keys.
 
 ## Closed and open
 
-Release 2.0 closes R26, interface registers far from their pins (now at
-most 76.3 um away), R27, the ECO's targets missing from its sign-off
-configuration (both configurations now hold them as goals), R28, a base
-flow that repaired on lighter parasitics than sign-off's (release 2.0's
-flow holds +0.861 ns of setup and +0.138 ns of hold by itself, with no data
-net over 1.0 ns), and R29, a README that was not short, as the design
-review gives in its section 5. The plan review's findings R30 to R37 are
-fixed (design review, section 6). Release 1.1's ECO had closed R23 to R25.
+Release 2.1 closes R38 (release 2.0 rebuilt from an empty folder), R39 (the
+tree's structure changed after routing), R40 (clock energy), R41 (the
+global-route estimate now reported against sign-off and used for the hold
+margin) and R42 (the repair's cell count), and the plan review's R43 to R47
+are fixed (design review, sections 7 and 8). Release 2.0 closed R26 to R37.
 
-Nothing that sign-off or the own checks measure is open. These remain.
+These remain open.
 
-- The clock balance sized one bank buffer down to `buf_1`, whose two loads
-  see 165 ps of slew at the typical corner inside the tree, while every
-  register and SRAM clock pin stays at 117 ps or less (79 ps at the worst
-  register, as `signoff` reads it). The split of the
-  clock buffer over the fanout limit sits in the routed repair, where it
-  belongs in the clock stage (record "Release 2.0", sections 5.3 and 5.4).
+- One port buffer of `in_small[8]` stands 103.4 um from its pin, over the
+  100 um bound, moved by the global-route stage's legalisation; the
+  interface cells must stay FIRM through that stage (record "Release 2.1",
+  sections 1 and 8, and `signoff/pending`).
+- The global placement of release 2.0's stage, which release 2.1 reuses,
+  gives one of two results from identical inputs, so a rebuild is not
+  byte-equal (record "Release 2.0", section 9).
+- The global-route hold margin of 0.18 ns added 841 delay cells for 5 ps of
+  hold at the fast corner.
 - One control mutant, `odd_valid` without its reset, survives and is not
   proved harmless (implementation flow, section 7).
-- Idle power rests on the energy of the tree ahead of the bank gates,
-  because a second gate level broke the 2.7 ns insertion limit (record
-  "First pass at one lane", section 3).
 - Left to the chip or not checked: IR drop inside the chip's grid, metal
   fill and density, glitch power, flat timing with the chip (integration
   notes, section 8), the kit's `A_DOUT` limit and what the timing models
   leave out (section 6 there), and read-back of the hand-off views beyond
-  OpenSTA, OpenROAD and KLayout (record "Release 2.0", section 8).
+  OpenSTA, OpenROAD and KLayout.
