@@ -220,7 +220,8 @@ REV21_IMPORTS  = $(REV2_IMPORTS) 2_floorplan.sdc 3_place.odb
 REV21_COMMON        = $(REV2_COMMON) constraints/clock_slew.sdc flow/rev2.mk flow/rev21.mk
 REV21_CTS_INPUTS    = $(REV21_COMMON) $(CTS_INPUTS) flow/rev21_tree.tcl flow/rev21_clock.tcl flow/clock_fanout.tcl \
                       flow/clock_slew.tcl flow/clock_levels.tcl flow/edge_gates.tcl flow/spares.tcl
-REV21_GRT_INPUTS    = $(REV21_COMMON) $(GRT_INPUTS) flow/rev2_global_route.tcl
+REV21_GRT_INPUTS    = $(REV21_COMMON) $(GRT_INPUTS) flow/rev2_global_route.tcl flow/rev21_global_route.tcl \
+                      flow/edge_fix.tcl flow/edge_release.tcl
 REV21_ROUTE_INPUTS  = $(REV21_COMMON) flow/route.mk flow/decap.tcl
 REV21_REPAIR_INPUTS = $(REV21_COMMON) flow/repair.mk flow/repair.tcl flow/clock_fanout_check.tcl flow/clock_sizing.tcl \
                       flow/decap.tcl eco/extract.tcl

@@ -1243,6 +1243,14 @@ release-3b). The goal plus that gap, rounded up, is repaired there, so that
 the routed repair has fewer endpoints to mend. Setup keeps its margin of
 0.35 ns, which the estimate's pessimism only widens.
 
+The delay cells of that margin fill the rows behind the west edge, where
+the stage's legalisation once pushed a port buffer 47 um inward, to
+103.4 um from its pin (run release-4b). Every cell between an ``in_*`` or
+``out_*`` pin and its first register, 134 cells, therefore stays FIRM
+through the global-route stage, as the interface registers and port
+buffers do through placement, and the stage's new cells are legalised
+around them.
+
 Idle power hardly moves when the gated subtrees get cheaper, so the idle
 share rises as full load falls. With F and I the full and idle
 standard-cell power of release 2.0 (38.633 and 4.889 mW typical), and the

@@ -39,6 +39,8 @@ export HDRM_CLOCK_SLEW_GOAL = 0.160
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(HDRM_FLOW)/rev21_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HDRM_FLOW)/edge_release.tcl
 # On release 2.0 the global-route estimate read hold up to 0.077 ns better
 # than sign-off did on sign-off's worst 100 endpoints (mean 0.011 ns), and
 # setup 0.023 ns worse on average. Hold is repaired there to the goal plus
