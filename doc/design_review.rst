@@ -351,7 +351,7 @@ of release 2.0 that covers it.
 
 Release 2.0 (run release-3b) was read once more before release 2.1, which
 the flow builds as the variant ``rev21`` and whose sign-off run is
-release-4.
+release-4c. R48 was found by run release-4b.
 
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
 | No. | Failing case                        | Severity | Fix                                          | Covered by                 |
@@ -399,14 +399,14 @@ release-4.
 |     | the final fill's row walk reuses    |          |                                              | report                     |
 |     | the snapshot's variable name.       |          |                                              |                            |
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
-| R48 | Interface cells move at global      | medium   | Keep the interface cells FIRM through the    | Open: not built in release |
-|     | route. In run release-4b the        |          | global-route stage's legalisation, as        | 2.1; ``signoff/pending``   |
-|     | global-route stage's                |          | through placement's. Not built in release    | row ``io-check``           |
-|     | legalisation, among the hold        |          | 2.1.                                         |                            |
-|     | cells of its 0.18 ns margin,        |          |                                              |                            |
-|     | moved the port buffer of            |          |                                              |                            |
-|     | ``in_small[8]`` 47 um inward, to    |          |                                              |                            |
-|     | 103.4 um from its pin against       |          |                                              |                            |
+| R48 | Interface cells move at global      | medium   | Every cell between an ``in_*`` or ``out_*``  | make io-check on           |
+|     | route. In run release-4b the        |          | pin and its first register (134 cells) stays | trial-22c and release-4c:  |
+|     | global-route stage's                |          | FIRM through the global-route stage and is   | worst 76.4 um              |
+|     | legalisation, among the hold        |          | freed before the stage writes its database.  |                            |
+|     | cells of its 0.18 ns margin,        |          | Holding only the registers and port buffers  |                            |
+|     | moved the port buffer of            |          | that placement holds left an output buffer   |                            |
+|     | ``in_small[8]`` 47 um inward, to    |          | behind a placement buffer free, and it moved |                            |
+|     | 103.4 um from its pin against       |          | to 96.8 um (trial-22a).                      |                            |
 |     | the bound of 100 um.                |          |                                              |                            |
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
 

@@ -26,16 +26,14 @@ clock tree again for energy as the flow variant ``rev21`` (specification,
 section 16). Release 2.0 placed, clocked and routed release 1.0's netlist
 again as the variant ``rev2`` (specification, section 15).
 
-Every figure in these notes comes from run release-4b unless it names
+Every figure in these notes comes from run release-4c unless it names
 another source, except where a section names run release-3b: release 2.1
 keeps release 2.0's spares, grid and decap plan, and sections 1.4 and 3
-give release 2.0's figures for them. Run release-4b built release 2.1 with ``make signoff`` from
-a fresh clone at commit ``0409a80`` with an empty build folder. Sign-off
-gave SIGNOFF PASS on 31 checks, and 32 with ``--release``, and every own
-check passed but one: a port buffer of ``in_small[8]`` stands 103.4 um from
-its pin, over the block's own bound of 100 um for interface cells (section
-4.2). Figures marked as measured were taken by the script named with them
-on release-4b's final database.
+give release 2.0's figures for them. Run release-4c built release 2.1 with
+``make signoff`` from a fresh clone at commit ``d62d5b9`` with an empty
+build folder. Sign-off gave SIGNOFF PASS on 31 checks, and 32 with
+``--release``, and every own check passed. Figures marked as measured were
+taken by the script named with them on release-4c's final database.
 
 Nothing changed at the pins. The outline, the macros, the ports, the pin
 shapes and their order are release 2.0's, and the hand-off LEF is the same
@@ -56,19 +54,19 @@ gives what changed for the chip against release 2.0.
 | Clock transition bound in the  | None                         | 0.200 ns on every clock path       |
 | SDC files                      |                              | (section 4.2)                      |
 +--------------------------------+------------------------------+------------------------------------+
-| Standard-cell power, full      | 38.633 mW                    | 30.452 mW (section 7)              |
+| Standard-cell power, full      | 38.633 mW                    | 30.427 mW (section 7)              |
 | load, typical corner           |                              |                                    |
 +--------------------------------+------------------------------+------------------------------------+
-| Skew, all sinks, slow corner   | 0.446 ns                     | 0.380 ns (section 4.1)             |
+| Skew, all sinks, slow corner   | 0.446 ns                     | 0.398 ns (section 4.1)             |
 +--------------------------------+------------------------------+------------------------------------+
-| Insertion delay, slow corner   | 2.323 ns                     | 2.241 ns (section 4.1)             |
+| Insertion delay, slow corner   | 2.323 ns                     | 2.273 ns (section 4.1)             |
 +--------------------------------+------------------------------+------------------------------------+
-| Setup, func, slow corner       | +0.861 ns                    | +0.835 ns (section 4.3)            |
+| Setup, func, slow corner       | +0.861 ns                    | +0.822 ns (section 4.3)            |
 +--------------------------------+------------------------------+------------------------------------+
-| Hold, func and shift, fast     | +0.138 ns                    | +0.143 and +0.153 ns (section 4.3) |
+| Hold, func and shift, fast     | +0.138 ns                    | +0.150 and +0.150 ns (section 4.3) |
 | corner                         |                              |                                    |
 +--------------------------------+------------------------------+------------------------------------+
-| Interface cells, worst         | 86.3 um                      | 103.4 um, one port buffer          |
+| Interface cells, worst         | 86.3 um                      | 76.4 um                            |
 | distance from their pin        |                              | (section 4.2)                      |
 +--------------------------------+------------------------------+------------------------------------+
 | Spare cells                    | 400 in 80 clusters           | The same, each kept at its grid    |
@@ -314,11 +312,11 @@ the six SRAM clock pins and 4,139 register clock pins, 4,088 of them behind
 the 219 clock gates (specification, sections 9.3 and 16). Below the taps
 and gates the leaves are ``sg13g2_buf_4`` and the nodes above them
 ``sg13g2_buf_8``. The same tree serves the functional mode and scan shift.
-The routed repair balanced the tree by sizing six of its nodes, and added
+The routed repair balanced the tree by sizing four of its nodes, and added
 or removed none (``make tree-check``). The clock pins of the spare flops
 are tied low and are not on the tree.
 
-The clock figures of run release-4b (``make clock-check``) are given in the
+The clock figures of run release-4c (``make clock-check``) are given in the
 table below. Insertion delay is the latest arrival at any sink after the
 ``clk`` pin, and skew is the spread of the late arrivals over all sinks. The
 mean register arrival is sign-off's mean over the register clock pins, and
@@ -328,11 +326,11 @@ the port budgets count from it (section 4.2).
 | Corner          | Insertion delay | Skew (ns) | Skew bound  | Mean register   | Worst tree-pin  |
 |                 | (ns)            |           | (ns)        | arrival (ns)    | slew (ns)       |
 +=================+=================+===========+=============+=================+=================+
-| slow_1p08V_125C | 2.241           | 0.380     | 0.450       | 1.970           | 0.164           |
+| slow_1p08V_125C | 2.273           | 0.398     | 0.450       | 1.982           | 0.164           |
 +-----------------+-----------------+-----------+-------------+-----------------+-----------------+
-| typ_1p20V_25C   | 1.409           | 0.237     | 0.344       | 1.238           | 0.113           |
+| typ_1p20V_25C   | 1.426           | 0.245     | 0.344       | 1.246           | 0.112           |
 +-----------------+-----------------+-----------+-------------+-----------------+-----------------+
-| fast_1p32V_m40C | 0.948           | 0.156     | 0.222       | 0.834           | 0.088           |
+| fast_1p32V_m40C | 0.957           | 0.159     | 0.222       | 0.840           | 0.087           |
 +-----------------+-----------------+-----------+-------------+-----------------+-----------------+
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at every corner
@@ -371,11 +369,11 @@ offsets beside release 2.0's.
 | Corner          | Mean register   | Earliest port   | Offset (ns) | Release 2.0  |
 |                 | arrival (ns)    | register (ns)   |             | offset (ns)  |
 +=================+=================+=================+=============+==============+
-| slow_1p08V_125C | 1.970           | 1.787           | 0.182       | 0.188        |
+| slow_1p08V_125C | 1.982           | 1.800           | 0.182       | 0.188        |
 +-----------------+-----------------+-----------------+-------------+--------------+
-| typ_1p20V_25C   | 1.238           | 1.121           | 0.117       | 0.122        |
+| typ_1p20V_25C   | 1.246           | 1.130           | 0.116       | 0.122        |
 +-----------------+-----------------+-----------------+-------------+--------------+
-| fast_1p32V_m40C | 0.834           | 0.761           | 0.073       | 0.081        |
+| fast_1p32V_m40C | 0.840           | 0.767           | 0.072       | 0.081        |
 +-----------------+-----------------+-----------------+-------------+--------------+
 
 The table gives the budgets of both modes.
@@ -402,7 +400,7 @@ uncertainty, and 5% derates on cells and wires. The functional period is
 
 The constraints also bound every transition to 1.0 ns in both modes
 (``set_max_transition``), and sign-off holds the bound. No data net
-exceeds it at the slow corner (``make slew-report``, 0 of 44,121 nets).
+exceeds it at the slow corner (``make slew-report``, 0 of 44,119 nets).
 Where a Liberty limit is lower it holds instead. Release 2.1 adds a bound of
 0.200 ns on every clock path (``set_max_transition -clock_path 0.200`` on
 ``clk``), which the SDC files carry and ``make clock-check`` measures at
@@ -411,12 +409,9 @@ every tree pin (section 4.1).
 The interface registers stand at their pins. Every register that captures
 an ``in_*`` input or launches an ``out_*`` output, and every cell between it
 and its pin, must lie within 100 um of the pin, measured from the pin's
-centre to the cell's origin (Manhattan). In release 2.1 one cell misses
-this bound: the port buffer of ``in_small[8]`` (``input9005``) stands
-103.4 um from its pin, because the global-route stage's legalisation moved
-it 47 um inward. Its input path still meets setup and hold with the margins
-of section 4.3. Every other interface cell is within the bound, as in
-release 2.0, where the worst was 86.3 um. Each input reaches its register
+centre to the cell's origin (Manhattan). In release 2.1 the farthest is the
+port buffer of ``in_small[9]`` at 76.4 um, against 86.3 um in release
+2.0. Each input reaches its register
 through its port buffer and one or two delay cells, and each output is
 driven through a port buffer.
 
@@ -424,22 +419,22 @@ driven through a port buffer.
 ------------------
 
 The worst slacks of the block, as sign-off reads them on its own extraction
-of each corner in run release-4b, are given in the table below. The setup
+of each corner in run release-4c, are given in the table below. The setup
 figures of scan shift come from its 40 ns period.
 
 +-----------------+------------------+------------------+------------------+------------------+
 | Corner          | Setup, func (ns) | Hold, func (ns)  | Setup, shift     | Hold, shift (ns) |
 |                 |                  |                  | (ns)             |                  |
 +=================+==================+==================+==================+==================+
-| slow_1p08V_125C | +0.835           | +0.422           | +5.054           | +0.459           |
+| slow_1p08V_125C | +0.822           | +0.431           | +5.036           | +0.458           |
 +-----------------+------------------+------------------+------------------+------------------+
-| typ_1p20V_25C   | +3.210           | +0.240           | +6.341           | +0.268           |
+| typ_1p20V_25C   | +3.212           | +0.248           | +6.331           | +0.267           |
 +-----------------+------------------+------------------+------------------+------------------+
-| fast_1p32V_m40C | +3.650           | +0.143           | +7.083           | +0.153           |
+| fast_1p32V_m40C | +3.650           | +0.150           | +7.077           | +0.150           |
 +-----------------+------------------+------------------+------------------+------------------+
 
 The chip's routing over the block and its own derates come on top of these.
-Release 2.1 holds +0.835 ns of setup and +0.143 ns of hold for them, against
+Release 2.1 holds +0.822 ns of setup and +0.150 ns of hold for them, against
 its targets of +0.300 and +0.100 ns, with no ECO. Release 2.0 held +0.861
 and +0.138 ns. On the worst 100 setup and the worst 100 hold endpoints of
 each mode the flow's own extraction and sign-off's give the same slack
@@ -582,11 +577,11 @@ unit of 1 pF. The block was built and signed off with copies that set it to
 every ``A_DOUT`` over its limit.
 
 The views of release 2.1 were written by ``make handoff`` on run
-release-4b's build and every view read back in 131 s. Their LEF is byte
+release-4c's build and every view read back in 112 s. Their LEF is byte
 for byte release 2.0's, and ``make pins-table-check`` found the pin table
-of section 2 unchanged. The timing models came within 4.38, 4.08 and
-2.91 ps of the block's own timing on 143 arcs at the slow, typical and fast
-corners. The netlist, the GDS, the SPEF and the SDC files are new. The SDC
+of section 2 unchanged. Each timing model was written in a session with its
+corner alone, and came within 3.89, 4.51 and 2.90 ps of the block's own
+timing on 143 arcs at the slow, typical and fast corners. The netlist, the GDS, the SPEF and the SDC files are new. The SDC
 files carry the data slew bound and the clock transition bound of section
 4.2 (``set_max_transition -clock_path 0.200000 [get_clocks {clk}]``), so
 release 2.0's SDC files must not be used with release 2.1.
@@ -600,7 +595,7 @@ build in an output folder of its own and gave SIGNOFF PASS on 32 checks
 The power of the three bench workloads at 120 MHz was measured by sign-off
 on the final netlist with extracted parasitics, from each workload's own
 gate-level run (record "Loei-HDRM standard-cell power, release 2.1", run
-release-4b). Full load merges every pixel, low light has 86% of its pixels
+release-4c). Full load merges every pixel, low light has 86% of its pixels
 below ``LOW_LEVEL``, and idle is vertical blanking with the clock running.
 The table gives the standard-cell power beside release 2.0's (record
 "Loei-HDRM standard-cell power, release 2.0"). The SRAMs' part is
@@ -611,17 +606,17 @@ unchanged, 9.553 mW at full load at the typical corner.
 |                 |           | standard cells    | standard cells    |        |
 |                 |           | (mW)              | (mW)              |        |
 +=================+===========+===================+===================+========+
-| typ_1p20V_25C   | full load | 30.452            | 38.633            | -21.2% |
+| typ_1p20V_25C   | full load | 30.427            | 38.633            | -21.2% |
 +-----------------+-----------+-------------------+-------------------+--------+
-| typ_1p20V_25C   | low light | 16.495            | 21.535            | -23.4% |
+| typ_1p20V_25C   | low light | 16.477            | 21.535            | -23.5% |
 +-----------------+-----------+-------------------+-------------------+--------+
-| typ_1p20V_25C   | idle      | 3.868             | 4.889             | -20.9% |
+| typ_1p20V_25C   | idle      | 3.858             | 4.889             | -21.1% |
 +-----------------+-----------+-------------------+-------------------+--------+
-| slow_1p08V_125C | full load | 25.155            | 31.606            | -20.4% |
+| slow_1p08V_125C | full load | 25.135            | 31.606            | -20.5% |
 +-----------------+-----------+-------------------+-------------------+--------+
-| slow_1p08V_125C | low light | 13.567            | 17.541            | -22.7% |
+| slow_1p08V_125C | low light | 13.552            | 17.541            | -22.7% |
 +-----------------+-----------+-------------------+-------------------+--------+
-| slow_1p08V_125C | idle      | 3.121             | 3.928             | -20.5% |
+| slow_1p08V_125C | idle      | 3.112             | 3.928             | -20.8% |
 +-----------------+-----------+-------------------+-------------------+--------+
 
 The specification limits idle to 15% and low light to 65% of full-load
@@ -629,11 +624,11 @@ standard-cell power at both corners (specification, section 9.4). Release
 2.1 has 12.7% and 54.2% at the typical corner and 12.4% and 53.9% at the
 slow one, against release 2.0's 12.7%, 55.7%, 12.4% and 55.5%.
 
-The clock group at full load is 9.576 mW at the typical corner and
-7.729 mW at the slow one, 53.3% and 54.1% of release 2.0's 17.961 and
-14.282 mW. The sequential group is 14.457 and 12.212 mW (-0.8% and
--1.3%), and the combinational group 6.419 and 5.215 mW (+5.3% and +5.2%),
-which holds 2,559 hold delay cells against release 2.0's 1,718. The split
+The clock group at full load is 9.554 mW at the typical corner and
+7.711 mW at the slow one, 53.2% and 54.0% of release 2.0's 17.961 and
+14.282 mW. The sequential group is 14.456 and 12.211 mW (-0.8% and
+-1.3%), and the combinational group 6.418 and 5.213 mW (+5.3% and +5.2%),
+which holds 2,557 hold delay cells against release 2.0's 1,718. The split
 of the clock group by part of the tree is given in the record "Release
 2.1", section 4.
 

@@ -66,19 +66,55 @@ the bound. The global-route stage's legalisation moved it from 30.2 um to
 77.3 um inside the west core edge, among the hold cells that the stage
 inserted to its margin of 0.18 ns. In release-4, with the other placement
 of release 2.0's stage (record "Release 2.0", section 9), the same check
-passed at 78.9 um. The interface cells are FIRM only through placement's
-own legalisation, and must stay so through the global-route stage's. That
-fix would need a fourth build from an empty folder, which this session had
-no time left for, so the miss stands in ``signoff/pending`` and release 2.1
-is not signed off by the own checks (section 8).
-
-The final database has the SHA-1
+passed at 78.9 um. The interface cells were FIRM only through placement's
+own legalisation. Release-4b's final database has the SHA-1
 ``4f94ab4279f29edeff67f44a18b49f0876e04466`` and the GDS
-``6dfe72ca0d623d5bc1f09d1833a37e85946a6dae``. The global placement of
-release 2.0's stage came out as release-3's (``3_place.odb`` beginning
-``a859b267``), the placement on which trials 21a to 21f ran, so the tree
-stage of release-4b repeated trial-21f's figures exactly (92 gate copies,
-334 inner buffers sized, padding target 2.049 ns, 117 padding buffers).
+``6dfe72ca0d623d5bc1f09d1833a37e85946a6dae``.
+
+Commit ``d62d5b9`` keeps every cell between an ``in_*`` or ``out_*`` pin
+and its first register FIRM through the global-route stage and frees them
+before the stage writes its database (``flow/rev21_global_route.tcl``).
+Holding only the cells that placement holds, the interface registers and
+the port buffers in front of them, was tried first (trial-22a, on
+release-4b's clock-stage database). It kept the port buffer of
+``in_small[8]`` in place, but the output buffer of ``out_pixel[8]``, which
+a placement buffer separates from its register, moved to 96.8 um. Holding
+all 134 cells of the interface paths (trial-22c) left every interface cell
+where the clock stage had put it, worst 76.4 um, with the stage's other
+figures unchanged (setup +0.344 ns and hold +0.176 ns on its own
+estimate, no overflow). In release-4b that output buffer had ended at
+95.9 um.
+
+Run release-4c built the fixed flow from a fresh clone of commit
+``d62d5b9`` with an empty build folder, on eight threads, in the same way
+as release-4b::
+
+   run release-4c (commit d62d5b9, fresh clone, empty build folder):
+   synth 44 s, floorplan 9 s, place 116 s, rev2-place 145 s, rev21-cts 74 s,
+   rev21-grt 538 s, rev21-route 3914 s, rev21-repair 1315 s,
+   rev21-final 150 s, rev21-gds 8 s
+   SIGNOFF PASS hdrm-rev21: 31 passed; not applicable: rebuilt, levels, record
+   IO-CHECK PASS: worst 76.4 um (in_small[9], input9006), limit 100 um
+   signoff: 8094 s, failed: none
+   make handoff: 112 s, failed: none
+   signoff run signoff/hdrm_rev21.toml --release: 807 s
+   SIGNOFF PASS hdrm-rev21: 32 passed; not applicable: rebuilt, levels
+
+Sign-off and every own check passed, so release 2.1 is signed off by run
+release-4c. The final database has the SHA-1
+``b5f415710ee0097c07c26067b58ae7cd833e217f`` and the GDS
+``a1d28bca815e531c8a1bf38af0bc6f9b2afd93d7``. The global placement of
+release 2.0's stage came out as release-3's and release-4b's
+(``3_place.odb`` beginning ``a859b267``), the placement on which trials
+21a to 21f ran, so the tree stage repeated trial-21f's figures exactly (92
+gate copies, 334 inner buffers sized, padding target 2.049 ns, 117 padding
+buffers), and the global-route stage gave trial-22c's interface cells.
+From there the layout differs from release-4b's in the cells that the
+stage's legalisation placed around the held ones and in what followed from
+them. The figures stay close to release-4b's: at the slow corner skew
+0.398 against 0.380 ns, insertion delay 2.273 against 2.241 ns, setup
++0.822 against +0.835 ns, and the clock group 9.554 against 9.576 mW at
+the typical corner.
 
 2. The revision
 ===============
@@ -100,7 +136,8 @@ are built as before, with these changes.
    the target latency. The spare cells are then placed on their grid as in
    release 2.0, each snapped to the site grid at its point and kept FIRM,
    and the other cells are legalised around them.
-3. Global route, with hold repaired to 0.18 ns (0.15 ns in release 2.0).
+3. Global route, with hold repaired to 0.18 ns (0.15 ns in release 2.0)
+   and the cells of the interface paths FIRM through the stage.
 4. Routed repair. The fanout check counts antenna diodes and stops the
    repair on a buffer over 8 loads, at the start and after the last round.
    Tree drivers over 0.170 ns are sized up, the balance brings the latest
@@ -183,7 +220,7 @@ which gave 0.204 ns at sign-off.
 ==================================
 
 The table splits the clock group of run release-3b (release 2.0) and of run
-release-4b (release 2.1) by part of the tree, at full load, in low light
+release-4c (release 2.1) by part of the tree, at full load, in low light
 and in idle, at the typical and the slow corner (``make clock-power-split``
 on each run's six power runs). Cells count buffers, inverters and gates,
 and wire is the routed length of the nets that they drive.
@@ -193,46 +230,47 @@ and wire is the routed length of the nets that they drive.
 |                            | 2.0 / 2.1       | 2.0 / 2.1       | slow (mW), 2.0    | slow (mW), 2.0      | slow (mW), 2.0      |
 |                            |                 |                 | and 2.1           | and 2.1             | and 2.1             |
 +============================+=================+=================+===================+=====================+=====================+
-| Trunk                      | 3 / 3           | 1,538 / 1,497   | 0.095 / 0.078     | 0.095 / 0.078       | 0.095 / 0.078       |
-|                            |                 |                 | 0.094 / 0.077     | 0.094 / 0.077       | 0.094 / 0.077       |
+| Trunk                      | 3 / 3           | 1,538 / 1,500   | 0.095 / 0.078     | 0.095 / 0.078       | 0.095 / 0.078       |
+|                            |                 |                 | 0.096 / 0.079     | 0.096 / 0.079       | 0.096 / 0.079       |
 +----------------------------+-----------------+-----------------+-------------------+---------------------+---------------------+
-| H-tree and taps            | 30 / 30         | 7,595 / 7,425   | 0.805 / 0.649     | 0.805 / 0.649       | 0.805 / 0.649       |
-|                            |                 |                 | 0.800 / 0.644     | 0.800 / 0.644       | 0.800 / 0.644       |
+| H-tree and taps            | 30 / 30         | 7,595 / 7,417   | 0.805 / 0.649     | 0.805 / 0.649       | 0.805 / 0.649       |
+|                            |                 |                 | 0.799 / 0.643     | 0.799 / 0.643       | 0.799 / 0.643       |
 +----------------------------+-----------------+-----------------+-------------------+---------------------+---------------------+
-| Tap nets down to the gates | 125 / 135       | 21,446 / 23,002 | 2.846 / 2.288     | 2.846 / 2.288       | 2.846 / 2.288       |
-|                            |                 |                 | 1.772 / 1.450     | 1.772 / 1.450       | 1.772 / 1.450       |
+| Tap nets down to the gates | 125 / 135       | 21,446 / 23,007 | 2.846 / 2.288     | 2.846 / 2.288       | 2.846 / 2.288       |
+|                            |                 |                 | 1.765 / 1.444     | 1.765 / 1.444       | 1.765 / 1.444       |
 +----------------------------+-----------------+-----------------+-------------------+---------------------+---------------------+
-| Clock gates                | 199 / 219       | 2,530 / 3,059   | 0.850 / 0.655     | 0.673 / 0.514       | 0.358 / 0.266       |
+| Clock gates                | 199 / 219       | 2,530 / 3,064   | 0.850 / 0.655     | 0.673 / 0.514       | 0.358 / 0.266       |
 |                            |                 |                 | 0.778 / 0.597     | 0.633 / 0.481       | 0.391 / 0.287       |
 +----------------------------+-----------------+-----------------+-------------------+---------------------+---------------------+
 | Gated subtrees             | 1,138 / 1,122   | 122,097 /       | 12.835 / 10.178   | 7.216 / 5.731       | 0.002 / 0.010       |
-|                            |                 | 117,761         | 5.560 / 4.495     | 3.192 / 2.584       | 0.001 / 0.003       |
+|                            |                 | 117,766         | 5.548 / 4.485     | 3.185 / 2.579       | 0.001 / 0.003       |
 +----------------------------+-----------------+-----------------+-------------------+---------------------+---------------------+
-| Padding                    | 69 / 93         | 2,160 / 2,423   | 0.259 / 0.210     | 0.247 / 0.201       | 0.241 / 0.196       |
-|                            |                 |                 | 0.302 / 0.245     | 0.279 / 0.227       | 0.269 / 0.219       |
+| Padding                    | 69 / 93         | 2,160 / 2,422   | 0.259 / 0.210     | 0.247 / 0.201       | 0.241 / 0.196       |
+|                            |                 |                 | 0.300 / 0.243     | 0.277 / 0.225       | 0.268 / 0.218       |
 +----------------------------+-----------------+-----------------+-------------------+---------------------+---------------------+
-| SRAM branches              | 21 / 24         | 2,911 / 2,880   | 0.216 / 0.177     | 0.216 / 0.177       | 0.216 / 0.177       |
-|                            |                 |                 | 0.213 / 0.173     | 0.213 / 0.173       | 0.213 / 0.173       |
+| SRAM branches              | 21 / 24         | 2,911 / 2,867   | 0.216 / 0.177     | 0.216 / 0.177       | 0.216 / 0.177       |
+|                            |                 |                 | 0.211 / 0.172     | 0.211 / 0.172       | 0.211 / 0.172       |
 +----------------------------+-----------------+-----------------+-------------------+---------------------+---------------------+
 | Dummy loads                | 254 / 252       | 0 / 0           | 0.055 / 0.046     | 0.033 / 0.028       | 0.013 / 0.010       |
 |                            |                 |                 | 0.058 / 0.047     | 0.037 / 0.030       | 0.015 / 0.012       |
 +----------------------------+-----------------+-----------------+-------------------+---------------------+---------------------+
 | Clock group                | 1,839 / 1,878   | 160,278 /       | 17.961 / 14.282   | 12.131 / 9.666      | 4.575 / 3.674       |
-|                            |                 | 158,047         | 9.576 / 7.729     | 7.019 / 5.667       | 3.554 / 2.866       |
+|                            |                 | 158,044         | 9.554 / 7.711     | 7.002 / 5.653       | 3.544 / 2.857       |
 +----------------------------+-----------------+-----------------+-------------------+---------------------+---------------------+
 
-The gated subtrees fell from 12.835 to 5.560 mW at full load at the typical
+The gated subtrees fell from 12.835 to 5.548 mW at full load at the typical
 corner (-57%), with their area from 51,582 to 18,926 um2, and the tap nets
-from 2.846 to 1.772 mW (-38%). The plan expected about 8 mW and 1.3 mW
+from 2.846 to 1.765 mW (-38%). The plan expected about 8 mW and 1.3 mW
 (specification, section 16.3) before the inner levels went to ``buf_8``.
-The clock group fell to 53.3% of release 2.0's at the typical corner and to
-54.1% at the slow one. Idle fell by 1.02 mW at the typical corner, nearly
-all of it on the tap nets, which run in blanking.
+The clock group fell to 53.2% of release 2.0's at the typical corner and to
+54.0% at the slow one. Idle fell by 1.03 mW at the typical corner, nearly
+all of it on the tap nets, which run in blanking. Release-4b's split was
+within 0.03 mW of these figures in every part.
 
 5. Before and after
 ===================
 
-The table compares run release-3b (release 2.0) with run release-4b
+The table compares run release-3b (release 2.0) with run release-4c
 (release 2.1). Timing and port register skew are ``signoff``'s, clock
 figures ``make clock-check``'s on sign-off's extraction, cells come from
 ``make cell-report``, data nets from ``make slew-report``, and power is
@@ -240,60 +278,60 @@ standard-cell power (records "Loei-HDRM standard-cell power, release 2.0"
 and "Loei-HDRM standard-cell power, release 2.1").
 
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Figure                                             | release-3b                 | release-4b                               |
+| Figure                                             | release-3b                 | release-4c                               |
 +====================================================+============================+==========================================+
-| Clock group, full load, typ / slow (mW)            | 17.961 / 14.282            | 9.576 / 7.729 (53.3% / 54.1%)            |
+| Clock group, full load, typ / slow (mW)            | 17.961 / 14.282            | 9.554 / 7.711 (53.2% / 54.0%)            |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Full load, typ / slow, standard cells (mW)         | 38.633 / 31.606            | 30.452 / 25.155 (-21.2% / -20.4%)        |
+| Full load, typ / slow, standard cells (mW)         | 38.633 / 31.606            | 30.427 / 25.135 (-21.2% / -20.5%)        |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Low light, typ / slow, standard cells (mW)         | 21.535 / 17.541            | 16.495 / 13.567                          |
+| Low light, typ / slow, standard cells (mW)         | 21.535 / 17.541            | 16.477 / 13.552                          |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Idle, typ / slow, standard cells (mW)              | 4.889 / 3.928              | 3.868 / 3.121                            |
+| Idle, typ / slow, standard cells (mW)              | 4.889 / 3.928              | 3.858 / 3.112                            |
 +----------------------------------------------------+----------------------------+------------------------------------------+
 | Low light / full load, typ / slow                  | 55.7% / 55.5%              | 54.2% / 53.9%                            |
 +----------------------------------------------------+----------------------------+------------------------------------------+
 | Idle / full load, typ / slow                       | 12.7% / 12.4%              | 12.7% / 12.4%                            |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Tree buffers, buf_16 / buf_8 / buf_4 / buf_2 /     | 1,260 / 39 / 25 / 0 / 62   | 39 / 354 / 937 / 1 / 76                  |
+| Tree buffers, buf_16 / buf_8 / buf_4 / buf_2 /     | 1,260 / 39 / 25 / 0 / 62   | 39 / 353 / 938 / 0 / 77                  |
 | buf_1                                              |                            |                                          |
 +----------------------------------------------------+----------------------------+------------------------------------------+
 | Dummy loads, antenna diodes on the tree            | 254, 0                     | 252, 1                                   |
 +----------------------------------------------------+----------------------------+------------------------------------------+
 | Clock gates (copies)                               | 199 (72)                   | 219 (92)                                 |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Clock tree buffers and inverters, area             | 1,640 (60,303 um2)         | 1,659 (25,681 um2)                       |
+| Clock tree buffers and inverters, area             | 1,640 (60,303 um2)         | 1,659 (25,670 um2)                       |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Skew, slow / typ / fast (ns)                       | 0.446 / 0.291 / 0.201      | 0.380 / 0.237 / 0.156                    |
+| Skew, slow / typ / fast (ns)                       | 0.446 / 0.291 / 0.201      | 0.398 / 0.245 / 0.159                    |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Routed balance's prediction, slow (ns)             | 0.394                      | 0.378                                    |
+| Routed balance's prediction, slow (ns)             | 0.394                      | 0.389                                    |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Insertion delay, slow / typ / fast (ns)            | 2.323 / 1.479 / 1.006      | 2.241 / 1.409 / 0.948                    |
+| Insertion delay, slow / typ / fast (ns)            | 2.323 / 1.479 / 1.006      | 2.273 / 1.426 / 0.957                    |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Port register skew, slow / typ / fast (ns)         | 0.188 / 0.122 / 0.081      | 0.182 / 0.117 / 0.073                    |
+| Port register skew, slow / typ / fast (ns)         | 0.188 / 0.122 / 0.081      | 0.182 / 0.116 / 0.072                    |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Worst clock-tree pin slew, slow / typ / fast (ns)  | 0.245 / 0.165 / 0.112      | 0.164 / 0.113 / 0.088                    |
+| Worst clock-tree pin slew, slow / typ / fast (ns)  | 0.245 / 0.165 / 0.112      | 0.164 / 0.112 / 0.087                    |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Setup, func, slow / typ / fast (ns)                | +0.861 / +3.102 / +3.579   | +0.835 / +3.210 / +3.650                 |
+| Setup, func, slow / typ / fast (ns)                | +0.861 / +3.102 / +3.579   | +0.822 / +3.212 / +3.650                 |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Setup, shift, slow / typ / fast (ns)               | +4.536 / +6.051 / +6.917   | +5.054 / +6.341 / +7.083                 |
+| Setup, shift, slow / typ / fast (ns)               | +4.536 / +6.051 / +6.917   | +5.036 / +6.331 / +7.077                 |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Hold, func, slow / typ / fast (ns)                 | +0.363 / +0.224 / +0.138   | +0.422 / +0.240 / +0.143                 |
+| Hold, func, slow / typ / fast (ns)                 | +0.363 / +0.224 / +0.138   | +0.431 / +0.248 / +0.150                 |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Hold, shift, slow / typ / fast (ns)                | +0.416 / +0.244 / +0.138   | +0.459 / +0.268 / +0.153                 |
+| Hold, shift, slow / typ / fast (ns)                | +0.416 / +0.244 / +0.138   | +0.458 / +0.267 / +0.150                 |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Hold delay cells                                   | 1,718 (28,054 um2)         | 2,559 (41,787 um2)                       |
+| Hold delay cells                                   | 1,718 (28,054 um2)         | 2,557 (41,755 um2)                       |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Cell area, fill and decap excluded (um2)           | 698,239                    | 678,275                                  |
+| Cell area, fill and decap excluded (um2)           | 698,239                    | 678,232                                  |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Cells placed, fill and decap excluded              | 45,135                     | 46,026                                   |
+| Cells placed, fill and decap excluded              | 45,135                     | 46,024                                   |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Decap cells                                        | 55,882 (692,709 um2)       | 56,646 (701,101 um2)                     |
+| Decap cells                                        | 55,882 (692,709 um2)       | 56,652 (701,144 um2)                     |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Wire length (um)                                   | 1,778,367                  | 1,775,788                                |
+| Wire length (um)                                   | 1,778,367                  | 1,775,744                                |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Data nets over 1.0 ns, slow corner                 | 0 of 43,254                | 0 of 44,121                              |
+| Data nets over 1.0 ns, slow corner                 | 0 of 43,254                | 0 of 44,119                              |
 +----------------------------------------------------+----------------------------+------------------------------------------+
-| Interface cells, farthest from the pin (um)        | 86.3                       | 103.4 (over the 100 um bound)            |
+| Interface cells, farthest from the pin (um)        | 86.3                       | 76.4                                     |
 +----------------------------------------------------+----------------------------+------------------------------------------+
 | Spare cells, farthest from their cluster's centre  | within 30 um               | 12.1 um                                  |
 +----------------------------------------------------+----------------------------+------------------------------------------+
@@ -304,90 +342,90 @@ and "Loei-HDRM standard-cell power, release 2.1").
 
 Standard-cell power fell by 21% in full load, 23% in low light and 21% in
 idle at the typical corner, and by 20%, 23% and 21% at the slow one. At full load
-at the typical corner the clock group fell by 8.385 mW, more than the
-whole 8.181 mW, since the combinational group rose by 5.3% (6.095 to
-6.419 mW) with the added delay cells. The sequential group fell by 0.8%. The idle share
+at the typical corner the clock group fell by 8.407 mW, more than the
+whole 8.206 mW, since the combinational group rose by 5.3% (6.095 to
+6.418 mW) with the added delay cells. The sequential group fell by 0.8%. The idle share
 stayed at 12.7% and 12.4%. Setup kept its margin, and hold at the fast
-corner gained 5 and 15 ps in func and shift with 841 more delay cells,
+corner gained 12 ps in func and in shift with 839 more delay cells,
 which the global-route margin of 0.18 ns put in (finding R41). Skew fell at
-every corner and insertion delay by 0.06 to 0.08 ns. Every tree pin stays
+every corner and insertion delay by about 0.05 ns. Every tree pin stays
 under 0.200 ns at every corner in both modes (``make clock-check``); the
 worst at the slow corner, 0.164 ns, is the clock pin of a gate copy, and
-the worst at the typical corner is a register clock pin at 0.113 ns.
+the worst at the typical corner is a register clock pin at 0.112 ns.
 
 6. Worst paths and the routed repair
 ====================================
 
-The worst setup paths in func at the slow corner (+0.835 ns) are the read
-words of ``u_lb_small1`` into their capture registers, which the SRAM's
-read time sets. The worst hold paths at the fast corner (+0.143 ns in func)
-run from the line buffer's write words ``u_line_buffer/word_small[*]`` to
-``u_lb_small1``'s ``A_DIN`` pins. In shift the worst hold is +0.153 ns.
+The worst setup paths in func at the slow corner (+0.822 ns) are the read
+words of the small-line SRAMs into their capture registers
+(``u_lb_small0/u_macro/A_DOUT[3]`` to ``read_data[3]``), which the SRAM's
+read time sets. The worst hold path at the fast corner (+0.150 ns in func
+and in shift) is a scan connection of the statistics sums,
+``u_statistics/odd_sum_large[11]`` to the ``SCD`` pin of
+``even_sum_large[12]``. The line buffer's write words into the ``A_DIN``
+pins of ``u_lb_small1`` follow close behind, as in release-4b (+0.143 ns).
 
-The routed repair found the tree within its fanout limit, sized two tree
-drivers up for slew at its start, brought the latest paths forward by
-sizing a tap-net leaf and two buffers of the history bank to ``buf_8``
-(0.424 to 0.401 ns), and slowed ``clk_htree_0``'s subtree by taking it to
-``buf_8``, to 0.378 ns on its own extraction at the slow corner. Sign-off
-read 0.380 ns. It then changed 27 cells and routed 51 nets again and ended
-at +0.143 ns of hold on its extraction, above the mending margin of
-0.135 ns, so no mending round ran. Its closing line counted 21 cells added
-and 7 resized (finding R42). ``make tree-check`` found the
-1,878 tree cells of the clock stage in the final database with none added
-or removed and 6 resized.
+The routed repair found the tree within its fanout limit, sized one tree
+driver up for slew at its start, brought the latest paths forward by
+sizing two leaf buffers of ``u_config/active_clk_copy11`` to ``buf_8``
+(0.432 to 0.420 ns), and slowed ``clk_htree_0``'s subtree by taking it to
+``buf_8``, to 0.389 ns on its own extraction at the slow corner. Sign-off
+read 0.398 ns. It then changed 23 cells and routed 42 nets again and ended
+at +0.150 ns of hold on its extraction, above the mending margin of
+0.135 ns, so no mending round ran. Its closing line counted 19 cells added
+and 5 resized. ``make tree-check`` found the 1,878 tree cells of the clock
+stage in the final database with none added or removed and 4 resized.
 
 ``make rev2-grt-correlation`` gives the global-route estimate minus
 sign-off's slack on sign-off's worst 100 endpoints. Setup in func read
-0.046 ns lower at global route on average (0.101 ns at most), hold in func
-0.030 ns higher on average and 0.159 ns at most
-(``u_lb_small1/u_macro/A_DIN[4]``), and hold in shift 0.024 and 0.092 ns.
+0.025 ns lower at global route on average (0.104 ns at most), hold in func
+0.029 ns higher on average and 0.152 ns at most
+(``u_lb_small1/u_macro/A_DIN[4]``), and hold in shift 0.024 and 0.093 ns.
 Release 2.0's figures were 0.077 and 0.062 ns at most for hold. The gaps
-of setup in shift (0.399 ns on average) are recovery checks on the reset
+of setup in shift (0.381 ns on average) are recovery checks on the reset
 tree, whose buffers the routed stages rebuild.
 
 7. Hand-off and extra rules
 ===========================
 
-``make handoff`` wrote the 15 views of release 2.1's database and read each
-back in 131 s. The hand-off LEF is byte for byte release 2.0's (SHA-1
+``make handoff`` wrote the 15 views of release-4c's database and read each
+back in 112 s. The hand-off LEF is byte for byte release 2.0's (SHA-1
 ``169d8cb0...``), so ``make pins-table-check`` found the pin table
-unchanged, and the timing models came within 4.38, 4.08 and 2.91 ps of the
-block's own timing on 143 arcs a corner. The SDC files carry the clock
+unchanged, and the timing models came within 3.89, 4.51 and 2.90 ps of the
+block's own timing on 143 arcs a corner (slow, typical, fast), each
+written and compared in a session with that corner alone. Release-4b's
+views gave 4.38, 4.08 and 2.91 ps. The SDC files carry the clock
 transition bound (``set_max_transition -clock_path 0.200000 [get_clocks
 {clk}]``) and the data slew bound.
 
-The kit's extra DRC rules ran once on release-4b's GDS with their own
+The kit's extra DRC rules ran on release-4c's GDS with their own
 configuration, ``signoff run signoff/hdrm_extra_rules.toml --only drc -D
 results=build/flow/results/ihp-sg13g2/hdrm/rev21 -j 3`` and their own
 output folder, started when the GDS stage ended, beside the own checks.
-They passed in 2,064 s, 862 KLayout rules, with no marker in any of the
-nine marker databases. The SRAMs are black boxes there, and density was
-not checked.
+They passed in 2,198 s, 862 KLayout rules, with no marker in any of the
+nine marker databases, as they had on release-4b's GDS (2,064 s). The
+SRAMs are black boxes there, and density was not checked.
 
 8. Failed or not checked
 ========================
 
-- Release 2.1 is not signed off by the own checks. Run release-4b failed
-  the interface-register check on one port buffer at 103.4 um from its pin
-  (bound 100 um), moved by the global-route stage's legalisation (section
-  1). The row stands in ``signoff/pending``. The fix, keeping the
-  interface cells FIRM through that stage, was not built, since a fourth
-  build from an empty folder did not fit this session. ``signoff`` itself
-  gave SIGNOFF PASS, with ``--release`` too.
-- Run release-4 failed the spare check (section 1), and its fix was built
-  again from an empty folder as release-4b, as finding R38 asks.
+- Run release-4 failed the spare check and run release-4b the
+  interface-register check (section 1). Each fix was built again from an
+  empty folder, as finding R38 asks, and run release-4c passed every check.
 - Release 2.0's rebuild from an empty folder (record "Release 2.0",
   section 9) passed, but its database is not byte-equal to release-3b's,
   because the global placement of release 2.0's stage gives one of two
   results from identical inputs. Release 2.1 inherits that stage, so a
-  rebuild of release 2.1 can give another layout than release-4b's.
+  rebuild of release 2.1 can give another layout than release-4c's. Runs
+  release-4b and release-4c got the same placement; release-4, the other
+  one. The cause was not found.
 - The trials and the clock power estimate ran on four threads and on
   release 2.0's activity; the estimate read release 2.0's tree 1.6% above
   sign-off at full load (18.246 against 17.961 mW at the typical corner).
-- 841 more hold delay cells than release 2.0 came with the global-route
-  hold margin of 0.18 ns. Hold at the fast corner gained 5 ps in func, so
-  the margin bought little, and the combinational group rose by 0.324 mW with
-  them (typical, full load). The margin is left for the next release to trim.
+- 839 more hold delay cells than release 2.0 came with the global-route
+  hold margin of 0.18 ns. Hold at the fast corner gained 12 ps in func, and
+  the combinational group rose by 0.323 mW with them (typical, full load).
+  The margin is left for the next release to trim.
 - One antenna diode sits on a clock net (on a net below the fanout limit).
   The fanout check counts it.
 - Not checked, as for release 2.0: IR drop inside the chip's grid, metal

@@ -141,6 +141,14 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 |            | interface check  |          |          |          |          |       |             |                      |
 |            | failed)          |          |          |          |          |       |             |                      |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-22a  | global route     | +0.344   | 0.000    | +0.176   | 0        | --    | --          | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-22c  | global route     | +0.344   | 0.000    | +0.176   | 0        | --    | --          | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| release-4c | GDS, sign-off,   | +0.822   | 0.000    | +0.150   | 0        | 0     | 678,232     | Release 2.1          |
+|            | hand-off,        |          |          |          |          |       |             |                      |
+|            | release          |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -197,7 +205,12 @@ is the flow's own at the stage reached, with hold at the fast corner for
 ``make signoff`` of release 2.1 from fresh clones with empty build folders.
 Release-4 failed only the spare check; release-4b, after its fix, failed
 only the interface-register check, and ``make handoff`` and ``signoff run
---release`` passed on its build.
+--release`` passed on its build. Trials 22a and 22c ran release 2.1's
+global-route stage on release-4b's clock-stage database, on eight threads,
+with the interface cells held in two ways; their timing is the stage's own
+estimate after repair. Run release-4c is ``make signoff`` of the fix from a
+fresh clone with an empty build folder, and passed every check, with
+``make handoff`` and ``signoff run --release``.
 
 2. Checks of the flow
 =====================

@@ -13,21 +13,19 @@ SRAMs.
 
 ## Status
 
-Release 2.1 is built and passes `signoff` (SIGNOFF PASS, with `--release`
-too), but not every own check: in run release-4b one port buffer stands
-103.4 um from its pin against the interface-register bound of 100 um, and
-that row stands in `signoff/pending` (record "Release 2.1", section 1).
-Release 2.1 is release 2.0's netlist, pins and placement with the clock
-tree built again for energy as the flow variant `rev21`: the clock group at
-full load is 53% of release 2.0's, the tree's structure and slew are
-settled in the clock stage, and every clock-tree pin stays under 0.200 ns.
-Its pins and hand-off LEF are release 2.0's. Run release-4b is `make
-signoff` from a clean clone of commit `0409a80` with an empty build folder;
-release-4, at `29b792f`, had failed only the spare check.
+Release 2.1 is signed off: run release-4c, `make signoff` from a clean
+clone of commit `d62d5b9` with an empty build folder, gave SIGNOFF PASS
+and passed every own check, and `signoff --release` passed on the same
+build (record "Release 2.1", section 1). Release 2.1 is release 2.0's
+netlist, pins and placement with the clock tree built again for energy as
+the flow variant `rev21`: the clock group at full load is 53% of release
+2.0's, the tree's structure and slew are settled in the clock stage, and
+every clock-tree pin stays under 0.200 ns. Its pins and hand-off LEF are
+release 2.0's. The runs before it failed one own check each, release-4 the
+spare check and release-4b the interface-register check.
 
-Release 2.0 (run release-3b, commit `8f9abe8`) is the previous release and
-the last one signed off by every check. It is rebuilt from its release
-commit with `make signoff` there. `make signoff-2.0` at head builds it
+Release 2.0 (run release-3b, commit `8f9abe8`) is the previous release. It
+is rebuilt from its release commit with `make signoff` there. `make signoff-2.0` at head builds it
 with repair files that it now shares with release 2.1 and was not run. A
 rebuild from an empty folder at the release commit passed
 sign-off and every own check but is not byte-equal, because its global
@@ -36,23 +34,23 @@ placement step gives one of two results (record "Release 2.0", section 9).
 
 ## Targets and results
 
-Every figure comes from run release-4b ([run table](runs/runs.rst)) unless
+Every figure comes from run release-4c ([run table](runs/runs.rst)) unless
 the row says otherwise, with release 2.0's from run release-3b beside it.
 Release 2.1's own targets come first.
 
 | Release 2.1 target | Bound | Release 2.0 | Release 2.1 | Check |
 |---|---|---|---|---|
-| Clock group at full load, typ / slow | 85% of release 2.0's: 15.27 / 12.14 mW | 17.961 / 14.282 mW | 9.576 / 7.729 mW (53.3% / 54.1%) | `signoff` goal (typ), `make power-targets` |
-| Standard cells, full / low light / idle, typ | no higher than release 2.0's | 38.633 / 21.535 / 4.889 mW | 30.452 / 16.495 / 3.868 mW | `make power-targets` |
-| Standard cells, full / low light / idle, slow | no higher than release 2.0's | 31.606 / 17.541 / 3.928 mW | 25.155 / 13.567 / 3.121 mW | `make power-targets` |
-| Clock slew, every tree pin, corner and mode | 0.200 ns | 0.245 ns (slow) | 0.164 / 0.113 / 0.088 ns slow / typ / fast | `make clock-check` |
-| Tree cells added after the clock stage | none | 2 (fanout split in the repair) | none (6 resized) | `make tree-check` |
+| Clock group at full load, typ / slow | 85% of release 2.0's: 15.27 / 12.14 mW | 17.961 / 14.282 mW | 9.554 / 7.711 mW (53.2% / 54.0%) | `signoff` goal (typ), `make power-targets` |
+| Standard cells, full / low light / idle, typ | no higher than release 2.0's | 38.633 / 21.535 / 4.889 mW | 30.427 / 16.477 / 3.858 mW | `make power-targets` |
+| Standard cells, full / low light / idle, slow | no higher than release 2.0's | 31.606 / 17.541 / 3.928 mW | 25.135 / 13.552 / 3.112 mW | `make power-targets` |
+| Clock slew, every tree pin, corner and mode | 0.200 ns | 0.245 ns (slow) | 0.164 / 0.112 / 0.087 ns slow / typ / fast | `make clock-check` |
+| Tree cells added after the clock stage | none | 2 (fanout split in the repair) | none (4 resized) | `make tree-check` |
 | Clock buffer fanout | 8 | 16 before the repair's split | 8 | repair's fanout check, `signoff` electrical |
-| Clock skew, all sinks, func | 0.450 slow, 0.344 typical, 0.222 fast | 0.446, 0.291, 0.201 | 0.380, 0.237, 0.156 | `make clock-check` |
-| Clock insertion delay | 2.7 ns at every corner | 2.323, 1.479, 1.006 | 2.241, 1.409, 0.948 | `make clock-check` |
-| Setup, func, slow corner | +0.300 ns | +0.861 | +0.835 | `signoff` goal |
-| Hold, fast corner, func and shift | +0.100 ns | +0.138, +0.138 | +0.143, +0.153 | `signoff` goals |
-| Interface cells from their pin | 100 um | 86.3 um | 103.4 um, one port buffer (open) | `make io-check` |
+| Clock skew, all sinks, func | 0.450 slow, 0.344 typical, 0.222 fast | 0.446, 0.291, 0.201 | 0.398, 0.245, 0.159 | `make clock-check` |
+| Clock insertion delay | 2.7 ns at every corner | 2.323, 1.479, 1.006 | 2.273, 1.426, 0.957 | `make clock-check` |
+| Setup, func, slow corner | +0.300 ns | +0.861 | +0.822 | `signoff` goal |
+| Hold, fast corner, func and shift | +0.100 ns | +0.138, +0.138 | +0.150, +0.150 | `signoff` goals |
+| Interface cells from their pin | 100 um | 86.3 um | 76.4 um | `make io-check` |
 | Spare cells | about 1% of the logic, clusters of 30 um | 400 in 80 clusters | 400 in 80 clusters, 12.1 um at worst | `make spare-check` |
 | Idle / low light against full load, slow / typ | 15% / 65% | 12.4% / 12.7%, 55.5% / 55.7% | 12.4% / 12.7%, 53.9% / 54.2% | `make power` |
 | Pins, pin order, outline, LEF pins | unchanged from release 2.0 | | unchanged, LEF byte-equal | `signoff` frozen, `make pins-table-check` |
@@ -72,11 +70,11 @@ workload's gate-level run (integration notes, section 7).
 | Cells | about 32,000 planned, 64,000 ceiling | 33,265 logic cells, 35,100 as `signoff` counts the synthesized netlist, 4,139 flops | `signoff` size |
 | Utilization at the floorplan | 53% | 53.13% | `make check-floorplan` |
 | Outline | 1.5:1, fixed at RTL freeze | 1,990.08 x 1,326.78 um, aspect 1.49993 | `make check-floorplan` on the final database |
-| Setup, every corner, both modes | no negative slack | +0.835 ns func slow; met everywhere | `signoff` slack |
-| Hold, every corner and mode | no negative slack | +0.143 ns func fast | `signoff` slack |
+| Setup, every corner, both modes | no negative slack | +0.822 ns func slow; met everywhere | `signoff` slack |
+| Hold, every corner and mode | no negative slack | +0.150 ns func and shift fast | `signoff` slack |
 | Slew, load and fanout | Liberty's limits | met at every corner | `signoff` electrical |
-| Data slew | 1.0 ns | none of 44,121 nets over | `signoff` electrical, `make slew-report` |
-| Clock-pin slew, typical corner | 150 ps | 113 ps at the worst tree pin, a register clock pin | `signoff` clocks, `make clock-check` |
+| Data slew | 1.0 ns | none of 44,119 nets over | `signoff` electrical, `make slew-report` |
+| Clock-pin slew, typical corner | 150 ps | 112 ps at the worst tree pin, a register clock pin | `signoff` clocks, `make clock-check` |
 | Flops behind clock gates | 90% | 98.77% (4,088 of 4,139, the 80 spare flops left out) | `make gating-check` |
 | Scan chains | 10, at most 600 flops | 10 of 413 to 414, each flushed in the final netlist | `make scan-check` |
 | DRC, LVS, antennas, routing | clean | clean, and the kit's extra DRC rules clean on the same layout | `signoff` drc, lvs, antenna, routing; `signoff/hdrm_extra_rules.toml` |
@@ -111,20 +109,17 @@ target, the folders of the repository and the stage keys.
 Release 2.1 closes R38 (release 2.0 rebuilt from an empty folder), R39 (the
 tree's structure changed after routing), R40 (clock energy), R41 (the
 global-route estimate now reported against sign-off and used for the hold
-margin) and R42 (the repair's cell count), and the plan review's R43 to R47
-are fixed (design review, sections 7 and 8). Release 2.0 closed R26 to R37.
+margin), R42 (the repair's cell count) and R48 (interface cells held
+through the global-route stage), and the plan review's R43 to R47 are
+fixed (design review, sections 7 and 8). Release 2.0 closed R26 to R37.
 
 These remain open.
 
-- One port buffer of `in_small[8]` stands 103.4 um from its pin, over the
-  100 um bound, moved by the global-route stage's legalisation; the
-  interface cells must stay FIRM through that stage (record "Release 2.1",
-  sections 1 and 8, and `signoff/pending`).
 - The global placement of release 2.0's stage, which release 2.1 reuses,
   gives one of two results from identical inputs, so a rebuild is not
   byte-equal (record "Release 2.0", section 9).
-- The global-route hold margin of 0.18 ns added 841 delay cells for 5 ps of
-  hold at the fast corner.
+- The global-route hold margin of 0.18 ns added 839 delay cells for 12 ps
+  of hold at the fast corner.
 - One control mutant, `odd_valid` without its reset, survives and is not
   proved harmless (implementation flow, section 7).
 - Left to the chip or not checked: IR drop inside the chip's grid, metal
