@@ -425,7 +425,17 @@ SRAMs are black boxes there, and density was not checked.
 - 839 more hold delay cells than release 2.0 came with the global-route
   hold margin of 0.18 ns. Hold at the fast corner gained 12 ps in func, and
   the combinational group rose by 0.323 mW with them (typical, full load).
-  The margin is left for the next release to trim.
+  Trial-22b ran release-4b's clock-stage database with the interface fix
+  and release 2.0's margin of 0.15 ns through the routed repair, on four
+  threads. The global-route stage inserted 97 delay cells against 1,198
+  (trial-22c, at 0.18 ns), and the routed repair added 91 cells against
+  release-4c's 19, which left 1,527 delay cells
+  (24,935 um2) against release-4c's 2,557 (41,755 um2), and 661,398 um2 of
+  cells against 678,232 um2. On the repair's own extraction it ended at
+  +0.838 ns of setup and +0.143 ns of hold, against release-4c's +0.822 and
+  +0.150 ns. The trial was not signed off and its power was not measured.
+  Release 2.1 keeps 0.18 ns as built by release-4c, and the next release
+  can take 0.15 ns back on this evidence.
 - One antenna diode sits on a clock net (on a net below the fanout limit).
   The fanout check counts it.
 - Not checked, as for release 2.0: IR drop inside the chip's grid, metal

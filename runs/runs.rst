@@ -145,6 +145,8 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 | trial-22c  | global route     | +0.344   | 0.000    | +0.176   | 0        | --    | --          | Release 2.1          |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-22b  | routed repair    | +0.838   | 0.000    | +0.143   | 0        | --    | 661,398     | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 | release-4c | GDS, sign-off,   | +0.822   | 0.000    | +0.150   | 0        | 0     | 678,232     | Release 2.1          |
 |            | hand-off,        |          |          |          |          |       |             |                      |
 |            | release          |          |          |          |          |       |             |                      |
@@ -208,7 +210,10 @@ only the interface-register check, and ``make handoff`` and ``signoff run
 --release`` passed on its build. Trials 22a and 22c ran release 2.1's
 global-route stage on release-4b's clock-stage database, on eight threads,
 with the interface cells held in two ways; their timing is the stage's own
-estimate after repair. Run release-4c is ``make signoff`` of the fix from a
+estimate after repair. Trial-22b took the same database through the
+routed repair with release 2.0's global-route hold margin of 0.15 ns, on
+four threads; its timing is the repair's own extraction, which gives
+sign-off's slack on the worst 100 endpoints (``make rev2-correlation``). Run release-4c is ``make signoff`` of the fix from a
 fresh clone with an empty build folder, and passed every check, with
 ``make handoff`` and ``signoff run --release``.
 

@@ -119,7 +119,9 @@ These remain open.
   gives one of two results from identical inputs, so a rebuild is not
   byte-equal (record "Release 2.0", section 9).
 - The global-route hold margin of 0.18 ns added 839 delay cells for 12 ps
-  of hold at the fast corner.
+  of hold at the fast corner. A trial with 0.15 ns ended with 1,030 fewer
+  delay cells and 7 ps less hold on the repair's extraction, not signed off
+  (record "Release 2.1", section 8).
 - One control mutant, `odd_valid` without its reset, survives and is not
   proved harmless (implementation flow, section 7).
 - Left to the chip or not checked: IR drop inside the chip's grid, metal
