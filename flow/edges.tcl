@@ -49,7 +49,15 @@ proc registers_from {net forward {depth 3}} {
             }
         }
     }
-    return [lsort -unique $found]
+    # Sorted by name, not by handle. A handle's text is a memory address,
+    # whose order changed with the process environment and swapped the two
+    # registers of in_valid between builds. Decreasing order is the one that
+    # the released layouts of releases 2.0 and 2.1 were built with.
+    set unique [dict create]
+    foreach inst $found {
+        dict set unique [$inst getName] $inst
+    }
+    return [lmap name [lsort -decreasing [dict keys $unique]] {dict get $unique $name}]
 }
 
 # Row segments in which a cell of the given width fits at x
