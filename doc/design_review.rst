@@ -351,7 +351,8 @@ of release 2.0 that covers it.
 
 Release 2.0 (run release-3b) was read once more before release 2.1, which
 the flow builds as the variant ``rev21`` and whose sign-off run is
-release-4c. R48 was found by run release-4b.
+release-4c. R48 was found by run release-4b, and R49 by placement trials
+after it.
 
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
 | No. | Failing case                        | Severity | Fix                                          | Covered by                 |
@@ -408,6 +409,15 @@ release-4c. R48 was found by run release-4b.
 |     | ``in_small[8]`` 47 um inward, to    |          | behind a placement buffer free, and it moved |                            |
 |     | 103.4 um from its pin against       |          | to 96.8 um (trial-22a).                      |                            |
 |     | the bound of 100 um.                |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R49 | A rebuild is not byte-equal.        | medium   | The registers of a port are sorted by name,  | Placement trial-22d, six   |
+|     | Release 2.0's placement stage gave  |          | in decreasing order, the order of the        | runs; rebuild-4c (record   |
+|     | one of two layouts from identical   |          | released layouts (commit ``2f20ff3``).       | "Release 2.1", section 8)  |
+|     | inputs, because ``flow/edges.tcl``  |          |                                              |                            |
+|     | sorted ``in_valid``'s two registers |          |                                              |                            |
+|     | by their handles, whose text is a   |          |                                              |                            |
+|     | memory address that follows the     |          |                                              |                            |
+|     | process environment.                |          |                                              |                            |
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
 
 

@@ -433,9 +433,25 @@ did a development build of the previous session. The
 stage therefore gives one of at least two results from identical inputs,
 and which one is not under the flow's control. The base stages' global
 placement, the same command without the interface-register step
-(``flow/edges.tcl``) ahead of it, repeated in every build, and the cause was
-not found. The host was an ``Intel(R) Xeon(R) Processor @ 2.60GHz`` with
-AVX-512.
+(``flow/edges.tcl``) ahead of it, repeated in every build. The host was an
+``Intel(R) Xeon(R) Processor @ 2.60GHz`` with AVX-512.
+
+The cause was found in the session after. ``flow/edges.tcl`` collected the
+registers of each port and sorted them with ``lsort -unique`` on their
+database handles, whose text is a memory address. Only ``in_valid`` reaches
+two registers, ``u_input/valid_q`` and the sample bank's clock gate, and
+their order decides which of them takes the row nearest the pin. The
+addresses follow the process environment: three global placements of this
+stage on the same inputs at seven threads gave one result, and three with
+one more environment variable (10 or 3,000 characters) gave the other, with
+the two registers swapped and the first difference in the initial
+placement's wire length. A clone at another path gives the flow another
+environment. Since commit ``2f20ff3`` the registers are sorted by name, in
+decreasing order, which is the order of release-3b's layout. At eight
+threads, with and without the extra variable, the stage then gave
+release-3b's ``3_place.odb`` (``a859b267``) every time; increasing order
+gave rebuild-3b's (``440469b5``). The release commit ``8f9abe8`` keeps the
+handle sort, so a rebuild there still gives one of the two placements.
 
 Rebuild-3b meets release 2.0's targets with different figures: setup
 +0.609 ns (func, slow), hold +0.136 ns (func and shift, fast), skew 0.421,

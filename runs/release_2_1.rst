@@ -415,10 +415,12 @@ SRAMs are black boxes there, and density was not checked.
 - Release 2.0's rebuild from an empty folder (record "Release 2.0",
   section 9) passed, but its database is not byte-equal to release-3b's,
   because the global placement of release 2.0's stage gives one of two
-  results from identical inputs. Release 2.1 inherits that stage, so a
-  rebuild of release 2.1 can give another layout than release-4c's. Runs
-  release-4b and release-4c got the same placement; release-4, the other
-  one. The cause was not found.
+  results from identical inputs. Runs release-4b and release-4c got the
+  same placement, release-4 the other one. The cause, an order of two
+  interface registers taken from their memory addresses, was found and
+  fixed at commit ``2f20ff3`` (finding R49, record "Release 2.0", section
+  9). The release commit ``d62d5b9`` keeps it, so a rebuild there can give
+  the other layout.
 - The trials and the clock power estimate ran on four threads and on
   release 2.0's activity; the estimate read release 2.0's tree 1.6% above
   sign-off at full load (18.246 against 17.961 mW at the typical corner).

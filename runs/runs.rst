@@ -151,6 +151,11 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 |            | hand-off,        |          |          |          |          |       |             |                      |
 |            | release          |          |          |          |          |       |             |                      |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-22d  | global and       | --       | --       | --       | --       | --    | --          | Release 2.0          |
+|            | detailed         |          |          |          |          |       |             |                      |
+|            | placement (ten   |          |          |          |          |       |             |                      |
+|            | runs)            |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -215,7 +220,11 @@ routed repair with release 2.0's global-route hold margin of 0.15 ns, on
 four threads; its timing is the repair's own extraction, which gives
 sign-off's slack on the worst 100 endpoints (``make rev2-correlation``). Run release-4c is ``make signoff`` of the fix from a
 fresh clone with an empty build folder, and passed every check, with
-``make handoff`` and ``signoff run --release``.
+``make handoff`` and ``signoff run --release``. Trial-22d ran release 2.0's
+placement stage ten times on release-4c's inputs: six global placements
+with and without an extra environment variable, which found why the stage
+gave one of two layouts, and four full placements of the fix (record
+"Release 2.0", section 9).
 
 2. Checks of the flow
 =====================

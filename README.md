@@ -25,12 +25,15 @@ release 2.0's. The runs before it failed one own check each, release-4 the
 spare check and release-4b the interface-register check.
 
 Release 2.0 (run release-3b, commit `8f9abe8`) is the previous release. It
-is rebuilt from its release commit with `make signoff` there. `make signoff-2.0` at head builds it
-with repair files that it now shares with release 2.1 and was not run. A
-rebuild from an empty folder at the release commit passed
-sign-off and every own check but is not byte-equal, because its global
-placement step gives one of two results (record "Release 2.0", section 9).
-`make signoff-1.1` rebuilds release 1.1 with release 1.0.
+is rebuilt from its release commit with `make signoff` there. `make
+signoff-2.0` at head builds it with repair files that it now shares with
+release 2.1 and was not run. A rebuild from an empty folder at the release
+commit passed sign-off and every own check but is not byte-equal, because
+the placement step there took the order of two interface registers from
+their memory addresses and so gives one of two layouts. Head orders them by
+name, which gives the placement of the released layouts of both releases
+(record "Release 2.0", section 9). `make signoff-1.1` rebuilds release 1.1
+with release 1.0.
 
 ## Targets and results
 
@@ -115,9 +118,6 @@ fixed (design review, sections 7 and 8). Release 2.0 closed R26 to R37.
 
 These remain open.
 
-- The global placement of release 2.0's stage, which release 2.1 reuses,
-  gives one of two results from identical inputs, so a rebuild is not
-  byte-equal (record "Release 2.0", section 9).
 - The global-route hold margin of 0.18 ns added 839 delay cells for 12 ps
   of hold at the fast corner. A trial with 0.15 ns ended with 1,030 fewer
   delay cells and 7 ps less hold on the repair's extraction, not signed off
