@@ -406,6 +406,15 @@ They passed in 2,198 s, 862 KLayout rules, with no marker in any of the
 nine marker databases, as they had on release-4b's GDS (2,064 s). The
 SRAMs are black boxes there, and density was not checked.
 
+A stricter copy of the kit's antenna deck, which gives a diode credit only
+where the diode itself is larger than 0.16 um2, as the notes of ``signoff
+help closing`` (section ihp-sg13g2) describe it, ran once on release-4c's
+GDS in 725 s. It marked three nets, each on several layers, with cumulative
+ratios of 201.0 (a scan input of ``u_config/cfg_tiles_y[1]``), 201.5 (an
+input of the mux ``u_statistics/_2312_``) and 203.6 (a gate inside the
+layout of the SRAM ``u_stats``, not traced further) against 200. Those notes let a ratio
+up to 220 stand, and the kit's own deck in sign-off found none.
+
 8. Failed or not checked
 ========================
 
@@ -440,6 +449,8 @@ SRAMs are black boxes there, and density was not checked.
   can take 0.15 ns back on this evidence.
 - One antenna diode sits on a clock net (on a net below the fanout limit).
   The fanout check counts it.
+- Three nets read antenna ratios of 201.0 to 203.6 against 200 with the
+  stricter deck of section 7, and were left as they are.
 - Not checked, as for release 2.0: IR drop inside the chip's grid, metal
   fill and density, glitch power, flat timing with the chip, the kit's
   ``A_DOUT`` limit, what the timing models leave out, and read-back of the
