@@ -413,7 +413,7 @@ GDS in 725 s. It marked three nets, each on several layers, with cumulative
 ratios of 201.0 (a scan input of ``u_config/cfg_tiles_y[1]``), 201.5 (an
 input of the mux ``u_statistics/_2312_``) and 203.6 (a gate inside the
 layout of the SRAM ``u_stats``, not traced further) against 200. Those notes let a ratio
-up to 220 stand, and the kit's own deck in sign-off found none.
+up to 220 stand, and sign-off's antenna check passed.
 
 8. Failed or not checked
 ========================
