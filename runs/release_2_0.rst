@@ -449,8 +449,9 @@ placement's wire length. A clone at another path gives the flow another
 environment. Since commit ``2f20ff3`` the registers are sorted by name, in
 decreasing order, which is the order of release-3b's layout. At eight
 threads, with and without the extra variable, the stage then gave
-release-3b's ``3_place.odb`` (``a859b267``) every time; increasing order
-gave rebuild-3b's (``440469b5``). The release commit ``8f9abe8`` keeps the
+release-3b's ``3_place.odb`` (``a859b267``) every time, and so did the
+CI run of that commit's records in a clone at another path; increasing
+order gave rebuild-3b's (``440469b5``). The release commit ``8f9abe8`` keeps the
 handle sort, so a rebuild there still gives one of the two placements.
 
 Rebuild-3b meets release 2.0's targets with different figures: setup
