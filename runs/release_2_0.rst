@@ -453,6 +453,8 @@ release-3b's ``3_place.odb`` (``a859b267``) every time, and so did the
 CI run of that commit's records in a clone at another path; increasing
 order gave rebuild-3b's (``440469b5``). The release commit ``8f9abe8`` keeps the
 handle sort, so a rebuild there still gives one of the two placements.
+Release 2.1 built at that commit from an empty folder (run rebuild-4c)
+gave release-4c's final database byte for byte.
 
 Rebuild-3b meets release 2.0's targets with different figures: setup
 +0.609 ns (func, slow), hold +0.136 ns (func and shift, fast), skew 0.421,

@@ -429,7 +429,14 @@ up to 220 stand, and sign-off's antenna check passed.
   interface registers taken from their memory addresses, was found and
   fixed at commit ``2f20ff3`` (finding R49, record "Release 2.0", section
   9). The release commit ``d62d5b9`` keeps it, so a rebuild there can give
-  the other layout.
+  the other layout. Run rebuild-4c, ``make rev21-gds`` at ``2f20ff3`` in a
+  fresh clone with an empty build folder on eight threads (5,790 s), gave a
+  final database byte for byte release-4c's (SHA-1 ``b5f41571...``), and
+  the same netlist, DEF and routed databases. Its GDS and SPEF differ only
+  in their dates (the GDS compared with the date fields of its 272 library
+  and structure headers cleared). Its global-route database differed from
+  release-4c's (28 bytes longer) in data that neither its DEF nor its guide
+  file shows. The sign-off run and the own checks were not repeated on it.
 - The trials and the clock power estimate ran on four threads and on
   release 2.0's activity; the estimate read release 2.0's tree 1.6% above
   sign-off at full load (18.246 against 17.961 mW at the typical corner).
@@ -440,9 +447,9 @@ up to 220 stand, and sign-off's antenna check passed.
   and release 2.0's margin of 0.15 ns through the routed repair, on four
   threads. The global-route stage inserted 97 delay cells against 1,198
   (trial-22c, at 0.18 ns), and the routed repair added 91 cells against
-  release-4c's 19, which left 1,527 delay cells
-  (24,935 um2) against release-4c's 2,557 (41,755 um2), and 661,398 um2 of
-  cells against 678,232 um2. On the repair's own extraction it ended at
+  release-4c's 19, which left 1,527 delay cells (24,935 um2) against
+  release-4c's 2,557 (41,755 um2), and 661,398 um2 of cells against
+  678,232 um2. On the repair's own extraction it ended at
   +0.838 ns of setup and +0.143 ns of hold, against release-4c's +0.822 and
   +0.150 ns. The trial was not signed off and its power was not measured.
   Release 2.1 keeps 0.18 ns as built by release-4c, and the next release

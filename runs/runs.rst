@@ -156,6 +156,8 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 |            | placement (ten   |          |          |          |          |       |             |                      |
 |            | runs)            |          |          |          |          |       |             |                      |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| rebuild-4c | GDS              | --       | --       | --       | 0        | --    | 678,232     | Release 2.1          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -224,7 +226,10 @@ fresh clone with an empty build folder, and passed every check, with
 placement stage ten times on release-4c's inputs: six global placements
 with and without an extra environment variable, which found why the stage
 gave one of two layouts, and four full placements of the fix (record
-"Release 2.0", section 9).
+"Release 2.0", section 9). Run rebuild-4c is ``make rev21-gds`` at the fix's
+commit in a fresh clone with an empty build folder; its final database is
+byte for byte release-4c's, so its figures are release-4c's (record
+"Release 2.1", section 8).
 
 2. Checks of the flow
 =====================

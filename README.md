@@ -32,7 +32,9 @@ commit passed sign-off and every own check but is not byte-equal, because
 the placement step there took the order of two interface registers from
 their memory addresses and so gives one of two layouts. Head orders them by
 name, which gives the placement of the released layouts of both releases
-(record "Release 2.0", section 9). `make signoff-1.1` rebuilds release 1.1
+(record "Release 2.0", section 9), and release 2.1 built at head from an
+empty folder (run rebuild-4c, to GDS) gave release-4c's final database byte
+for byte. `make signoff-1.1` rebuilds release 1.1
 with release 1.0.
 
 ## Targets and results
