@@ -92,6 +92,7 @@ module hdrm #(
 
     wire                 rat_valid;
     wire                 rat_sof;
+    wire                 rat_sof_next;
     wire                 rat_sol;
     wire                 rat_eol;
     wire [10:0]          rat_x;
@@ -305,6 +306,7 @@ module hdrm #(
         .grid_read_data      (grid_read_data),
         .rat_valid           (rat_valid),
         .rat_sof             (rat_sof),
+        .rat_sof_next        (rat_sof_next),
         .rat_sol             (rat_sol),
         .rat_eol             (rat_eol),
         .rat_x               (rat_x),
@@ -325,6 +327,7 @@ module hdrm #(
         .scan_en            (scan_en),
         .rat_valid          (rat_valid),
         .rat_sof            (rat_sof),
+        .rat_sof_next       (rat_sof_next),
         .rat_sol            (rat_sol),
         .rat_large          (rat_large),
         .rat_small          (rat_small),

@@ -45,6 +45,7 @@ module hdrm_estimator (
     localparam [2:0] TILE_WRITE = 3'd5;
 
     reg         next_valid;
+    reg  [11:0] band_written;
     reg         pass_active;
     reg  [3:0]  pass_band;
     reg         queue_valid;
@@ -80,16 +81,19 @@ module hdrm_estimator (
     // Pass sequencing
     // ------------------------------------------------------------------------
 
-    wire       take_row;
-    wire       pass_start;
-    wire [3:0] start_band;
-    wire [3:0] last_tile;
-    wire       last_band;
-    wire       tile_entry;
-    wire       pass_end;
-    wire       default_load;
-    wire       default_select;
-    wire       word_capture;
+    wire        take_row;
+    wire        pass_start;
+    wire [3:0]  start_band;
+    wire [3:0]  last_tile;
+    wire        last_band;
+    wire        tile_entry;
+    wire        pass_end;
+    wire [11:0] band_bit;
+    wire [11:0] band_outside;
+    wire        bands_done;
+    wire        default_load;
+    wire        default_select;
+    wire        word_capture;
 
     assign take_row   = stats_row_done & ~frame_start;
     assign pass_start = ~pass_active & (queue_valid | take_row) & ~frame_start;
@@ -111,6 +115,12 @@ module hdrm_estimator (
     assign default_load   = tile_entry & ~grid_cur_valid;
     assign default_select = (tile_state == TILE_IDLE) | (tile_state == TILE_WRITE);
     assign word_capture   = (tile_state == TILE_WAIT2);
+
+    // Tile rows of the frame written into the next half, this pass's included.
+    // A short line can end a tile row unseen, so that its pass never runs.
+    assign band_bit     = 12'd1 << pass_band;
+    assign band_outside = ~((12'd1 << cfg_tiles_y) - 12'd1);
+    assign bands_done   = &(band_written | band_bit | band_outside);
 
     // ------------------------------------------------------------------------
     // Statistics reads
@@ -156,7 +166,14 @@ module hdrm_estimator (
             grid_cur_half  <= 1'b0;
             grid_cur_valid <= 1'b0;
             next_valid     <= 1'b0;
+            band_written   <= 12'd0;
         end else begin
+            if (frame_start) begin
+                band_written <= 12'd0;
+            end else if (pass_end) begin
+                band_written <= band_written | band_bit;
+            end
+
             if (frame_start) begin
                 if (size_changed) begin
                     grid_cur_valid <= 1'b0;
@@ -166,7 +183,7 @@ module hdrm_estimator (
                     grid_cur_valid <= 1'b1;
                     next_valid     <= 1'b0;
                 end
-            end else if (pass_end & last_band) begin
+            end else if (pass_end & last_band & bands_done) begin
                 next_valid <= 1'b1;
             end
         end

@@ -58,6 +58,7 @@ module hdrm_line_buffer #(
     reg         running;
     reg         role;
     reg  [10:0] virtual_x;
+    reg  [5:0]  tail_count;
 
     wire [10:0] last_x       = cfg_width - LANE_STEP;
     wire        line_start   = pixel_valid & pixel_sol;
@@ -66,9 +67,12 @@ module hdrm_line_buffer #(
     wire [16:0] period_next  = {1'b0, period_count} + 17'd1;
     wire        period_full  = &period_count;
 
-    // The last row starts P cycles after the last line's first beat, and never
-    // before the line is complete, because its words must be written first
-    wire        launch       = armed & (period_next >= {1'b0, period}) & ~pixel_sof;
+    // The last row starts P cycles after the last line's first beat, and no
+    // earlier than a next line could after the last beat. Its words must be
+    // written first, and the ratio interpolator needs a horizontal blanking
+    // to fetch the row's tiles.
+    wire        tail_done    = tail_count[5];
+    wire        launch       = armed & tail_done & (period_next >= {1'b0, period}) & ~pixel_sof;
     wire        virtual_beat = running & ~pixel_sof;
     wire        virtual_last = (virtual_x == last_x);
     wire        virtual_stop = virtual_beat & virtual_last;
@@ -120,17 +124,19 @@ module hdrm_line_buffer #(
 
     always @(posedge timer_clk or negedge rst_n) begin
         if (!rst_n) begin
-            counting  <= 1'b0;
-            armed     <= 1'b0;
-            running   <= 1'b0;
-            role      <= 1'b0;
-            virtual_x <= 11'd0;
+            counting   <= 1'b0;
+            armed      <= 1'b0;
+            running    <= 1'b0;
+            role       <= 1'b0;
+            virtual_x  <= 11'd0;
+            tail_count <= 6'd0;
         end else begin
-            counting  <= (counting | line_start) & ~launch;
-            armed     <= (armed | final_done) & ~launch & ~pixel_sof;
-            running   <= (running | launch) & ~virtual_stop & ~pixel_sof;
-            role      <= beat_role;
-            virtual_x <= launch ? 11'd0 : (virtual_beat ? virtual_x + LANE_STEP : virtual_x);
+            counting   <= (counting | line_start) & ~launch;
+            armed      <= (armed | final_done) & ~launch & ~pixel_sof;
+            running    <= (running | launch) & ~virtual_stop & ~pixel_sof;
+            role       <= beat_role;
+            virtual_x  <= launch ? 11'd0 : (virtual_beat ? virtual_x + LANE_STEP : virtual_x);
+            tail_count <= final_done ? 6'd1 : ((armed & ~tail_done) ? tail_count + 6'd1 : tail_count);
         end
     end
 

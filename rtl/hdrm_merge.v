@@ -12,6 +12,7 @@ module hdrm_merge #(
 
     input  wire                 rat_valid,
     input  wire                 rat_sof,
+    input  wire                 rat_sof_next,
     input  wire                 rat_sol,
     input  wire [LANES*12-1:0]  rat_large,
     input  wire [LANES*12-1:0]  rat_small,
@@ -58,6 +59,41 @@ module hdrm_merge #(
             stage_valid <= {STAGES{1'b0}};
         end else begin
             stage_valid <= valid_chain[STAGES-1:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Noise models of the frame in stage 1
+    // ------------------------------------------------------------------------
+
+    // A frame start updates the active registers while up to 18 cycles of the
+    // previous frame's beats are still ahead of stage 1. The models are taken
+    // when the frame's first beat moves to the stage's input, so every beat
+    // uses those of its own frame.
+    wire        noise_clk;
+    reg  [15:0] noise_l_gain;
+    reg  [15:0] noise_l_offset;
+    reg  [15:0] noise_s_gain;
+    reg  [15:0] noise_s_offset;
+
+    hdrm_clock_gate u_gate_noise (
+        .clk         (clk),
+        .enable      (rat_sof_next),
+        .test_enable (scan_en),
+        .gated_clk   (noise_clk)
+    );
+
+    always @(posedge noise_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            noise_l_gain   <= 16'h0100;
+            noise_l_offset <= 16'd16;
+            noise_s_gain   <= 16'h0100;
+            noise_s_offset <= 16'd16;
+        end else begin
+            noise_l_gain   <= cfg_noise_l_gain;
+            noise_l_offset <= cfg_noise_l_offset;
+            noise_s_gain   <= cfg_noise_s_gain;
+            noise_s_offset <= cfg_noise_s_offset;
         end
     end
 
@@ -208,8 +244,8 @@ module hdrm_merge #(
 
             // The offsets are added above the rounding point, which equals
             // adding them after the shift and lets each sum be one multiply-add
-            assign large_noise_sum  = cfg_noise_l_gain * large_in + {5'd0, cfg_noise_l_offset, 8'h80};
-            assign small_noise_sum  = cfg_noise_s_gain * small_in + {5'd0, cfg_noise_s_offset, 8'h80};
+            assign large_noise_sum  = noise_l_gain * large_in + {5'd0, noise_l_offset, 8'h80};
+            assign small_noise_sum  = noise_s_gain * small_in + {5'd0, noise_s_offset, 8'h80};
             assign ratio_square_sum = ratio_in * ratio_in + 32'd512;
 
             wire        stage1_clk;

@@ -45,6 +45,7 @@ module hdrm_ratio_interp #(
 
     output reg                   rat_valid,
     output reg                   rat_sof,
+    output wire                  rat_sof_next,
     output reg                   rat_sol,
     output reg                   rat_eol,
     output reg  [10:0]           rat_x,
@@ -728,6 +729,9 @@ module hdrm_ratio_interp #(
             rat_eol <= product_eol;
         end
     end
+
+    // Frame start of the beat that moves to the output next
+    assign rat_sof_next = product_sof;
 
     hdrm_clock_gate u_side_gate (
         .clk         (clk),
