@@ -37,7 +37,10 @@
       "+case=borders",
       "+case=config",
       "+case=frame_cut",
-      "+case=test_mode"
+      "+case=test_mode",
+      "+case=late_line",
+      "+case=row_cut",
+      "+case=short_line"
     ]
   },
   "spec": "doc/specification.rst",

@@ -121,18 +121,24 @@ class Timing:
         self.width = width
         self.period = period
         self.line_start = []
+        self.line_end = []
 
     @property
     def last(self):
         return self.line_start[-1]
 
+    # A last line that ends late holds the last row back
+    def last_row_start(self):
+        return max(self.last + self.period, self.line_end[-1] + HBLANK + 1)
+
     def blanking_end(self):
-        return self.last + min_blanking(self.width, self.period)
+        return (self.last_row_start() + self.period + 2 * longest_pass(self.width)
+                + 64)
 
 
 def send_frame(stimulus, image, period, start=None, lines=None, hook=None,
                extra_beats=None, extra_lines=0, sol_on_sof=True, reset=None,
-               cut=None):
+               cut=None, short=None):
     if start is not None:
         stimulus.idle_until(start)
     lanes = m.LANES
@@ -154,7 +160,8 @@ def send_frame(stimulus, image, period, start=None, lines=None, hook=None,
         timing.line_start.append(stimulus.cycle)
         small = image.small[y]
         large = image.large[y]
-        for b in range(line_beats):
+        sent = short.get(y, line_beats) if short else line_beats
+        for b in range(sent):
             if (y, b) == cut:
                 return timing
             if hook is not None and b:
@@ -164,6 +171,11 @@ def send_frame(stimulus, image, period, start=None, lines=None, hook=None,
                            large[lanes * b:lanes * b + lanes],
                            sof=first, sol=b == 0 and (y > 0 or sol_on_sof),
                            rst_n=not (reset and reset(y, b)))
+        timing.line_end.append(stimulus.cycle - 1)
+
+        # A short line is followed after the shortest horizontal blanking
+        if sent < line_beats:
+            origin = stimulus.cycle + HBLANK - (y + 1) * period
         for _ in range(extra_beats(y) if extra_beats else 0):
             stimulus.noise_pixel()
     if count > 1:
@@ -1040,11 +1052,139 @@ def case_test_mode():
     return case
 
 
+def case_late_line():
+    case = Case("late_line", 13013)
+    stimulus = case.stimulus
+    stimulus.idle(6)
+    stimulus.configure(WIDTH=64, HEIGHT=4, FILTER_GAIN=256, MIN_COUNT=1)
+    scene = Scene(64, 4, level=(300.0, 2400.0), ratio=(16.8, 12.4, 8.7, 21.5),
+                  spots=[(20, 2, 3, 3000)])
+    period = beats(64) + HBLANK
+    first = send_frame(stimulus, scene.render(131), period, start=64)
+
+    # Second frame saturated throughout
+    stimulus.idle(40)
+    stimulus.configure(LOW_LEVEL=0, SAT_LEVEL=0)
+
+    def late(stimulus, y, b):
+        if (y, b) == (3, beats(64) - 1):
+            stimulus.idle(40)
+
+    second = send_frame(stimulus, scene.render(132, shift=1), period,
+                        start=first.blanking_end(), hook=late)
+    model = case.simulate(second.blanking_end() + 32, trace=True)
+
+    frames = model.frames
+    require([f.swapped for f in frames] == [False, True], "late_line swaps")
+    ratios = frames[1].grid[(0, 0)]
+    require(len(set(ratios)) == 4, "late_line channel ratios %s" % ratios)
+    require(frames[1].classes[m.SATURATED] == sum(frames[1].classes), "late_line classes")
+    require(second.line_end[-1] - second.last == beats(64) + 39
+            and second.last_row_start() == second.line_end[-1] + HBLANK + 1
+            and second.last_row_start() > second.last + period, "late_line last row")
+    require(frames[1].last_row_start == second.last_row_start()
+            and frames[1].last_row_state == "sent", "late_line model last row")
+    return case
+
+
+def case_row_cut():
+    case = Case("row_cut", 14014)
+    stimulus = case.stimulus
+    stimulus.idle(6)
+    stimulus.configure(WIDTH=64, HEIGHT=4, LOW_LEVEL=200, SAT_LEVEL=3900)
+    period = beats(64) + HBLANK
+    lead = 54
+
+    # The beats that may or may not leave are saturated, so that either set
+    # of noise registers gives their values
+    def saturate(x, y, c, small, large):
+        if y == 3 and lead - m.LAST_ROW_CUT <= x < lead:
+            return small, 4000
+        return small, large
+
+    scene = Scene(64, 4, level=(100.0, 3800.0), ratio=(1.6, 1.3, 1.4, 1.2), edges=[],
+                  spots=[(58, 1, 2, 3000)], dark=[(0, 0, 12, 4, 0.05)], adjust=saturate)
+    first = send_frame(stimulus, scene.render(141), period, start=64)
+
+    # Noise registers of the second frame
+    stimulus.configure(NOISE_L_GAIN=0xF000, NOISE_L_OFFSET=0x8000, NOISE_S_GAIN=0x0010,
+                       NOISE_S_OFFSET=0)
+    early = first.last + period + lead
+    second = send_frame(stimulus, scene.render(142, shift=2), period, start=early)
+    model = case.simulate(second.blanking_end() + 32, trace=True)
+
+    frames = model.frames
+    row = [b for b in model.beats if b.frame == 0 and b.row == 3]
+    sure = [b for b in row if not b.optional]
+    require(frames[0].last_row_state == "cut" and 0 < len(sure) < len(row) < beats(64)
+            and all(b.window_time <= early - m.LAST_ROW_CUT for b in sure)
+            and all(b.window_time < early for b in row), "row_cut last row")
+    require(not frames[1].swapped and frames[0].pass_state[0] == "not started",
+            "row_cut passes")
+    for index in range(3):
+        require(frames[0].classes[index] > 0, "row_cut classes")
+
+    # Last sure beats merged and changed by the new registers
+    config = frames[1].config
+    last_row = [p for p in frames[0].pixels if p.y == 3]
+    for pixel in last_row[len(sure) - 12:len(sure)]:
+        k = m.weight(*m.variances(pixel.large, pixel.sc, pixel.r, config))
+        require(pixel.pixel_class == m.MERGED
+                and m.merge(m.MERGED, pixel.large, pixel.sp, k) != pixel.value,
+                "row_cut pixel %d in flight" % pixel.x)
+    require(all(p.pixel_class == m.SATURATED for p in last_row[len(sure):]),
+            "row_cut optional beats")
+    return case
+
+
+def case_short_line():
+    case = Case("short_line", 15015)
+    stimulus = case.stimulus
+    stimulus.idle(6)
+
+    # Tile row 1 has three lines. The testbench numbers output rows by count,
+    # so a spoiled row that is not sent renumbers the rest of the frame, and
+    # only rows that the short line spoils are exempt from its latency check.
+    stimulus.configure(WIDTH=8, HEIGHT=131, FILTER_GAIN=0, LOW_LEVEL=4095)
+
+    # The first frame is low light, with one large sample down each column as
+    # far as line 129, so a spoiled row reads one value whatever line the
+    # buffers hold. The last line differs, so that it can't pass for a
+    # spoiled row.
+    def columns(x, y, c, small, large):
+        return small, 600 + 97 * x + (700 if y == 130 else 0)
+
+    period = beats(8) + HBLANK
+    scene = Scene(8, 131, level=(200.0, 3000.0), adjust=columns)
+    first = send_frame(stimulus, scene.render(151), period, start=64, short={128: 1})
+
+    # Second frame saturated throughout
+    stimulus.idle(40)
+    stimulus.configure(LOW_LEVEL=0, SAT_LEVEL=0)
+    second = send_frame(stimulus, Scene(8, 131, level=(200.0, 3000.0)).render(152),
+                        period, start=first.blanking_end() + 50)
+    model = case.simulate(second.blanking_end() + 32, trace=True)
+
+    frames = model.frames
+    free = [b for b in model.beats if b.frame == 0 and b.optional]
+    require(frames[0].short_lines == {128} and len(free) == 3 * beats(8)
+            and sorted(set(b.row for b in free)) == [127, 128, 129], "short_line free rows")
+    require(first.line_start[129] - first.line_end[128] == HBLANK + 1, "short_line timing")
+    require(frames[0].free_tile_rows == {0, 1} and frames[0].next_valid is None,
+            "short_line half")
+    require(not frames[1].swapped and not frames[1].grid_valid, "short_line swap")
+    defaults = frames[1].config.default_ratio
+    pixels = frames[1].pixels
+    require(all(p.pixel_class == m.SATURATED and p.r == defaults[p.c] for p in pixels)
+            and all(p.sc > 0 for p in pixels if p.y == 0), "short_line second frame")
+    return case
+
+
 FRAME_CUT_LAST_LINES = 40
 
 CASES = (case_workload, case_lowlight, case_idle, case_multiframe, case_lowcount,
          case_divide, case_blanking, case_reset, case_borders, case_config,
-         case_frame_cut, case_test_mode)
+         case_frame_cut, case_test_mode, case_late_line, case_row_cut, case_short_line)
 
 
 def main(argv):

@@ -14,10 +14,12 @@ SENTINEL_EXPECT = (1 << 44) - 1
 # Reset synchroniser stages, bypassed in test mode
 SYNC_STAGES     = 2
 
-# Optional beats at reset and the settling margins of the line timer
+# Optional beats at reset and at a stopped last row
 OPTIONAL_WINDOW = 40
-LAST_ROW_LEAD   = 8
-LAST_ROW_TAIL   = 40
+LAST_ROW_CUT    = 4
+
+# Shortest horizontal blanking
+HBLANK          = 32
 
 LOW_LIGHT       = 0
 SATURATED       = 1
@@ -303,6 +305,8 @@ class Frame:
         self.large = []
         self.times = []
         self.line_start = []
+        self.short_lines = set()
+        self.free_tile_rows = set()
         self.extra_lines = 0
         self.extra_beats = 0
         self.rows_done = 0
@@ -329,6 +333,11 @@ class Frame:
     @property
     def period(self):
         return self.line_start[self.height - 1] - self.line_start[self.height - 2]
+
+    # A late last line holds the last row back
+    @property
+    def last_row_start(self):
+        return max(self.last_start + self.period, self.times[-1][-1] + HBLANK + 1)
 
     def ratio(self, tx, ty, c):
         if not self.grid_valid:
@@ -452,8 +461,7 @@ class Model:
         elif sol:
             self._check_blanking(t)
             if len(frame.times[-1]) < frame.beats and not frame.extra_lines:
-                raise ModelError("short line %d of frame %d at cycle %d"
-                                 % (len(frame.times) - 1, frame.index, t))
+                self._short_line(frame)
             self.last_pixel = t
             if len(frame.times) >= frame.height:
                 frame.extra_lines += 1
@@ -473,9 +481,17 @@ class Model:
 
     def _check_blanking(self, t):
         if self.frame is not None and self.last_pixel is not None:
-            if t - self.last_pixel - 1 < 32:
+            if t - self.last_pixel - 1 < HBLANK:
                 raise ModelError("horizontal blanking of %d cycles at cycle %d"
                                  % (t - self.last_pixel - 1, t))
+
+    # No later beat completes the windows of the row above a short line, so
+    # that row is settled when the line ends
+    def _short_line(self, frame):
+        line = len(frame.times) - 1
+        frame.short_lines.add(line)
+        if line >= 1:
+            self._emit_row(frame, line - 1, frame.beats)
 
     def _line_start(self, frame, t):
         frame.times.append([])
@@ -502,6 +518,8 @@ class Model:
         if (self.active.width, self.active.height) != (old.width, old.height):
             self.halves[0].valid = False
             self.halves[1].valid = False
+        elif self.halves[next_index].valid is None:
+            self._settle_open_half(self.halves[next_index], t)
         elif self.halves[next_index].valid:
             self.current = next_index
             self.halves[1 - self.current].valid = False
@@ -512,39 +530,63 @@ class Model:
         self.frames.append(frame)
         self.frame = frame
 
+    # A half that a short line left open is kept out. That equals swapping it
+    # in only while the current half is invalid and the open one holds
+    # DEFAULT_RATIO throughout.
+    def _settle_open_half(self, half, t):
+        current = self.halves[self.current]
+        defaults = self.active.default_ratio
+        words = [half.ratios.get((tx, ty)) for tx in range(self.active.tiles_x)
+                 for ty in range(self.active.tiles_y)]
+        if current.valid or any(word != defaults for word in words):
+            raise ModelError("frame start at cycle %d: whether the grid halves swap "
+                             "depends on a short line of the previous frame" % t)
+        half.valid = False
+
     def _settle_last_row(self, frame, t):
         if not frame.complete or frame.last_row_state is not None:
             return
-        start = frame.last_start + frame.period
-        if frame.times[-1][-1] > start - 33:
-            raise ModelError("last line of frame %d ends at cycle %d, too late for "
-                             "the last row at cycle %d"
-                             % (frame.index, frame.times[-1][-1], start))
-        if t is None or t > start + frame.beats + LAST_ROW_TAIL:
+        start = frame.last_row_start
+        if t is None:
             self._emit_row(frame, frame.height - 1, frame.beats)
             frame.last_row_state = "sent"
-        elif t < start - LAST_ROW_LEAD:
-            frame.last_row_state = "dropped"
+            return
+
+        # Beats in flight at the frame start, the last few of them optional
+        sure = 0
+        count = 0
+        for index in range(frame.beats):
+            window = start + min(index + 1, frame.beats - 1)
+            if window <= t - LAST_ROW_CUT:
+                sure += 1
+            if window < t:
+                count += 1
+        if count:
+            self._emit_row(frame, frame.height - 1, count)
+            for beat in self.beats[len(self.beats) - (count - sure):]:
+                beat.optional = True
+        if sure == frame.beats:
+            frame.last_row_state = "sent"
+        elif count:
+            frame.last_row_state = "cut"
         else:
-            raise ModelError("cycle %d falls in the last row of frame %d "
-                             "(cycles %d to %d)"
-                             % (t, frame.index, start, start + frame.beats))
+            frame.last_row_state = "dropped"
 
     def _settle_estimator(self, frame, t):
         config = frame.config
         longest = config.longest_pass
         last_done = False
         if frame.complete:
-            blanking = 2 * frame.period + 2 * longest + 64
-            earliest = frame.period + frame.beats + 64 * config.tiles_x
-            if t is None or t - frame.last_start >= blanking:
+            row_start = frame.last_row_start
+            blanking = frame.period + 2 * longest + 64
+            earliest = frame.beats + 64 * config.tiles_x
+            if t is None or t - row_start >= blanking:
                 last_done = True
-            elif t - frame.last_start >= earliest:
+            elif t - row_start >= earliest:
                 raise ModelError("frame start at cycle %d is %d cycles after the "
-                                 "last line of frame %d: passes may or may not "
-                                 "have finished (%d to %d)"
-                                 % (t, t - frame.last_start, frame.index,
-                                    earliest, blanking))
+                                 "last row of frame %d started: passes may or may "
+                                 "not have finished (%d to %d)"
+                                 % (t, t - row_start, frame.index, earliest, blanking))
 
         target = self.halves[1 - self.current]
         for ty in range(config.tiles_y):
@@ -556,7 +598,13 @@ class Model:
                 finished = last_done
             else:
                 finished = last_done or t is None or t - done_at > 2 * longest
-            if finished:
+            if finished and ty in frame.free_tile_rows:
+                frame.pass_state[ty] = "free"
+                for tx in range(config.tiles_x):
+                    ratios = self._free_estimate(frame, tx, ty)
+                    frame.estimates[(tx, ty)] = ratios
+                    target.ratios[(tx, ty)] = ratios
+            elif finished:
                 frame.pass_state[ty] = "finished"
                 for tx in range(config.tiles_x):
                     ratios = [self._estimate(frame, tx, ty, c) for c in range(4)]
@@ -570,8 +618,17 @@ class Model:
                 frame.pass_state[ty] = "unknown"
                 for tx in range(config.tiles_x):
                     target.ratios[(tx, ty)] = None
-        target.valid = last_done
-        frame.next_valid = last_done
+
+        # A pass over statistics that a short line spoiled may not run at all
+        states = [frame.pass_state[ty] for ty in range(config.tiles_y)]
+        if all(state == "finished" for state in states):
+            valid = True
+        elif all(state in ("finished", "free") for state in states):
+            valid = None
+        else:
+            valid = False
+        target.valid = valid
+        frame.next_valid = valid
 
     def _estimate(self, frame, tx, ty, c):
         config = frame.config
@@ -579,6 +636,12 @@ class Model:
         old = frame.ratio(tx, ty, c)
         return estimate(old, sum_l, sum_s, count, config.min_count,
                         config.filter_gain)
+
+    # Spoiled sums give the old ratio only at a filter gain of zero
+    def _free_estimate(self, frame, tx, ty):
+        if frame.config.filter_gain:
+            return None
+        return [frame.ratio(tx, ty, c) for c in range(4)]
 
     # reset and end of stimulus
 
@@ -631,8 +694,29 @@ class Model:
     def _window_time(self, frame, row, index):
         last = min(index + 1, frame.beats - 1)
         if row == frame.height - 1:
-            return frame.last_start + frame.period + last
-        return frame.times[row + 1][last]
+            return frame.last_row_start + last
+        below = frame.times[row + 1]
+        return below[min(last, len(below) - 1)]
+
+    # The testbench can't leave a value free. A pixel of a row whose window
+    # holds a short line is therefore written only where every large sample
+    # that the block can hold for it gives one low-light value, and for a short
+    # line those are the beat that arrived and the same column of every
+    # complete line above.
+    def _pinned(self, frame, x, y):
+        if y in frame.short_lines:
+            samples = {frame.large[line][x] for line in range(y)
+                       if line not in frame.short_lines}
+            if x < len(frame.large[y]):
+                samples.add(frame.large[y][x])
+            complete = any(line not in frame.short_lines for line in range(y))
+        else:
+            samples = {frame.large[y][x]}
+            complete = True
+        if not complete or len(samples) != 1 or min(samples) >= frame.config.low_level:
+            raise ModelError("pixel (%d, %d) of frame %d depends on the short lines %s"
+                             % (x, y, frame.index, sorted(frame.short_lines)))
+        return 4 * min(samples)
 
     def _emit_row(self, frame, row, count):
         if frame.rows_done != row:
@@ -654,6 +738,22 @@ class Model:
             frame.stats[ty_stats] = stats
         win_l_lo, win_l_hi = config.win_l
         win_s_lo, win_s_hi = config.win_s
+
+        # Rows spoiled by a short line
+        lines = (mirror(row - 1, height), row, mirror(row + 1, height))
+        if any(line in frame.short_lines for line in lines):
+            frame.free_tile_rows.add(ty_stats)
+            for index in range(first, count):
+                values = []
+                for lane in range(LANES):
+                    values.append(self._pinned(frame, LANES * index + lane, row))
+                    frame.classes[LOW_LIGHT] += 1
+                beat = Beat(frame.index, row, index, values,
+                            self._window_time(frame, row, index))
+                beat.optional = True
+                self.beats.append(beat)
+            self._row_done(frame, row, count)
+            return
 
         for index in range(first, count):
             values = []
@@ -688,11 +788,14 @@ class Model:
                                               pixel_class, k, value))
             self.beats.append(Beat(frame.index, row, index, values,
                                    self._window_time(frame, row, index)))
+        self._row_done(frame, row, count)
 
+    def _row_done(self, frame, row, count):
+        ty_stats = row >> 7
         if count == frame.beats:
             frame.rows_done = row + 1
             frame.row_beats_done = 0
-            if row == min(TILE * ty_stats + TILE - 1, height - 1):
+            if row == min(TILE * ty_stats + TILE - 1, frame.height - 1):
                 frame.stats_done[ty_stats] = self._window_time(frame, row, count - 1)
         else:
             frame.row_beats_done = count
@@ -723,7 +826,8 @@ def describe(model):
               % (frame.index, frame.start, frame.width, frame.height, frame.half_index,
                  "valid" if frame.grid_valid else "invalid",
                  ", swapped" if frame.swapped else "",
-                 {True: "valid", False: "invalid", None: "open"}[frame.next_valid],
+                 {True: "valid", False: "invalid",
+                  None: "either" if frame.pass_state else "open"}[frame.next_valid],
                  frame.last_row_state))
         print("  classes (low light, saturated, merged) %s" % frame.classes)
         for ty in sorted(frame.stats):

@@ -252,6 +252,107 @@ def test_short_blanking():
         assert False, "a frame start in the undecidable window must raise"
 
 
+def test_late_last_line():
+    small = [[62] * 8, [62] * 8]
+    large = [[1000] * 8, [1000] * 8]
+
+    # The next frame starts the given number of cycles after the first line
+    def stimulus(start_after):
+        words = start() + idle(4) + [config_word(0x00, 8), config_word(0x01, 2)] + idle(10)
+        words += frame_words(small[:1], large[:1])
+        for b in range(8):
+            if b == 7:
+                words += idle(20)
+            words.append(word(valid=1, sol=int(b == 0), small=62, large=1000))
+        return words + idle(start_after - 68) + frame_words(small, large) + idle(600)
+
+    # The last row starts 33 cycles after the late beat, not one period after
+    # the last line's first beat, and the blanking rule counts from there
+    model = m.Model()
+    model.run(stimulus(100 + 40 + 2 * 132 + 64))
+    first, second = model.frames
+    assert first.times[1][-1] - first.line_start[1] == 27
+    assert first.last_row_start == first.times[1][-1] + 33 == first.line_start[0] + 100
+    assert second.start - first.line_start[0] == 468
+    assert [b.window_time for b in model.beats if (b.frame, b.row) == (0, 1)][:2] == \
+        [first.last_row_start + 1, first.last_row_start + 2]
+    assert first.next_valid and second.swapped
+    try:
+        m.Model().run(stimulus(40 + 2 * 40 + 2 * 132 + 64))
+    except m.ModelError:
+        pass
+    else:
+        assert False, "a frame start at 2 P + 2 E + 64 after a late last line must raise"
+
+
+def test_last_row_cut():
+    small = [[62] * 8, [62] * 8]
+    large = [[1000] * 8, [1000] * 8]
+    words = start() + idle(4) + [config_word(0x00, 8), config_word(0x01, 2)] + idle(10)
+    words += frame_words(small, large)[:-1]
+    for address, data in ((0x04, 0xF000), (0x05, 0x8000), (0x06, 0x0010), (0x07, 0)):
+        words.append(config_word(address, data))
+    words += idle(33) + frame_words(small, large) + idle(600)
+    model = m.Model()
+    model.run(words)
+    first, second = model.frames
+
+    # Frame start 5 cycles into the last row: beat 0 leaves, beats 1 to 3 may,
+    # and each is merged with the first frame's noise registers
+    assert second.start - first.last_row_start == 5
+    row = [b for b in model.beats if (b.frame, b.row) == (0, 1)]
+    assert [b.optional for b in row] == [False, True, True, True]
+    assert [b.pixels[0] for b in row] == [3998] * 4
+    assert first.last_row_state == "cut" and not second.swapped
+    assert second.config.noise_l_offset == 0x8000
+
+
+def short_line_stimulus(gain, large):
+    small = [[62] * 8 for y in range(130)]
+    small[128] = small[128][:1]
+    large = [list(row) for row in large]
+    large[128] = large[128][:1]
+    words = start() + idle(4)
+    for address, data in ((0x00, 8), (0x01, 130), (0x02, 4095), (0x1A, gain)):
+        words.append(config_word(address, data))
+    words += idle(10) + frame_words(small, large) + idle(600)
+    return words + [config_word(0x02, 0)] + idle(40) + frame_words([[62] * 8] * 130,
+                                                                   [[1000] * 8] * 130)
+
+
+def test_short_line():
+    columns = [[100 + x for x in range(8)] for y in range(130)]
+
+    # Rows 127 to 129 hold the short line in their windows. Their beats are
+    # optional and their sums free, so the half may or may not become valid.
+    model = m.Model()
+    model.run(short_line_stimulus(0, columns))
+    first, second = model.frames
+    free = [b for b in model.beats if b.frame == 0 and b.optional]
+    assert sorted(set(b.row for b in free)) == [127, 128, 129] and len(free) == 24
+    assert [b.pixels[0] for b in free[:8]] == [400 + 4 * x for x in range(8)]
+    assert first.free_tile_rows == {0, 1} and first.next_valid is None
+    assert not second.swapped and not second.grid_valid
+
+    # A value that depends on the line that the buffers hold is refused
+    varied = [list(row) for row in columns]
+    varied[100][3] = 140
+    try:
+        m.Model().run(short_line_stimulus(0, varied))
+    except m.ModelError:
+        pass
+    else:
+        assert False, "a spoiled pixel with more than one possible value must raise"
+
+    # Spoiled sums at a gain above zero leave the half unknown
+    try:
+        m.Model().run(short_line_stimulus(64, columns))
+    except m.ModelError:
+        pass
+    else:
+        assert False, "a frame start after spoiled sums at a gain above zero must raise"
+
+
 def test_border_mirroring():
     small = [[10 * x + 100 * y + 1 for x in range(8)] for y in range(2)]
     large = [[1000] * 8 for y in range(2)]
