@@ -37,10 +37,7 @@
       "+case=borders",
       "+case=config",
       "+case=frame_cut",
-      "+case=test_mode",
-      "+case=late_line",
-      "+case=row_cut",
-      "+case=short_line"
+      "+case=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -531,7 +531,13 @@ def case_lowcount():
     first = send_frame(stimulus, scene.render(51), period, start=64)
     second = send_frame(stimulus, scene.render(52, shift=2), period,
                         start=first.blanking_end() + 40)
-    model = case.simulate(second.blanking_end() + 32)
+    stimulus.idle_until(second.blanking_end() + 32)
+
+    # Short first line of a tile row. The grid words that it must leave unread
+    # hold this case's estimates rather than DEFAULT_RATIO, so a read of one
+    # shows in the output whatever the power-up contents.
+    check_short_line = short_line(case)
+    model = case.simulate(stimulus.cycle, trace=True)
 
     frame = model.frames[0]
     defaults = frame.config.default_ratio
@@ -544,6 +550,7 @@ def case_lowcount():
             == [True, False, True, False], "tile (1, 0) %s" % estimates[(1, 0)])
     require(estimates[(0, 1)] == defaults and estimates[(1, 1)] == defaults, "tile row 1")
     require(model.frames[1].swapped, "lowcount swap")
+    check_short_line(model)
     return case
 
 
@@ -628,9 +635,13 @@ def case_blanking():
     # Lines longer than the old period, so a last row that was not stopped
     # would start inside the next frame
     sixth = send_frame(stimulus, short.render(76, shift=2), long_period + 40, start=early)
-    model = case.simulate(sixth.blanking_end() + 32)
+    stimulus.idle_until(sixth.blanking_end() + 32)
 
-    frames = model.frames
+    # Last line sent with gaps
+    check_late_line = late_line(case)
+    model = case.simulate(stimulus.cycle, trace=True)
+
+    frames = model.frames[:6]
     require([f.swapped for f in frames] == [False, True, False, True, False, False],
             "blanking swaps")
     require(frames[2].half_index == frames[1].half_index, "frame 3 half")
@@ -641,6 +652,7 @@ def case_blanking():
             "frame 5 early start")
     require(not any(b.frame == 4 and b.row == 7 for b in model.beats), "frame 5 last row")
     require(frames[5].last_row_state == "sent", "frame 6")
+    check_late_line(model)
     return case
 
 
@@ -977,15 +989,20 @@ def case_frame_cut():
     end = fourth.last + period + 2 * m.OPTIONAL_WINDOW
     if FRAME_CUT_LAST_LINES == 300:
         end = fourth.blanking_end() + 32
-    model = case.simulate(end)
+    stimulus.idle_until(end)
 
-    frames = model.frames
+    # Frame start during the last row
+    check_row_cut = row_cut(case)
+    model = case.simulate(stimulus.cycle, trace=True)
+
+    frames = model.frames[:4]
     require([f.swapped for f in frames] == [False, True, False, True], "frame_cut swaps")
     require(frames[2].half_index == frames[1].half_index, "frame 3 half")
     require(frames[1].pass_state[0] == "finished" and not frames[1].next_valid,
             "frame 2 passes")
     require(frames[1].estimates[(0, 0)] != frames[0].estimates[(0, 0)],
             "frame 2 estimate equals frame 1")
+    check_row_cut(model)
     return case
 
 
@@ -1052,15 +1069,20 @@ def case_test_mode():
     return case
 
 
-def case_late_line():
-    case = Case("late_line", 13013)
+# ----------------------------------------------------------------------------
+# Parts appended to a case after a reset
+# ----------------------------------------------------------------------------
+
+def late_line(case):
     stimulus = case.stimulus
+    origin = stimulus.cycle
+    stimulus.reset(4)
     stimulus.idle(6)
     stimulus.configure(WIDTH=64, HEIGHT=4, FILTER_GAIN=256, MIN_COUNT=1)
     scene = Scene(64, 4, level=(300.0, 2400.0), ratio=(16.8, 12.4, 8.7, 21.5),
                   spots=[(20, 2, 3, 3000)])
     period = beats(64) + HBLANK
-    first = send_frame(stimulus, scene.render(131), period, start=64)
+    first = send_frame(stimulus, scene.render(131), period, start=origin + 64)
 
     # Second frame saturated throughout
     stimulus.idle(40)
@@ -1072,24 +1094,28 @@ def case_late_line():
 
     second = send_frame(stimulus, scene.render(132, shift=1), period,
                         start=first.blanking_end(), hook=late)
-    model = case.simulate(second.blanking_end() + 32, trace=True)
+    stimulus.idle_until(second.blanking_end() + 32)
 
-    frames = model.frames
-    require([f.swapped for f in frames] == [False, True], "late_line swaps")
-    ratios = frames[1].grid[(0, 0)]
-    require(len(set(ratios)) == 4, "late_line channel ratios %s" % ratios)
-    require(frames[1].classes[m.SATURATED] == sum(frames[1].classes), "late_line classes")
-    require(second.line_end[-1] - second.last == beats(64) + 39
-            and second.last_row_start() == second.line_end[-1] + HBLANK + 1
-            and second.last_row_start() > second.last + period, "late_line last row")
-    require(frames[1].last_row_start == second.last_row_start()
-            and frames[1].last_row_state == "sent", "late_line model last row")
-    return case
+    def check(model):
+        frames = [f for f in model.frames if f.start >= origin]
+        require([f.swapped for f in frames] == [False, True], "late_line swaps")
+        ratios = frames[1].grid[(0, 0)]
+        require(len(set(ratios)) == 4, "late_line channel ratios %s" % ratios)
+        require(frames[1].classes[m.SATURATED] == sum(frames[1].classes),
+                "late_line classes")
+        require(second.line_end[-1] - second.last == beats(64) + 39
+                and second.last_row_start() == second.line_end[-1] + HBLANK + 1
+                and second.last_row_start() > second.last + period, "late_line last row")
+        require(frames[1].last_row_start == second.last_row_start()
+                and frames[1].last_row_state == "sent", "late_line model last row")
+
+    return check
 
 
-def case_row_cut():
-    case = Case("row_cut", 14014)
+def row_cut(case):
     stimulus = case.stimulus
+    origin = stimulus.cycle
+    stimulus.reset(4)
     stimulus.idle(6)
     stimulus.configure(WIDTH=64, HEIGHT=4, LOW_LEVEL=200, SAT_LEVEL=3900)
     period = beats(64) + HBLANK
@@ -1104,42 +1130,45 @@ def case_row_cut():
 
     scene = Scene(64, 4, level=(100.0, 3800.0), ratio=(1.6, 1.3, 1.4, 1.2), edges=[],
                   spots=[(58, 1, 2, 3000)], dark=[(0, 0, 12, 4, 0.05)], adjust=saturate)
-    first = send_frame(stimulus, scene.render(141), period, start=64)
+    first = send_frame(stimulus, scene.render(141), period, start=origin + 64)
 
     # Noise registers of the second frame
     stimulus.configure(NOISE_L_GAIN=0xF000, NOISE_L_OFFSET=0x8000, NOISE_S_GAIN=0x0010,
                        NOISE_S_OFFSET=0)
     early = first.last + period + lead
     second = send_frame(stimulus, scene.render(142, shift=2), period, start=early)
-    model = case.simulate(second.blanking_end() + 32, trace=True)
+    stimulus.idle_until(second.blanking_end() + 32)
 
-    frames = model.frames
-    row = [b for b in model.beats if b.frame == 0 and b.row == 3]
-    sure = [b for b in row if not b.optional]
-    require(frames[0].last_row_state == "cut" and 0 < len(sure) < len(row) < beats(64)
-            and all(b.window_time <= early - m.LAST_ROW_CUT for b in sure)
-            and all(b.window_time < early for b in row), "row_cut last row")
-    require(not frames[1].swapped and frames[0].pass_state[0] == "not started",
-            "row_cut passes")
-    for index in range(3):
-        require(frames[0].classes[index] > 0, "row_cut classes")
+    def check(model):
+        frames = [f for f in model.frames if f.start >= origin]
+        row = [b for b in model.beats if b.frame == frames[0].index and b.row == 3]
+        sure = [b for b in row if not b.optional]
+        require(frames[0].last_row_state == "cut" and 0 < len(sure) < len(row) < beats(64)
+                and all(b.window_time <= early - m.LAST_ROW_CUT for b in sure)
+                and all(b.window_time < early for b in row), "row_cut last row")
+        require(not frames[1].swapped and frames[0].pass_state[0] == "not started",
+                "row_cut passes")
+        for index in range(3):
+            require(frames[0].classes[index] > 0, "row_cut classes")
 
-    # Last sure beats merged and changed by the new registers
-    config = frames[1].config
-    last_row = [p for p in frames[0].pixels if p.y == 3]
-    for pixel in last_row[len(sure) - 12:len(sure)]:
-        k = m.weight(*m.variances(pixel.large, pixel.sc, pixel.r, config))
-        require(pixel.pixel_class == m.MERGED
-                and m.merge(m.MERGED, pixel.large, pixel.sp, k) != pixel.value,
-                "row_cut pixel %d in flight" % pixel.x)
-    require(all(p.pixel_class == m.SATURATED for p in last_row[len(sure):]),
-            "row_cut optional beats")
-    return case
+        # Last sure beats merged and changed by the new registers
+        config = frames[1].config
+        last_row = [p for p in frames[0].pixels if p.y == 3]
+        for pixel in last_row[len(sure) - 12:len(sure)]:
+            k = m.weight(*m.variances(pixel.large, pixel.sc, pixel.r, config))
+            require(pixel.pixel_class == m.MERGED
+                    and m.merge(m.MERGED, pixel.large, pixel.sp, k) != pixel.value,
+                    "row_cut pixel %d in flight" % pixel.x)
+        require(all(p.pixel_class == m.SATURATED for p in last_row[len(sure):]),
+                "row_cut optional beats")
+
+    return check
 
 
-def case_short_line():
-    case = Case("short_line", 15015)
+def short_line(case):
     stimulus = case.stimulus
+    origin = stimulus.cycle
+    stimulus.reset(4)
     stimulus.idle(6)
 
     # Tile row 1 has three lines. The testbench numbers output rows by count,
@@ -1156,35 +1185,40 @@ def case_short_line():
 
     period = beats(8) + HBLANK
     scene = Scene(8, 131, level=(200.0, 3000.0), adjust=columns)
-    first = send_frame(stimulus, scene.render(151), period, start=64, short={128: 1})
+    first = send_frame(stimulus, scene.render(151), period, start=origin + 64,
+                       short={128: 1})
 
     # Second frame saturated throughout
     stimulus.idle(40)
     stimulus.configure(LOW_LEVEL=0, SAT_LEVEL=0)
     second = send_frame(stimulus, Scene(8, 131, level=(200.0, 3000.0)).render(152),
                         period, start=first.blanking_end() + 50)
-    model = case.simulate(second.blanking_end() + 32, trace=True)
+    stimulus.idle_until(second.blanking_end() + 32)
 
-    frames = model.frames
-    free = [b for b in model.beats if b.frame == 0 and b.optional]
-    require(frames[0].short_lines == {128} and len(free) == 3 * beats(8)
-            and sorted(set(b.row for b in free)) == [127, 128, 129], "short_line free rows")
-    require(first.line_start[129] - first.line_end[128] == HBLANK + 1, "short_line timing")
-    require(frames[0].free_tile_rows == {0, 1} and frames[0].next_valid is None,
-            "short_line half")
-    require(not frames[1].swapped and not frames[1].grid_valid, "short_line swap")
-    defaults = frames[1].config.default_ratio
-    pixels = frames[1].pixels
-    require(all(p.pixel_class == m.SATURATED and p.r == defaults[p.c] for p in pixels)
-            and all(p.sc > 0 for p in pixels if p.y == 0), "short_line second frame")
-    return case
+    def check(model):
+        frames = [f for f in model.frames if f.start >= origin]
+        free = [b for b in model.beats if b.frame == frames[0].index and b.optional]
+        require(frames[0].short_lines == {128} and len(free) == 3 * beats(8)
+                and sorted(set(b.row for b in free)) == [127, 128, 129],
+                "short_line free rows")
+        require(first.line_start[129] - first.line_end[128] == HBLANK + 1,
+                "short_line timing")
+        require(frames[0].free_tile_rows == {0, 1} and frames[0].next_valid is None,
+                "short_line half")
+        require(not frames[1].swapped and not frames[1].grid_valid, "short_line swap")
+        defaults = frames[1].config.default_ratio
+        pixels = frames[1].pixels
+        require(all(p.pixel_class == m.SATURATED and p.r == defaults[p.c] for p in pixels)
+                and all(p.sc > 0 for p in pixels if p.y == 0), "short_line second frame")
+
+    return check
 
 
 FRAME_CUT_LAST_LINES = 40
 
 CASES = (case_workload, case_lowlight, case_idle, case_multiframe, case_lowcount,
          case_divide, case_blanking, case_reset, case_borders, case_config,
-         case_frame_cut, case_test_mode, case_late_line, case_row_cut, case_short_line)
+         case_frame_cut, case_test_mode)
 
 
 def main(argv):
