@@ -468,3 +468,43 @@ and the plan has been fixed as stated.
 |     | The input budget loses 0.010 ns to    |          |                                              |                            |
 |     | the derate on the larger mean.        |          |                                              |                            |
 +-----+---------------------------------------+----------+----------------------------------------------+----------------------------+
+
+
+9. Release 2.2 review
+=====================
+
+Release 2.2 mends three faults of release 2.1's RTL that directed stimulus at
+the ports showed, each at ``LANES`` = 1 and 2. The flow is release 2.1's.
+
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| No. | Failing case                        | Severity | Fix                                          | Covered by                 |
++=====+=====================================+==========+==============================================+============================+
+| R50 | A last line sent with gaps spoils   | major    | The last row starts no earlier than 33       | Bench case ``blanking``,   |
+|     | the first word of the last row.     |          | cycles after the last line's last beat,      | its late last line part;   |
+|     | With the last beat later than about |          | as a next line could (specification,         | it fails on release 2.1's  |
+|     | six cycles before the line's first  |          | section 7.3). The vertical blanking rule     | RTL                        |
+|     | beat + P, the line timer started    |          | counts from the last row's start.            |                            |
+|     | the last row in the next cycle,     |          |                                              |                            |
+|     | before the ratio interpolator had   |          |                                              |                            |
+|     | fetched the new row's tiles, so     |          |                                              |                            |
+|     | x = 0 to 3 took the ratios of row   |          |                                              |                            |
+|     | ``HEIGHT - 2``'s channels.          |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R51 | The beats of a stopped last row     | major    | The merge takes the four noise registers     | Bench case ``frame_cut``,  |
+|     | that leave after the ``in_sof`` beat|          | when a frame's first beat enters its         | its stopped last row part; |
+|     | were merged with the new frame's    |          | first stage. Every other stage reads its     | it fails on release 2.1's  |
+|     | noise registers, which the merge's  |          | registers where a frame start drops          | RTL                        |
+|     | first stage read from the active    |          | tokens, or drops the old frame's tokens      |                            |
+|     | registers five stages after the     |          | itself (the statistics).                     |                            |
+|     | point where a frame start drops     |          |                                              |                            |
+|     | tokens.                             |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R52 | A half with an unwritten tile row   | major    | The next half is marked valid only when      | Bench case ``lowcount``,   |
+|     | was swapped in. A short first line  |          | every tile row of the frame has had its      | its short line part; it    |
+|     | of tile row 1 ended row 127 unseen, |          | pass into it (specification,                 | fails on release 2.1's RTL |
+|     | so tile row 0 got no pass, yet the  |          | section 10.4).                               |                            |
+|     | last tile row's pass marked the     |          |                                              |                            |
+|     | next half valid, and the next       |          |                                              |                            |
+|     | frame read SRAM words never         |          |                                              |                            |
+|     | written.                            |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+

@@ -86,8 +86,9 @@ section 3.2. The block never stalls the stream.
 ================
 
 The output stream has the format of the specification, section 3.3. The
-formatter must accept a beat in every cycle. A row of a line sent in
-consecutive cycles comes out in consecutive cycles, one pixel a cycle. Between
+formatter must accept a beat in every cycle. Row ``r`` comes out in
+consecutive cycles, one pixel a cycle, when line ``r + 1`` is sent in
+consecutive cycles, and the last row when line ``HEIGHT - 1`` is. Between
 rows and frames ``out_valid`` is low, ``out_sof`` and ``out_sol`` are low, and
 ``out_pixel`` holds its last value.
 
@@ -131,8 +132,10 @@ below.
 | is busy                          | not swap. The interpolator keeps the current half and its|
 |                                  | mark for the new frame.                                  |
 +----------------------------------+----------------------------------------------------------+
-| Frame start while the last row   | The last row stops, and its remaining beats are not sent.|
-| is being sent                    | The new frame starts normally.                           |
+| Frame start while the last row   | The last row stops. Its beats already in the pipeline at |
+| is being sent                    | the ``in_sof`` beat still leave, within 32 cycles of it  |
+|                                  | and with the previous frame's values, and the rest are   |
+|                                  | not sent. The new frame starts normally.                 |
 +----------------------------------+----------------------------------------------------------+
 | Frame start that changes the     | Both halves are marked invalid, so the new frame and the |
 | frame size                       | estimator use ``DEFAULT_RATIO``.                         |

@@ -65,7 +65,7 @@ and ``hdrm_reset_sync`` hold the kit's macros and cells.
 The output row ``r`` is computed while input line ``r + 1`` arrives, because
 its 3x3 window needs the line below. The last row of a frame is computed in
 vertical blanking from the line buffers alone, one line period after the last
-line started (section 7.3).
+line started, or later when the last line ends late (section 7.3).
 
 3. Stream format
 ================
@@ -97,20 +97,27 @@ rules apply.
   after reset.
 - Pixel beats of a line beyond ``WIDTH`` are ignored, and so are lines beyond
   ``HEIGHT`` until the next ``in_sof``.
-- Pixel beats of a line need not be in consecutive cycles. The throughput and
-  latency figures of section 7 hold for lines sent in consecutive cycles.
+- Pixel beats of a line need not be in consecutive cycles. Row ``r`` meets the
+  throughput and latency figures of section 7 when line ``r + 1`` is sent in
+  consecutive cycles, and the last row when line ``HEIGHT - 1`` is. With gaps,
+  a row's last beat leaves at most 32 cycles after the last beat of the line
+  below it, and the last row starts as section 7.3 gives.
 - Horizontal blanking: at least 32 cycles without a pixel beat must lie between
   the last beat of a line and the first beat of the next line or frame.
 - Vertical blanking: the ``in_sof`` beat of the next frame must come at least
-  ``2 P + 2 E + 64`` cycles after the first beat of the last line, where ``P``
+  ``P + 2 E + 64`` cycles after the last row starts (section 7.3), where ``P``
   is the line period (cycles from the first beat of line ``HEIGHT - 2`` to the
   first beat of line ``HEIGHT - 1``) and ``E = 100 * TILES_X + 32`` is the
-  longest estimator pass (section 10.3). For a 1,920 x 1,536 frame with
-  2,200-cycle lines this is 7,528 cycles, under four lines.
+  longest estimator pass (section 10.3). For a last line sent in consecutive
+  cycles this is ``2 P + 2 E + 64`` cycles after its first beat, and for a
+  1,920 x 1,536 frame with 2,200-cycle lines 7,528 cycles, under four lines.
 
 A line that starts before the previous line has all its beats is short. The
-pixel values of the rows whose windows include a short line are undefined.
-The block returns to the specified behaviour at the next ``in_sof``.
+pixel values and the number of beats of the rows whose windows include a
+short line are undefined, and so are the sums and counts that those rows add
+to their tile row. A tile row whose last row is not seen complete gets no
+estimator pass, so the next grid half is not marked valid (section 10.4). The
+block returns to the specified behaviour at the next ``in_sof``.
 
 A frame that is cut short by an ``in_sof`` before all its lines have arrived
 ends there. Each output row whose line below has arrived is sent, and the row
@@ -118,8 +125,10 @@ of the last line that arrived is not, because the last-row timer runs only
 after line ``HEIGHT - 1``.
 
 A frame start that comes earlier than the vertical blanking rule allows has a
-defined outcome. The last row of the previous frame stops at that cycle and
-its remaining beats are not sent. Estimator passes of the previous frame that
+defined outcome. The last row of the previous frame stops at that cycle.
+Beats of the last row already in the pipeline at the ``in_sof`` beat still
+leave, within 32 cycles of it and with the previous frame's values. The rest
+are not sent. Estimator passes of the previous frame that
 have not finished are abandoned, and the grid halves do not swap at this
 frame start (section 10.4).
 
@@ -409,8 +418,9 @@ are cleared. ``HEIGHT`` below 2 reads as 2 and above 1,536 as 1,536.
 7.1 Throughput
 --------------
 
-A line sent in consecutive cycles gives an output row in consecutive cycles,
-so the block moves one pixel a cycle. A 1,920-pixel line takes 1,920 cycles,
+Row ``r`` leaves in consecutive cycles when line ``r + 1`` is sent in
+consecutive cycles, and the last row when line ``HEIGHT - 1`` is, so the
+block moves one pixel a cycle. A 1,920-pixel line takes 1,920 cycles,
 and lines at a 2,200-cycle period give 30 frames per second at 120 MHz. The
 figure is measured as the output pixels of each row over the cycles from its
 first to its last output beat, inclusive, and must be at least 1.0 pixel a
@@ -422,7 +432,10 @@ cycle.
 Each output pixel leaves at most one line period plus 32 cycles after its
 centre sample arrived. The line period is the time between the first beats of
 the centre's line and of the next line (for the last row, the period before
-it). The pipeline is budgeted in cycles from the arrival of the window's last
+it). Latency is counted from the rising edge that samples the centre beat to
+the rising edge after which ``out_valid`` is high with its pixel. Every row of
+lines sent in consecutive cycles measures the line period plus 22 cycles. The
+pipeline is budgeted in cycles from the arrival of the window's last
 sample to ``out_valid``.
 
 +--------------------------------------------------+--------+
@@ -454,7 +467,11 @@ mirrored from the window after the line's last beat.
 
 The last row of a frame has no line below it. The line timer measures the
 line period ``P`` and starts the last row ``P`` cycles after the first beat of
-the last line, in consecutive cycles, so its latency is that of any other row.
+the last line, or 33 cycles after its last beat when the line ends later, and
+sends it in consecutive cycles. Its words must be written first, and the
+ratio interpolator needs a horizontal blanking to fetch the row's tiles. For
+a last line sent in consecutive cycles the latency of the last row is that of
+any other row.
 
 8. Reset
 ========
@@ -627,8 +644,8 @@ The grid has a current half, which the interpolator reads, and a next half,
 which the estimator writes. Each half carries a valid mark.
 
 - Reset marks both halves invalid.
-- A half becomes valid when the estimator finishes the pass of the frame's
-  last tile row into it.
+- A half becomes valid when the estimator has finished the passes of every
+  tile row of the frame into it. A frame start clears that record.
 - At a frame start the halves swap if the next half is valid. The old current
   half then becomes the next half and is marked invalid. Otherwise the
   current half and its mark stay.
