@@ -1119,12 +1119,12 @@ def row_cut(case):
     stimulus.idle(6)
     stimulus.configure(WIDTH=64, HEIGHT=4, LOW_LEVEL=200, SAT_LEVEL=3900)
     period = beats(64) + HBLANK
-    lead = 54
+    lead = 54 // m.LANES
 
     # The beats that may or may not leave are saturated, so that either set
     # of noise registers gives their values
     def saturate(x, y, c, small, large):
-        if y == 3 and lead - m.LAST_ROW_CUT <= x < lead:
+        if y == 3 and lead - m.LAST_ROW_CUT <= x // m.LANES < lead:
             return small, 4000
         return small, large
 
@@ -1154,12 +1154,12 @@ def row_cut(case):
         # Last sure beats merged and changed by the new registers
         config = frames[1].config
         last_row = [p for p in frames[0].pixels if p.y == 3]
-        for pixel in last_row[len(sure) - 12:len(sure)]:
+        for pixel in last_row[m.LANES * len(sure) - 12:m.LANES * len(sure)]:
             k = m.weight(*m.variances(pixel.large, pixel.sc, pixel.r, config))
             require(pixel.pixel_class == m.MERGED
                     and m.merge(m.MERGED, pixel.large, pixel.sp, k) != pixel.value,
                     "row_cut pixel %d in flight" % pixel.x)
-        require(all(p.pixel_class == m.SATURATED for p in last_row[len(sure):]),
+        require(all(p.pixel_class == m.SATURATED for p in last_row[m.LANES * len(sure):]),
                 "row_cut optional beats")
 
     return check
