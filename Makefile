@@ -298,7 +298,7 @@ early: place
 	$(SIGNOFF) run $(EARLY_CONFIG) --early $(EARLY_ODB)
 
 # Released layout for the README, as a palette PNG of about 150 kB, of
-# release 2.1
+# release 2.2
 image: rev21-gds
 	@mkdir -p $(RUNS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=hdrm_image FLOW_VARIANT=rev21 \
@@ -307,8 +307,8 @@ image: rev21-gds
 	python3 flow/png_palette.py $(WORK)/hdrm_final_rgba.png $(RUNS)/hdrm_final.png
 
 # Synthesis to detailed placement of release 1.0 and of release 2.0, whose
-# placement release 2.1 clocks, then the checks, the early sign-off with
-# release 2.1's configuration. Each check runs even when another fails, and
+# placement release 2.2 clocks, then the checks, the early sign-off with
+# release 2.2's configuration. Each check runs even when another fails, and
 # the target fails if any did.
 REV2_CI_VARS = EARLY_CONFIG=signoff/hdrm_rev21.toml EARLY_ODB=$(REV2_RESULTS)/3_place.odb \
                HDRM_CHECK_ODB=$(REV2_RESULTS)/3_place.odb IO_CHECK_ODB=$(REV2_RESULTS)/3_place.odb
@@ -505,9 +505,9 @@ signoff-2.0:
 	echo "signoff-2.0: $$(( $$(date +%s) - start )) s, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# Release 2.1: the base stages through placement, release 2.0's placement,
-# the rev21 stages to GDS, the sign-off command with release 2.1's
-# configuration, then the own checks on its database. The clock check adds
+# Release 2.2 (release 2.1's flow on the mended RTL): the base stages
+# through placement, release 2.0's placement, the rev21 stages to GDS, the
+# sign-off command with release 2.1's configuration, then the own checks on its database. The clock check adds
 # the clock transition bound, and the power targets hold the clock group and
 # the three workloads to release 2.0's figures of run release-3b.
 REV21_SIGNOFF     ?= build/signoff/hdrm-rev21
@@ -518,7 +518,7 @@ REV21_VARS         = FLOW_VARIANT=rev21 RESULTS=$(REV21_RESULTS) REV2_RESULTS=$(
                      CLOCK_SKEW_LIMITS="$(REV2_SKEW_LIMITS)" CLOCK_SLEW_LIMIT=0.200 \
                      HDRM_CHECK_ODB=$(REV21_RESULTS)/6_final.odb SCAN_STAGE=6_final SCAN_OUT=build/scan/rev21 \
                      POWER_CONFIG=signoff/hdrm_rev21.toml POWER_OUT=build/signoff/power-rev21 \
-                     POWER_REPORT=$(RUNS)/power_rev21.rst POWER_TITLE="Loei-HDRM standard-cell power, release 2.1" \
+                     POWER_REPORT=$(RUNS)/power_rev21.rst POWER_TITLE="Loei-HDRM standard-cell power, release 2.2" \
                      CORR_EXTRA_SDC="constraints/slew.sdc constraints/clock_slew.sdc"
 
 .PHONY: signoff
@@ -564,7 +564,7 @@ signoff-1.1:
 # mode and corner, a functional timing model of each corner and a manifest in
 # build/handoff, then every view read back in a fresh session. The folder is
 # cleared first, because the manifest lists whatever it holds.
-# Release 2.1 hands off its own database with its own sign-off run.
+# Release 2.2 hands off its own database with its own sign-off run.
 # Release 1.1's views come from HANDOFF_RESULTS=$(MARGIN_RESULTS) and
 # HANDOFF_SIGNOFF=$(MARGIN_SIGNOFF).
 HANDOFF         ?= build/handoff
