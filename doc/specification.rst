@@ -829,7 +829,10 @@ side the one whose utilization is nearer 53% is kept (335 rows give 53.13%,
 +-----------------+----------------------+-----------------------+
 
 The outline is fixed at these figures. The floorplan check in CI fails when
-the die differs from them.
+the die differs from them. A later change of the RTL keeps the outline, so
+the floorplan sets the core to 335 rows of 4,020 sites and the utilization
+follows the netlist's area (570,591 um2 of standard cells and 53.22% with
+release 2.2's RTL).
 
 15. Release 2.0 implementation
 ==============================

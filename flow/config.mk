@@ -49,6 +49,9 @@ export REMOVE_ABC_BUFFERS      = 1
 export HDRM_UTILIZATION = 0.53
 export HDRM_ASPECT      = 1.5
 export HDRM_MARGIN      = 30.24
+# Core of the outline fixed at RTL freeze: 1,929.60 x 1,266.30 um
+export HDRM_CORE_ROWS   = 335
+export HDRM_CORE_SITES  = 4020
 export HDRM_HALO        = 10
 export HDRM_CHANNEL     = 40
 export HDRM_GRID_CHANNEL = 240

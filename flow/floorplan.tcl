@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Scan replacement and outline from the measured area
+# Scan replacement, the frozen outline and its utilization
 # ============================================================================
 
 source $::env(HDRM_FLOW)/setup.tcl
@@ -36,31 +36,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core = die less a uniform margin; the die is HDRM_ASPECT times as wide as
-# tall. Solve (a*h - 2m)(h - 2m) = area for the die height h, then put the
-# core on whole rows and sites. The margin is a multiple of both track pitches.
+# The outline was fixed at RTL freeze: the core is whole rows and sites, and
+# the die is the core plus a uniform margin, a multiple of both track pitches.
+# A later change of the netlist's area moves the utilization, not the outline.
 set site_w   0.48
 set site_h   3.78
 set margin   $::env(HDRM_MARGIN)
-set aspect   $::env(HDRM_ASPECT)
-set target   [expr {($cell_area + $macro_area) / $::env(HDRM_UTILIZATION)}]
-
-set b        [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c        [expr {4.0 * $margin * $margin - $target}]
-set die_h    [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set rows     [expr {($die_h - 2.0 * $margin) / $site_h}]
-
-# Of the row counts either side, the one nearer the target utilization
-set best {}
-foreach count [list [expr {floor($rows)}] [expr {ceil($rows)}]] {
-    set height [expr {$count * $site_h}]
-    set width  [expr {round(($aspect * ($height + 2.0 * $margin) - 2.0 * $margin) / $site_w) * $site_w}]
-    set miss   [expr {abs($width * $height - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $width $height]
-    }
-}
-lassign $best miss core_w core_h
+set core_w   [expr {$::env(HDRM_CORE_SITES) * $site_w}]
+set core_h   [expr {$::env(HDRM_CORE_ROWS) * $site_h}]
 set die_w    [expr {$core_w + 2.0 * $margin}]
 set die_h    [expr {$core_h + 2.0 * $margin}]
 
