@@ -216,6 +216,10 @@ proc mend_pin {pin} {
 # loads it reads over the mending bound.
 set last_round [expr {[info exists ::env(HDRM_MEND_ROUNDS)] ? $::env(HDRM_MEND_ROUNDS) + 1 : 3}]
 for {set round 2} {$round <= $last_round} {incr round} {
+    # The routed round leaves nets marked for a new estimate, and the next
+    # resizer edit stops on them (EST-0104). A fresh estimate clears the
+    # marks, and the round's extraction then replaces it.
+    estimate_parasitics -placement
     extract_state round[expr {$round - 1}]
     est::set_parasitics_src placement
     report_state "after round [expr {$round - 1}]"
