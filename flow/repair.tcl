@@ -224,15 +224,31 @@ for {set round 2} {$round <= $last_round} {incr round} {
     est::set_parasitics_src placement
     report_state "after round [expr {$round - 1}]"
     set pins [hold_short $mend_margin]
+    set slow_data [sta::max_slew_violation_count]
     set slow_tree 0
     if {$tree_settled} {
         foreach inst [tree_drivers] {
             if {[load_slew $inst] > $::env(HDRM_MEND_CLOCK_SLEW)} { incr slow_tree }
         }
     }
-    if {![llength $pins] && !$slow_tree} break
+    if {![llength $pins] && !$slow_tree && !$slow_data} break
     remove_fillers
     set before [snapshot]
+
+    # A net that round 1 buffered can come back from its route over the slew
+    # bound, so the round repairs slew on its extraction before hold.
+    if {$slow_data} {
+        utl::info FLW 1453 "Mending round $round: $slow_data pins over their slew limit."
+        repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+        set changed [changed_since $before]
+        set unchanged {}
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $changed [$inst getName]] < 0} { lappend unchanged $inst }
+        }
+        set locked [set_status $unchanged PLACED LOCKED]
+        detailed_placement
+        set_status $locked LOCKED PLACED
+    }
     set locked [set_status [$block getInsts] PLACED LOCKED]
     foreach pin $pins {
         mend_pin $pin
