@@ -146,7 +146,9 @@ if {$tree_settled} {
 global_connect
 source $::env(HDRM_FLOW)/clock_sizing.tcl
 
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+# Nets that round 1 buffers are estimated until routed, and in run release-5
+# one came back 19% slower than its estimate, so slew keeps a wider margin
+repair_design -slew_margin 25 -cap_margin 10 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
 
 # Resized and new cells are legalised with every start cell locked. From then
@@ -234,31 +236,46 @@ for {set round 2} {$round <= $last_round} {incr round} {
     if {![llength $pins] && !$slow_tree && !$slow_data} break
     remove_fillers
     set before [snapshot]
+    set locked {}
 
-    # A net that round 1 buffered can come back from its route over the slew
-    # bound, so the round repairs slew on its extraction before hold.
-    if {$slow_data} {
-        utl::info FLW 1453 "Mending round $round: $slow_data pins over their slew limit."
-        repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
-        set changed [changed_since $before]
-        set unchanged {}
-        foreach inst [$block getInsts] {
-            if {[lsearch -exact $changed [$inst getName]] < 0} { lappend unchanged $inst }
+    # With this OpenROAD the first resizer edit after a routed round can stop
+    # on nets still marked for estimation (EST-0104, run release-5). The
+    # round is then given up before any cell has changed, and the fill and
+    # sign-off judge the routed state as it stands.
+    set status [catch {
+        # A net that round 1 buffered can come back from its route over the
+        # slew bound, so the round repairs slew on its extraction before hold.
+        if {$slow_data} {
+            utl::info FLW 1453 "Mending round $round: $slow_data pins over their slew limit."
+            repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+            set changed [changed_since $before]
+            set unchanged {}
+            foreach inst [$block getInsts] {
+                if {[lsearch -exact $changed [$inst getName]] < 0} { lappend unchanged $inst }
+            }
+            set locked [set_status $unchanged PLACED LOCKED]
+            detailed_placement
+            set_status $locked LOCKED PLACED
         }
-        set locked [set_status $unchanged PLACED LOCKED]
-        detailed_placement
+        set locked [set_status [$block getInsts] PLACED LOCKED]
+        foreach pin $pins {
+            mend_pin $pin
+        }
+        if {$slow_tree} {
+            set clock_slew_goal $::env(HDRM_MEND_CLOCK_SLEW)
+            source $::env(HDRM_FLOW)/clock_slew.tcl
+            foreach name $clock_slew_sized {
+                [$block findInst $name] setPlacementStatus PLACED
+            }
+        }
+    } message]
+    if {$status} {
+        if {![string match "*EST-0104*" $message] || [llength [changed_since $before]]} {
+            error $message
+        }
         set_status $locked LOCKED PLACED
-    }
-    set locked [set_status [$block getInsts] PLACED LOCKED]
-    foreach pin $pins {
-        mend_pin $pin
-    }
-    if {$slow_tree} {
-        set clock_slew_goal $::env(HDRM_MEND_CLOCK_SLEW)
-        source $::env(HDRM_FLOW)/clock_slew.tcl
-        foreach name $clock_slew_sized {
-            [$block findInst $name] setPlacementStatus PLACED
-        }
+        utl::warn FLW 1454 "Mending round $round given up before its first edit: $message"
+        break
     }
     detailed_placement
     set_status $locked LOCKED PLACED
