@@ -13,29 +13,28 @@ SRAMs.
 
 ## Status
 
-Release 2.1 is signed off: run release-4c, `make signoff` from a clean
-clone of commit `d62d5b9` with an empty build folder, gave SIGNOFF PASS
-and passed every own check, and `signoff --release` passed on the same
-build (record "Release 2.1", section 1). Release 2.1 is release 2.0's
-netlist, pins and placement with the clock tree built again for energy as
-the flow variant `rev21`: the clock group at full load is 53% of release
-2.0's, the tree's structure and slew are settled in the clock stage, and
-every clock-tree pin stays under 0.200 ns. Its pins and hand-off LEF are
-release 2.0's. The runs before it failed one own check each, release-4 the
-spare check and release-4b the interface-register check.
+Release 2.2 mends three faults of release 2.1's RTL (design review,
+section 9): the first word of the last row after a last line sent with
+gaps, the noise models of the beats of a stopped last row, and a grid half
+marked valid with a tile row unwritten after a short line. Each has its
+part in a bench case that fails on release 2.1's RTL. Release 2.2 is
+release 2.1's flow (`rev21`) on the mended RTL, with the outline fixed at
+RTL freeze and two fixes to the routed repair's mending rounds. Its netlist,
+placement, tree and routing are new, and its outline, pins and hand-off LEF
+are release 2.0's.
 
-Release 2.0 (run release-3b, commit `8f9abe8`) is the previous release. It
-is rebuilt from its release commit with `make signoff` there. `make
-signoff-2.0` at head builds it with repair files that it now shares with
-release 2.1 and was not run. A rebuild from an empty folder at the release
-commit passed sign-off and every own check but is not byte-equal, because
-the placement step there took the order of two interface registers from
-their memory addresses and so gives one of two layouts. Head orders them by
-name, which gives the placement of the released layouts of both releases
-(record "Release 2.0", section 9), and release 2.1 built at head from an
-empty folder (run rebuild-4c, to GDS) gave release-4c's final database byte
-for byte. `make signoff-1.1` rebuilds release 1.1
-with release 1.0.
+Release 2.2 is not signed off yet. Its release run, release-5, built it
+from an empty folder to detailed routing, and its routed repair stopped
+twice in a mending round that no earlier release had reached (record
+"Release 2.2", section 5). The figures below are release 2.1's.
+
+Release 2.1 (run release-4c, commit `d62d5b9`) is the previous release.
+Every flow variant now builds release 2.2's RTL, so the earlier releases
+are rebuilt as signed off only at their release commits: `3ba8315` for
+releases 1.0 and 1.1 (`make signoff-1.1`, with the timing ECO of `eco/` and
+`make margin`), `8f9abe8` for release 2.0 (`make signoff-2.0`) and `d62d5b9`
+for release 2.1, whose final database commit `2f20ff3` rebuilds byte for
+byte. Those targets stay in the tree, outside CI, and were not run at head.
 
 ## Targets and results
 
@@ -96,12 +95,12 @@ kit in `$PDK_ROOT`. `make mutant-proof` also needs SymbiYosys with Z3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: model test, bench cases, net and four-state checks, `signoff` bench, coverage, mutants and faults, the flow of releases 1.0 and 2.0 to detailed placement with the early sign-off of releases 1.0 and 2.1, floorplan and interface-register checks, scan flush |
-| `make signoff` | Release 2.1: release 1.0's stages through placement, release 2.0's placement, the `rev21` stages to GDS, `signoff` with `signoff/hdrm_rev21.toml` and every own check |
-| `make signoff-2.0` | Release 2.0 in the same way with `signoff/hdrm_rev2.toml`; only its release commit `8f9abe8` rebuilds it as signed off |
-| `make signoff-1.1` | Release 1.0 to GDS, the ECO on it, `signoff` on both and the own checks on both, as release 1.1 was signed off |
-| `make handoff` | Views of release 2.1's database for chip integration in `build/handoff`, each read back |
-| `make margin` | Release 1.1's timing ECO alone, on a built base and its sign-off run |
+| `make ci` | The test command, which `.ci/run` calls: model test, bench cases, net and four-state checks, `signoff` bench, coverage, mutants and faults, the flow of releases 1.0 and 2.0 to detailed placement with the early sign-off of releases 1.0 and 2.2, floorplan and interface-register checks, scan flush |
+| `make signoff` | Release 2.2: release 1.0's stages through placement, release 2.0's placement, the `rev21` stages to GDS, `signoff` with `signoff/hdrm_rev21.toml` and every own check |
+| `make signoff-2.0` | Release 2.0's flow in the same way with `signoff/hdrm_rev2.toml`; only its release commit `8f9abe8` rebuilds release 2.0 as signed off |
+| `make signoff-1.1` | Release 1.0 to GDS, the ECO on it, `signoff` on both and the own checks on both, as release 1.1 was signed off at its release commit `3ba8315` |
+| `make handoff` | Views of release 2.2's database for chip integration in `build/handoff`, each read back |
+| `make margin` | Release 1.1's timing ECO alone, on a built base and its sign-off run, at `3ba8315` |
 | `make clock-check`, `make gating-check`, `make power`, `make power-targets`, `make scan-check`, `make xcheck`, `make io-check`, `make spare-check`, `make tree-check`, `make rev2-correlation`, `make rev2-grt-correlation`, `make clock-power-split` | Own checks and reports of what `signoff` does not measure |
 | `make image` | The layout picture above |
 | `make mutant-proof` | Equivalence search on the surviving control mutant |
@@ -111,12 +110,10 @@ target, the folders of the repository and the stage keys.
 
 ## Closed and open
 
-Release 2.1 closes R38 (release 2.0 rebuilt from an empty folder), R39 (the
-tree's structure changed after routing), R40 (clock energy), R41 (the
-global-route estimate now reported against sign-off and used for the hold
-margin), R42 (the repair's cell count) and R48 (interface cells held
-through the global-route stage), and the plan review's R43 to R47 are
-fixed (design review, sections 7 and 8). Release 2.0 closed R26 to R37.
+Release 2.2 closes R50 to R52, the three faults of release 2.1's RTL
+(design review, section 9). Release 2.1 closed R38 to R42 and R48, and the
+plan review's R43 to R47 are fixed (sections 7 and 8 there). Release 2.0
+closed R26 to R37.
 
 These remain open.
 
@@ -126,6 +123,14 @@ These remain open.
   (record "Release 2.1", section 8).
 - One control mutant, `odd_valid` without its reset, survives and is not
   proved harmless (implementation flow, section 7).
+- The testbench numbers output rows by count and cannot leave a beat free.
+  The short line part of `lowcount` therefore runs at a height of 131 lines,
+  where every row renumbered after the unsent row 127 is exempt, and its
+  first frame is built so that a spoiled row has one possible value (record
+  "Release 2.2", section 3).
+- The three bench parts were run at `LANES` = 2 only outside sign-off, with
+  the testbench's lane count changed in a scratch copy, and two tests in
+  `model/test_model.py` still assume one lane.
 - Left to the chip or not checked: IR drop inside the chip's grid, metal
   fill and density, glitch power, flat timing with the chip (integration
   notes, section 8), the kit's `A_DOUT` limit and what the timing models
