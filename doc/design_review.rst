@@ -474,7 +474,8 @@ and the plan has been fixed as stated.
 =====================
 
 Release 2.2 mends three faults of release 2.1's RTL that directed stimulus at
-the ports showed, each at ``LANES`` = 1 and 2. The flow is release 2.1's.
+the ports showed, each at ``LANES`` = 1 and 2 (R50 to R52). Its flow is
+release 2.1's, and R53 to R55 were found by its trial and release runs.
 
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
 | No. | Failing case                        | Severity | Fix                                          | Covered by                 |
@@ -507,4 +508,25 @@ the ports showed, each at ``LANES`` = 1 and 2. The flow is release 2.1's.
 |     | next half valid, and the next       |          |                                              |                            |
 |     | frame read SRAM words never         |          |                                              |                            |
 |     | written.                            |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R53 | The outline moved with the          | major    | The floorplan sets the core to the           | make check-floorplan and   |
+|     | netlist's area. The floorplan       |          | frozen 335 rows of 4,020 sites, and the      | the die area goal of       |
+|     | derived it at 53% utilization, so   |          | utilization follows the netlist              | ``signoff`` on release-5   |
+|     | the 82 flip-flops of the mends      |          | (specification, section 14).                 |                            |
+|     | gave one row more (1,995.84 x       |          |                                              |                            |
+|     | 1,330.56 um), and sign-off's die    |          |                                              |                            |
+|     | area goal failed (trial-23).        |          |                                              |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R54 | The routed repair stopped at its    | major    | Round 1 repairs with the margins that        | The repair log of          |
+|     | first mending round with EST-0104,  |          | the route took from it (slew 25%, hold       | release-5 at ``f084d6c``   |
+|     | a path that no earlier release had  |          | 0.20 ns in ``rev21``), and a mending         | (no mending round          |
+|     | reached (release-5, twice). Short   |          | round whose first edit stops on EST-0104     | needed)                    |
+|     | sessions did not reproduce the      |          | is given up before any cell changes          |                            |
+|     | estimator's state.                  |          | (FLW-1454).                                  |                            |
++-----+-------------------------------------+----------+----------------------------------------------+----------------------------+
+| R55 | A net that round 1 buffered came    | medium   | Round 1's slew margin of 25%, and a          | ``signoff`` electrical on  |
+|     | back from its route at 1.07 ns of   |          | mending round also repairs slew on its       | release-5                  |
+|     | slew against the 1.0 ns bound, and  |          | extraction.                                  |                            |
+|     | the mending rounds mended only hold |          |                                              |                            |
+|     | and the tree's slew.                |          |                                              |                            |
 +-----+-------------------------------------+----------+----------------------------------------------+----------------------------+

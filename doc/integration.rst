@@ -14,64 +14,107 @@ Loei-HDRM (``hdrm``) is the split-pixel HDR combiner of the image sensor. It
 takes the large and the small photodiode sample of each pixel from the
 column-readout aggregator on its west edge and sends one merged 20-bit pixel
 a cycle to the output formatter on its east edge. It is one flat hardened
-level in IHP SG13G2 with 33,265 logic cells, six single-port SRAM macros and,
-in the final netlist, 4,139 flip-flops, all of them on scan chains, besides
+level in IHP SG13G2 with 33,068 logic cells, six single-port SRAM macros and,
+in the final netlist, 4,221 flip-flops, all of them on scan chains, besides
 80 spare flip-flops (section 1.4). It runs from the single clock ``clk`` at
 120 MHz (8.333 ns). Its ports and their meaning are given in the interface
 document, section 1.
 
-These notes describe release 2.1, which replaces release 2.0. Release 2.1
-keeps release 2.0's netlist, floorplan, pins and placement, and builds the
-clock tree again for energy as the flow variant ``rev21`` (specification,
-section 16). Release 2.0 placed, clocked and routed release 1.0's netlist
-again as the variant ``rev2`` (specification, section 15).
+These notes describe release 2.2, which replaces release 2.1. Release 2.2 is
+release 2.1's flow, the variant ``rev21`` (specification, section 16), on
+RTL that mends three faults of release 2.1 (design review, section 9).
+Release 2.1 kept release 2.0's netlist, floorplan, pins and placement and
+built the clock tree again for energy. Release 2.0 placed, clocked and
+routed release 1.0's netlist again as the variant ``rev2`` (specification,
+section 15).
 
-Every figure in these notes comes from run release-4c unless it names
-another source, except where a section names run release-3b: release 2.1
-keeps release 2.0's spares, grid and decap plan, and sections 1.4 and 3
-give release 2.0's figures for them. Run release-4c built release 2.1 with
-``make signoff`` from a fresh clone at commit ``d62d5b9`` with an empty
-build folder. Sign-off gave SIGNOFF PASS on 31 checks, and 32 with
-``--release``, and every own check passed. Figures marked as measured were
-taken by the script named with them on release-4c's final database.
+Every figure in these notes comes from run release-5 unless it names another
+source. Release 2.2 keeps release 2.0's spares, grid and decap plan, and
+sections 1.4 and 3 give release 2.0's figures for them from run release-3b.
+Release 2.1's figures, given for comparison, are those of run release-4c.
+Run release-5 built release 2.2 with ``make signoff`` from a fresh clone at
+commit ``b828b3b`` with an empty build folder up to detailed routing, and
+from the routed repair on at commit ``f084d6c`` in the same folder (record
+"Release 2.2", section 1). Sign-off gave SIGNOFF PASS on 31 checks, and 32
+with ``--release``, and every own check passed. Figures
+marked as measured were taken by the script named with them on release-5's
+final database.
 
-Nothing changed at the pins. The outline, the macros, the ports, the pin
-shapes and their order are release 2.0's, and the hand-off LEF is the same
-file (section 6), so the pin table of section 2 is unchanged. The table
-gives what changed for the chip against release 2.0.
+The outline, the macros, the ports, the pin shapes and their layers and
+edges are release 2.1's, which are release 2.0's, but 31 of the 75 pins
+moved along their edge: 27 on the west edge and 4 on the south edge, by up
+to 122.88 um, with their order within the edge. The east edge is unchanged.
+Release 1.0's placement stage places the pins from the placed cells, and the
+new netlist placed differently. Release 2.2 therefore does not drop in where
+release 2.1 stands: the chip must connect the moved pins anew from the pin
+table of section 2, and the hand-off LEF is a new file (section 6). The
+function changed in three cases, each a fault
+of release 2.1 (design review, section 9, findings R50 to R52):
 
-+--------------------------------+------------------------------+------------------------------------+
-| Item                           | Release 2.0                  | Release 2.1                        |
-+================================+==============================+====================================+
-| Outline, macros, ports, pin    | Release 1.0's                | The same, LEF byte-equal           |
-| shapes and order, LEF          |                              |                                    |
-+--------------------------------+------------------------------+------------------------------------+
-| Placement                      | New                          | Release 2.0's, with the tree's and |
-|                                |                              | the repair's cells added           |
-+--------------------------------+------------------------------+------------------------------------+
-| Clock tree and routing         | New                          | New (section 4.1)                  |
-+--------------------------------+------------------------------+------------------------------------+
-| Clock transition bound in the  | None                         | 0.200 ns on every clock path       |
-| SDC files                      |                              | (section 4.2)                      |
-+--------------------------------+------------------------------+------------------------------------+
-| Standard-cell power, full      | 38.633 mW                    | 30.427 mW (section 7)              |
-| load, typical corner           |                              |                                    |
-+--------------------------------+------------------------------+------------------------------------+
-| Skew, all sinks, slow corner   | 0.446 ns                     | 0.398 ns (section 4.1)             |
-+--------------------------------+------------------------------+------------------------------------+
-| Insertion delay, slow corner   | 2.323 ns                     | 2.273 ns (section 4.1)             |
-+--------------------------------+------------------------------+------------------------------------+
-| Setup, func, slow corner       | +0.861 ns                    | +0.822 ns (section 4.3)            |
-+--------------------------------+------------------------------+------------------------------------+
-| Hold, func and shift, fast     | +0.138 ns                    | +0.150 and +0.150 ns (section 4.3) |
-| corner                         |                              |                                    |
-+--------------------------------+------------------------------+------------------------------------+
-| Interface cells, worst         | 86.3 um                      | 76.4 um                            |
-| distance from their pin        |                              | (section 4.2)                      |
-+--------------------------------+------------------------------+------------------------------------+
-| Spare cells                    | 400 in 80 clusters           | The same, each kept at its grid    |
-|                                |                              | point (section 1.4)                |
-+--------------------------------+------------------------------+------------------------------------+
+- The last row after a late last line. The last row starts ``P`` cycles
+  after the last line's first beat, or 33 cycles after its last beat when
+  the line ends later (specification, section 7.3). Release 2.1 could start
+  it before the row's tiles were fetched, and its first word then took the
+  ratios of the row above.
+- The values of a stopped last row. Its beats that are in the pipeline at
+  the next frame's ``in_sof`` beat leave within 32 cycles with the previous
+  frame's values, noise models included (specification, section 3.2).
+  Release 2.1 merged them with the new frame's noise models.
+- The grid half. A half is marked valid only when every tile row of the
+  frame has been written into it (specification, section 10.4). After a
+  short line release 2.1 could mark a half valid with a tile row unwritten,
+  and the next frame then read SRAM words that were never written.
+
+For a last line sent in consecutive cycles the stream rules are release
+2.1's. When the last line ends late, the vertical blanking counts from the
+later start of the last row (specification, section 3.2). The mends add 82
+flip-flops, so the netlist, the placement, the clock tree and the routing
+are new, built by release 2.1's flow. The table compares release 2.2 with
+release 2.1.
+
++--------------------------------+------------------------------+----------------------------------------+
+| Item                           | Release 2.1                  | Release 2.2                            |
++================================+==============================+========================================+
+| Outline, macros, ports, pin    | Release 2.0's                | The same                               |
+| shapes, edges and layers       |                              |                                        |
++--------------------------------+------------------------------+----------------------------------------+
+| Pin positions and order, LEF   | Release 2.0's, LEF           | 31 of 75 pins moved, up to 122.88 um;  |
+|                                | byte-equal                   | new LEF (sections 2 and 6)             |
++--------------------------------+------------------------------+----------------------------------------+
+| Function                       | Faults R50 to R52            | Mended (specification, sections 3.2,   |
+|                                |                              | 7.3 and 10.4)                          |
++--------------------------------+------------------------------+----------------------------------------+
+| Flip-flops, all on scan chains | 4,139                        | 4,221                                  |
++--------------------------------+------------------------------+----------------------------------------+
+| Logic cells                    | 33,265                       | 33,068                                 |
++--------------------------------+------------------------------+----------------------------------------+
+| Placement                      | Release 2.0's, with the      | New, by release 2.0's placement stage  |
+|                                | tree's and the repair's      |                                        |
+|                                | cells added                  |                                        |
++--------------------------------+------------------------------+----------------------------------------+
+| Clock tree and routing         | Built again for energy       | New, by the same flow (section 4.1)    |
++--------------------------------+------------------------------+----------------------------------------+
+| Clock transition bound in the  | 0.200 ns on every clock path | The same (section 4.2)                 |
+| SDC files                      |                              |                                        |
++--------------------------------+------------------------------+----------------------------------------+
+| Standard-cell power, full      | 30.427 mW                    | 31.278 mW (section 7)                  |
+| load, typical corner           |                              |                                        |
++--------------------------------+------------------------------+----------------------------------------+
+| Skew, all sinks, slow corner   | 0.398 ns                     | 0.420 ns (section 4.1)                 |
++--------------------------------+------------------------------+----------------------------------------+
+| Insertion delay, slow corner   | 2.273 ns                     | 2.351 ns (section 4.1)                 |
++--------------------------------+------------------------------+----------------------------------------+
+| Setup, func, slow corner       | +0.822 ns                    | +0.637 ns (section 4.3)                |
++--------------------------------+------------------------------+----------------------------------------+
+| Hold, func and shift, fast     | +0.150 and +0.150 ns         | +0.186 and +0.186 ns (section 4.3)     |
+| corner                         |                              |                                        |
++--------------------------------+------------------------------+----------------------------------------+
+| Interface cells, worst         | 76.4 um                      | 93.4 um (section 4.2)                  |
+| distance from their pin        |                              |                                        |
++--------------------------------+------------------------------+----------------------------------------+
+| Spare cells                    | 400 in 80 clusters, each     | The same (section 1.4)                 |
+|                                | kept at its grid point       |                                        |
++--------------------------------+------------------------------+----------------------------------------+
 
 1.1 Outline
 -----------
@@ -263,8 +306,9 @@ static drop between the levels of the hierarchy, so the chip's grid down to
 the block's pins must keep within the part of the limit that the block does
 not use.
 
-The block draws about 40 mA from ``VDD`` at full load at the typical corner
-(48.19 mW at 1.20 V, section 7).
+The block drew about 40 mA from ``VDD`` at full load at the typical corner
+in release 2.0 (48.19 mW at 1.20 V). Release 2.2 draws about 34 mA (section
+7).
 
 3.4 Decap
 ---------
@@ -308,15 +352,15 @@ capacitance and its effect on dynamic drop were not measured (section 8).
 The ``clk`` pin drives a single ``sg13g2_buf_16``, the first buffer of the
 block's trunk, whose input lies 11 um east of the pin and 32 um into the
 block. From there the trunk, an H-tree and the tree builder's buffers reach
-the six SRAM clock pins and 4,139 register clock pins, 4,088 of them behind
-the 219 clock gates (specification, sections 9.3 and 16). Below the taps
+the six SRAM clock pins and 4,221 register clock pins, 4,170 of them behind
+the 227 clock gates (specification, sections 9.3 and 16). Below the taps
 and gates the leaves are ``sg13g2_buf_4`` and the nodes above them
 ``sg13g2_buf_8``. The same tree serves the functional mode and scan shift.
-The routed repair balanced the tree by sizing four of its nodes, and added
+The routed repair balanced the tree by sizing 17 of its nodes, and added
 or removed none (``make tree-check``). The clock pins of the spare flops
 are tied low and are not on the tree.
 
-The clock figures of run release-4c (``make clock-check``) are given in the
+The clock figures of run release-5 (``make clock-check``) are given in the
 table below. Insertion delay is the latest arrival at any sink after the
 ``clk`` pin, and skew is the spread of the late arrivals over all sinks. The
 mean register arrival is sign-off's mean over the register clock pins, and
@@ -326,22 +370,22 @@ the port budgets count from it (section 4.2).
 | Corner          | Insertion delay | Skew (ns) | Skew bound  | Mean register   | Worst tree-pin  |
 |                 | (ns)            |           | (ns)        | arrival (ns)    | slew (ns)       |
 +=================+=================+===========+=============+=================+=================+
-| slow_1p08V_125C | 2.273           | 0.398     | 0.450       | 1.982           | 0.164           |
+| slow_1p08V_125C | 2.351           | 0.420     | 0.450       | 2.024           | 0.171           |
 +-----------------+-----------------+-----------+-------------+-----------------+-----------------+
-| typ_1p20V_25C   | 1.426           | 0.245     | 0.344       | 1.246           | 0.112           |
+| typ_1p20V_25C   | 1.464           | 0.251     | 0.344       | 1.268           | 0.110           |
 +-----------------+-----------------+-----------+-------------+-----------------+-----------------+
-| fast_1p32V_m40C | 0.957           | 0.159     | 0.222       | 0.840           | 0.087           |
+| fast_1p32V_m40C | 0.984           | 0.171     | 0.222       | 0.850           | 0.076           |
 +-----------------+-----------------+-----------+-------------+-----------------+-----------------+
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at every corner
-(specification, section 9.3), and release 2.1 keeps its skew within the
+(specification, section 9.3), and release 2.2 keeps its skew within the
 tighter bounds of the table (specification, section 15.1). The arrivals are
 taken from the ``clk`` pin, with no source latency and with the driving
 cell that the block's constraints put on every input (``sg13g2_buf_4``).
 Every pin of the tree, buffers, gates and the register and SRAM clock pins,
 sees at most 0.200 ns of transition at every corner in both modes, the
-bound that the SDC files carry. Release 2.0 had 2.323, 1.479 and 1.006 ns
-of insertion delay and 0.446, 0.291 and 0.201 ns of skew, and 0.245 ns of
+bound that the SDC files carry. Release 2.1 had 2.273, 1.426 and 0.957 ns
+of insertion delay and 0.398, 0.245 and 0.159 ns of skew, and 0.164 ns of
 transition inside its tree at the slow corner. The load on the ``clk`` pin
 is the trunk's first buffer, as in release 2.0 (20.9 to 22.3 fF measured
 there).
@@ -362,18 +406,19 @@ opposite offsets come out of the hold margin.
 
 Sign-off's clock check gives the offset from the mean of the port register
 furthest from it, among the block's 71 port registers. It is
-``u_input/valid_q`` at every corner, early of the mean. The table gives the
-offsets beside release 2.0's.
+``u_input/valid_q`` at the slow corner and
+``u_merge/g_lane[0].g_divide[1].remainder[8]`` (a scan chain's last
+register) at the typical and fast corners, early of the mean in each. The table gives the offsets beside release 2.1's.
 
 +-----------------+-----------------+-----------------+-------------+--------------+
-| Corner          | Mean register   | Earliest port   | Offset (ns) | Release 2.0  |
+| Corner          | Mean register   | Earliest port   | Offset (ns) | Release 2.1  |
 |                 | arrival (ns)    | register (ns)   |             | offset (ns)  |
 +=================+=================+=================+=============+==============+
-| slow_1p08V_125C | 1.982           | 1.800           | 0.182       | 0.188        |
+| slow_1p08V_125C | 2.024           | 1.863           | 0.161       | 0.182        |
 +-----------------+-----------------+-----------------+-------------+--------------+
-| typ_1p20V_25C   | 1.246           | 1.130           | 0.116       | 0.122        |
+| typ_1p20V_25C   | 1.268           | 1.165           | 0.104       | 0.116        |
 +-----------------+-----------------+-----------------+-------------+--------------+
-| fast_1p32V_m40C | 0.840           | 0.767           | 0.072       | 0.081        |
+| fast_1p32V_m40C | 0.850           | 0.776           | 0.073       | 0.072        |
 +-----------------+-----------------+-----------------+-------------+--------------+
 
 The table gives the budgets of both modes.
@@ -400,43 +445,47 @@ uncertainty, and 5% derates on cells and wires. The functional period is
 
 The constraints also bound every transition to 1.0 ns in both modes
 (``set_max_transition``), and sign-off holds the bound. No data net
-exceeds it at the slow corner (``make slew-report``, 0 of 44,119 nets).
-Where a Liberty limit is lower it holds instead. Release 2.1 adds a bound of
-0.200 ns on every clock path (``set_max_transition -clock_path 0.200`` on
+exceeds it at the slow corner (``make slew-report``, 0 of 45,376 nets).
+Where a Liberty limit is lower it holds instead. Since release 2.1 a bound of
+0.200 ns applies on every clock path (``set_max_transition -clock_path 0.200`` on
 ``clk``), which the SDC files carry and ``make clock-check`` measures at
 every tree pin (section 4.1).
 
 The interface registers stand at their pins. Every register that captures
 an ``in_*`` input or launches an ``out_*`` output, and every cell between it
 and its pin, must lie within 100 um of the pin, measured from the pin's
-centre to the cell's origin (Manhattan). In release 2.1 the farthest is the
-port buffer of ``in_small[9]`` at 76.4 um, against 86.3 um in release
-2.0. Each input reaches its register
-through its port buffer and one or two delay cells, and each output is
-driven through a port buffer.
+centre to the cell's origin (Manhattan). In release 2.2 the farthest is the
+hold delay of ``out_pixel[1]`` at 93.4 um, against 76.4 um in release 2.1.
+Each input reaches its register through its port buffer and one delay cell,
+and each output is driven through a port buffer, with a delay cell before it
+on ``out_pixel[0]``, ``out_pixel[10]``, ``out_pixel[12]``,
+``out_pixel[14]``, ``out_pixel[15]``, ``out_pixel[16]``, ``out_pixel[17]``,
+``out_pixel[18]``, ``out_pixel[19]``, ``out_pixel[1]``, ``out_pixel[2]``,
+``out_pixel[3]``, ``out_pixel[4]``, ``out_pixel[6]``, ``out_pixel[7]``,
+``out_pixel[9]``, ``out_sof`` and ``out_sol``.
 
 4.3 Timing margins
 ------------------
 
 The worst slacks of the block, as sign-off reads them on its own extraction
-of each corner in run release-4c, are given in the table below. The setup
+of each corner in run release-5, are given in the table below. The setup
 figures of scan shift come from its 40 ns period.
 
 +-----------------+------------------+------------------+------------------+------------------+
 | Corner          | Setup, func (ns) | Hold, func (ns)  | Setup, shift     | Hold, shift (ns) |
 |                 |                  |                  | (ns)             |                  |
 +=================+==================+==================+==================+==================+
-| slow_1p08V_125C | +0.822           | +0.431           | +5.036           | +0.458           |
+| slow_1p08V_125C | +0.637           | +0.493           | +4.326           | +0.536           |
 +-----------------+------------------+------------------+------------------+------------------+
-| typ_1p20V_25C   | +3.212           | +0.248           | +6.331           | +0.267           |
+| typ_1p20V_25C   | +3.342           | +0.300           | +5.906           | +0.314           |
 +-----------------+------------------+------------------+------------------+------------------+
-| fast_1p32V_m40C | +3.650           | +0.150           | +7.077           | +0.150           |
+| fast_1p32V_m40C | +3.700           | +0.186           | +6.816           | +0.186           |
 +-----------------+------------------+------------------+------------------+------------------+
 
 The chip's routing over the block and its own derates come on top of these.
-Release 2.1 holds +0.822 ns of setup and +0.150 ns of hold for them, against
-its targets of +0.300 and +0.100 ns, with no ECO. Release 2.0 held +0.861
-and +0.138 ns. On the worst 100 setup and the worst 100 hold endpoints of
+Release 2.2 holds +0.637 ns of setup and +0.186 ns of hold for them, against
+the targets of +0.300 and +0.100 ns, with no ECO. Release 2.1 held +0.822
+and +0.150 ns. On the worst 100 setup and the worst 100 hold endpoints of
 each mode the flow's own extraction and sign-off's give the same slack
 (``make rev2-correlation``, limit 20 ps).
 
@@ -478,23 +527,23 @@ function.
 5.3 Scan chains
 ---------------
 
-The block has ten scan chains of 4,139 flip-flops in all, stitched in
-placement order. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
-table gives the chain lengths of the final netlist. In run release-3b
-``make scan-check`` flushed a pattern through every chain of release 2.0's
+The block has ten scan chains of 4,221 flip-flops in all, stitched in
+placement order. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+The table gives the chain lengths of the final netlist. In run release-5
+``make scan-check`` flushed a pattern through every chain of release 2.2's
 final netlist. The 80 spare flops are in no chain.
 
 +----------------------+-------------------+---------------------+
 | Chains               | Flip-flops each   | Ports               |
 +======================+===================+=====================+
-| 0 to 8               | 414               | ``scan_in[0..8]``,  |
+| 0 to 8               | 423               | ``scan_in[0..8]``,  |
 |                      |                   | ``scan_out[0..8]``  |
 +----------------------+-------------------+---------------------+
-| 9                    | 413               | ``scan_in[9]``,     |
+| 9                    | 414               | ``scan_in[9]``,     |
 |                      |                   | ``scan_out[9]``     |
 +----------------------+-------------------+---------------------+
 
-Shift runs with ``scan_en`` and ``test_mode`` high at 25 MHz, and takes 414
+Shift runs with ``scan_en`` and ``test_mode`` high at 25 MHz, and takes 423
 cycles to load every chain. The SRAM arrays are not reached by scan and have
 no other test access at the ports, because the wrappers tie the macros' BIST
 inputs low.
@@ -503,7 +552,7 @@ inputs low.
 =================
 
 ``make handoff`` writes the views below into ``build/handoff`` from release
-2.1's final database and its sign-off run, and then reads each back in a
+2.2's final database and its sign-off run, and then reads each back in a
 fresh session. The GDS and the LEF are read with the kit's views, and the
 netlist with each corner's SPEF and each mode's SDC in OpenSTA. The table
 gives the views.
@@ -576,65 +625,68 @@ unit of 1 pF. The block was built and signed off with copies that set it to
 64 fF, and a chip-level session that reads the kit's files unchanged sees
 every ``A_DOUT`` over its limit.
 
-The views of release 2.1 were written by ``make handoff`` on run
-release-4c's build and every view read back in 112 s. Their LEF is byte
-for byte release 2.0's, and ``make pins-table-check`` found the pin table
-of section 2 unchanged. Each timing model was written in a session with its
-corner alone, and came within 3.89, 4.51 and 2.90 ps of the block's own
-timing on 143 arcs at the slow, typical and fast corners. The netlist, the GDS, the SPEF and the SDC files are new. The SDC
-files carry the data slew bound and the clock transition bound of section
-4.2 (``set_max_transition -clock_path 0.200000 [get_clocks {clk}]``), so
-release 2.0's SDC files must not be used with release 2.1.
-``signoff run signoff/hdrm_rev21.toml --release`` then judged the same
-build in an output folder of its own and gave SIGNOFF PASS on 32 checks
-(record "Release 2.1", section 1).
+The views of release 2.2 were written by ``make handoff`` on run release-5's
+build and every view read back in 97 s. Their LEF differs from release
+2.0's and release 2.1's in the 31 pin positions of section 1 (SHA-1
+``21a54e80``, against ``169d8cb0``). The first ``make handoff`` failed the
+pin-table check against release 2.1's table, and after the table of
+section 2 was written again from release-5's LEF the check passed (record
+"Release 2.2", section 6). Each timing model was written in a session with its
+corner alone, and came within 3.27, 2.94 and 2.97 ps of the block's own
+timing on 143 arcs at the slow, typical and fast corners. The netlist, the
+GDS, the SPEF and the SDC files are new, and only release 2.2's must be used
+with its netlist. The SDC files carry the data slew bound and the clock
+transition bound of section 4.2 (``set_max_transition -clock_path 0.200000
+[get_clocks {clk}]``). ``signoff run signoff/hdrm_rev21.toml --release``
+then judged the same build in an output folder of its own and gave SIGNOFF
+PASS on 32 checks.
 
 7. Power
 ========
 
 The power of the three bench workloads at 120 MHz was measured by sign-off
 on the final netlist with extracted parasitics, from each workload's own
-gate-level run (record "Loei-HDRM standard-cell power, release 2.1", run
-release-4c). Full load merges every pixel, low light has 86% of its pixels
+gate-level run (record "Loei-HDRM standard-cell power, release 2.2", run
+release-5). Full load merges every pixel, low light has 86% of its pixels
 below ``LOW_LEVEL``, and idle is vertical blanking with the clock running.
-The table gives the standard-cell power beside release 2.0's (record
-"Loei-HDRM standard-cell power, release 2.0"). The SRAMs' part is
-unchanged, 9.553 mW at full load at the typical corner.
+The table gives the standard-cell power beside release 2.1's (run
+release-4c, record "Release 2.1", section 5). The SRAMs' part is unchanged,
+9.553 mW at full load at the typical corner.
 
 +-----------------+-----------+-------------------+-------------------+--------+
-| Corner          | Workload  | Release 2.1,      | Release 2.0,      | Change |
+| Corner          | Workload  | Release 2.2,      | Release 2.1,      | Change |
 |                 |           | standard cells    | standard cells    |        |
 |                 |           | (mW)              | (mW)              |        |
 +=================+===========+===================+===================+========+
-| typ_1p20V_25C   | full load | 30.427            | 38.633            | -21.2% |
+| typ_1p20V_25C   | full load | 31.278            | 30.427            | +2.8%  |
 +-----------------+-----------+-------------------+-------------------+--------+
-| typ_1p20V_25C   | low light | 16.477            | 21.535            | -23.5% |
+| typ_1p20V_25C   | low light | 17.093            | 16.477            | +3.7%  |
 +-----------------+-----------+-------------------+-------------------+--------+
-| typ_1p20V_25C   | idle      | 3.858             | 4.889             | -21.1% |
+| typ_1p20V_25C   | idle      | 3.989             | 3.858             | +3.4%  |
 +-----------------+-----------+-------------------+-------------------+--------+
-| slow_1p08V_125C | full load | 25.135            | 31.606            | -20.5% |
+| slow_1p08V_125C | full load | 25.855            | 25.135            | +2.9%  |
 +-----------------+-----------+-------------------+-------------------+--------+
-| slow_1p08V_125C | low light | 13.552            | 17.541            | -22.7% |
+| slow_1p08V_125C | low light | 14.076            | 13.552            | +3.9%  |
 +-----------------+-----------+-------------------+-------------------+--------+
-| slow_1p08V_125C | idle      | 3.112             | 3.928             | -20.8% |
+| slow_1p08V_125C | idle      | 3.231             | 3.112             | +3.8%  |
 +-----------------+-----------+-------------------+-------------------+--------+
 
 The specification limits idle to 15% and low light to 65% of full-load
 standard-cell power at both corners (specification, section 9.4). Release
-2.1 has 12.7% and 54.2% at the typical corner and 12.4% and 53.9% at the
-slow one, against release 2.0's 12.7%, 55.7%, 12.4% and 55.5%.
+2.2 has 12.8% and 54.6% at the typical corner and 12.5% and 54.4% at the
+slow one, against release 2.1's 12.7%, 54.2%, 12.4% and 53.9%.
 
-The clock group at full load is 9.554 mW at the typical corner and
-7.711 mW at the slow one, 53.2% and 54.0% of release 2.0's 17.961 and
-14.282 mW. The sequential group is 14.456 and 12.211 mW (-0.8% and
--1.3%), and the combinational group 6.418 and 5.213 mW (+5.3% and +5.2%),
-which holds 2,557 hold delay cells against release 2.0's 1,718. The split
-of the clock group by part of the tree is given in the record "Release
-2.1", section 4.
+The clock group at full load is 9.873 mW at the typical corner and 7.984 mW
+at the slow one, against release 2.1's 9.554 and 7.711 mW (+3.3% and +3.5%).
+The sequential group is 14.415 and 12.184 mW (-0.3% and -0.2%), and the
+combinational group 6.990 and 5.686 mW (+8.9% and +9.1%), which holds 3,999
+hold delay cells against release 2.1's 2,557. The split of release 2.1's
+clock group by part of the tree is given in the record "Release 2.1",
+section 4.
 
 The SRAM figures rest on the power tables of the kit's Liberty views of the
 macros and are estimates. Leakage of every instance together, macros
-included, is 0.054 mW at the typical corner and 0.062 mW at the slow one,
+included, is 0.053 mW at the typical corner and 0.064 mW at the slow one,
 and is counted within the groups above. The idle figures hold once the last
 row has left and the estimator has finished, when every clock gate is
 closed and every SRAM is deselected.
@@ -656,10 +708,11 @@ The items below were not checked on the block or are left to the chip.
 - The GDS has no metal fill, and the kit's density rules were not checked on
   the block.
 - DRC and LVS treat the SRAM macros as black boxes, which are the kit's own.
-  The kit's extra DRC rules, which routine sign-off leaves out for a block of
-  over 10,000 cells, ran once on the layout of each release and found no
-  marker up to release 2.0 (run records "Release 1.0", "Release 1.1" and
-  "Release 2.0"); release 2.1's run is given in its record, section 7.
+  The kit's extra DRC rules, which routine sign-off leaves out for a block
+  of over 10,000 cells, ran once on the layout of each release and found no
+  marker (run records "Release 1.0", "Release 1.1", "Release 2.0" and
+  "Release 2.1", section 7, and "Release 2.2", section 1: 862 rules, 0
+  markers).
 - The timing models are functional only and were not checked against the
   shift mode. Shift timing at chip level takes the netlist with the SPEF and
   the shift SDC.
@@ -667,8 +720,8 @@ The items below were not checked on the block or are left to the chip.
   of its own. Its data paths are the functional ones, and the reset bypass
   is timed in the shift mode.
 - The final netlist is proved equal to the synthesized one. Against the RTL,
-  17 of 14,215 compare points rest on 20,000 random cycles and not on a
-  proof (13 in release 1.1).
+  18 of 14,461 compare points rest on 20,000 random cycles and not on a
+  proof (17 in release 2.1).
 - The spare cells are not exercised by the bench, the equivalence checks or
   scan, which see only their tied inputs. A metal fix that uses them must be
   verified and timed with the fix.

@@ -10,9 +10,93 @@ Release 2.2
 1. Release run
 ==============
 
-Release 2.2's release run, release-5, is described in section 5. Its
-routed repair ran again at commit ``f084d6c`` in the same folder, and its
-sign-off had not given a verdict when this record was written.
+Run release-5 is the release run of release 2.2. ``make signoff`` in a
+fresh clone of commit ``b828b3b`` with an empty build folder, on eight
+threads, built release 1.0's synthesis, floorplan and placement, release
+2.0's placement and the ``rev21`` stages to detailed routing, and stopped
+in the routed repair (section 5). After the repair's fixes, the clone was
+moved to commit ``f084d6c`` and ``make signoff`` ran again in the same
+folder. No input of the stages up to detailed routing differs between the
+two commits, so each of them was up to date by its key, and the repair,
+the finishing stages, the sign-off run and every own check ran anew. The
+kit's extra DRC rules ran on the GDS beside the sign-off run, and ``make
+handoff`` and ``signoff run signoff/hdrm_rev21.toml --release`` followed
+on the same build::
+
+   run release-5 (commit b828b3b, fresh clone, empty build folder):
+   synth 40 s, floorplan 8 s, place 110 s, rev2-place 127 s, rev21-cts 79 s,
+   rev21-grt 482 s, rev21-route 2519 s
+   continued at commit f084d6c in the same folder:
+   rev21-repair 1349 s, rev21-final 139 s, rev21-gds 7 s
+   SIGNOFF PASS hdrm-rev21: 31 passed; not applicable: rebuilt, levels, record
+   IO-CHECK PASS: worst 93.4 um (out_pixel[1], hold22361), limit 100 um
+   SPARE-CHECK PASS: 400 spares in 80 clusters, 0.86 % of the function, worst coverage 125.9 um
+   Tree cells: 1986 before, 1986 after, 0 added, 0 removed, 17 resized
+   power-targets: PASS
+   signoff: 2884 s, failed: none
+   make handoff: 102 s, failed: pins-table-check (section 6)
+   signoff run signoff/hdrm_rev21.toml --release: 754 s
+   SIGNOFF PASS hdrm-rev21: 32 passed; not applicable: rebuilt, levels
+   signoff run signoff/hdrm_extra_rules.toml --only drc: PASS drc 3 of 3, 862 KLayout rules, 0 markers, 1891 s
+   make handoff at commit 134584c (pin table of release-5's LEF): 97 s, failed: none
+
+The routed repair's round 1 repaired hold to 0.20 ns and slew to a margin
+of 25%, added 1,296 cells and resized 28, and routed 2,580 nets again. On
+its extraction after that route, setup stood at +0.637 ns and hold at
++0.186 ns, with no pin over its slew limit, so no mending round ran::
+
+   Repair after round 1
+   worst slack max 0.637
+   worst slack min 0.186
+   [INFO FLW-1451] Repair: 1296 cells added, 28 resized, 2580 nets routed again.
+
+Sign-off read the same slacks: setup +0.637 ns in func at the slow corner,
+and hold +0.186 ns in func and shift at the fast corner. The final database
+has the SHA-1 ``0fe1c6e5164e4dbfd68e005222927df77f0f15e9`` and the GDS ``6c3e1eca3943160fd69116fd3225a708c9f00b2f``.
+
+The table compares release 2.2 with release 2.1 (run release-4c).
+
++--------------------------------------+-----------------------+-----------------------+
+| Figure                               | Release 2.1           | Release 2.2           |
++======================================+=======================+=======================+
+| Setup, func, slow (ns)               | +0.822                | +0.637                |
++--------------------------------------+-----------------------+-----------------------+
+| Hold, func and shift, fast (ns)      | +0.150, +0.150        | +0.186, +0.186        |
++--------------------------------------+-----------------------+-----------------------+
+| Skew slow / typ / fast (ns)          | 0.398 / 0.245 / 0.159 | 0.420 / 0.251 / 0.171 |
++--------------------------------------+-----------------------+-----------------------+
+| Insertion slow / typ / fast (ns)     | 2.273 / 1.426 / 0.957 | 2.351 / 1.464 / 0.984 |
++--------------------------------------+-----------------------+-----------------------+
+| Worst clock-tree pin slew, slow (ns) | 0.164                 | 0.171                 |
++--------------------------------------+-----------------------+-----------------------+
+| Clock group, full load, typ / slow   | 9.554 / 7.711         | 9.873 / 7.984         |
+| (mW)                                 |                       |                       |
++--------------------------------------+-----------------------+-----------------------+
+| Standard cells, full load, typ /     | 30.427 / 25.135       | 31.278 / 25.855       |
+| slow (mW)                            |                       |                       |
++--------------------------------------+-----------------------+-----------------------+
+| Idle / low light share, typ          | 12.7% / 54.2%         | 12.8% / 54.6%         |
++--------------------------------------+-----------------------+-----------------------+
+| Hold delay cells                     | 2,557                 | 3,999                 |
++--------------------------------------+-----------------------+-----------------------+
+| Cell area (um2)                      | 678,232               | 706,700               |
++--------------------------------------+-----------------------+-----------------------+
+| Wire (um)                            | 1,775,744             | 1,884,159             |
++--------------------------------------+-----------------------+-----------------------+
+| Utilization at the floorplan         | 53.13%                | 53.22%                |
++--------------------------------------+-----------------------+-----------------------+
+| Interface cells, worst (um)          | 76.4                  | 93.4                  |
++--------------------------------------+-----------------------+-----------------------+
+| Flip-flops on the chains             | 4,139                 | 4,221                 |
++--------------------------------------+-----------------------+-----------------------+
+
+Setup fell by 0.185 ns and keeps 0.337 ns over the sign-off goal of
++0.300 ns. The worst path is the ratio square of the merge's first stage
+(``u_ratio_interp/rat_ratio[12]`` to
+``u_merge/g_lane[0].stage1_ratio_square[20]``), to which the mends add no
+logic, so the loss follows the new placement. Hold rose with round 1's margin,
+at the cost of 1,442 more delay cells and 4% more cell area. The idle and
+low-light shares stay under their limits of 15% and 65%.
 
 2. The mends
 ============
@@ -189,3 +273,46 @@ round should be needed, and lets a mending round whose first edit stops on
 EST-0104 be given up before any cell changes (FLW-1454). Round 1 repairs
 slew to a margin of 25% (10% before), and hold to 0.20 ns in the ``rev21``
 variant (0.15 ns).
+
+6. Pins
+=======
+
+``make handoff`` on release-5 wrote and read back every view, and its
+model check passed (worst 3.27, 2.94 and 2.97 ps at the slow, typical and
+fast corners on 143 arcs each), but the pin-table check failed::
+
+   pins-table-check FAIL: doc/integration_pins.rst differs from the table of build/handoff/hdrm.lef
+   handoff: 102 s, failed: pins-table-check
+
+Release 1.0's placement stage places the pins (``flow/pins.tcl`` gives each
+group its edge and range, and the pin placer takes the positions from the
+placed cells), so the new netlist gave new positions. Against release 2.1's
+table, 31 of the 75 pins moved along their edge, 27 on the west edge and 4
+on the south edge, by up to 122.88 um, and their order within the edge
+changed. No pin changed its edge or layer, and the east edge is unchanged.
+The sign-off command's ``[frozen]`` table compares the pins with the base
+stages' placed database of the same run, which moved with them, so it
+passed. The hand-off LEF is therefore not release 2.0's (SHA-1
+``21a54e80``, against ``169d8cb0``), and release 2.2 does not drop in where
+release 2.1 stands. Commit ``134584c`` regenerates the pin table from
+release-5's LEF, and the miss of release 2.1's target of unchanged pins
+stands in ``signoff/pending``. Pins placed at the positions of release
+2.0's table, as the outline is kept at RTL freeze, would close it; that
+takes every stage from placement on again and was not run.
+
+7. Not run or open
+==================
+
+- Release-5's stages up to detailed routing ran at commit ``b828b3b`` and
+  the rest at ``f084d6c`` in the same folder, by the stage keys. Run
+  rebuild-5b builds commit ``f084d6c`` to GDS from an empty folder in
+  another clone, to compare its final database with release-5's; its
+  result is given in the run table when it has one.
+- Release 2.2 needed no mending round, so the round's slew repair and the
+  path that gives a round up on EST-0104 (FLW-1454) have not run on a
+  layout, and the estimator state behind EST-0104 was not found.
+- The pins moved (section 6), which stands in ``signoff/pending``.
+- The stricter antenna deck of the kit's antenna rules was not run on
+  release 2.2's GDS, and ``make signoff-2.0`` and ``make signoff-1.1`` were
+  not run at head.
+- The bench parts ran at ``LANES`` = 2 outside sign-off only (section 3).

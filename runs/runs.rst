@@ -158,6 +158,20 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 | rebuild-4c | GDS              | --       | --       | --       | 0        | --    | 678,232     | Release 2.1          |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| trial-23   | GDS, sign-off    | +0.677   | 0.000    | +0.147   | 0        | 0     | 686,391     | Release 2.2          |
+|            | (die area goal   |          |          |          |          |       |             |                      |
+|            | and floorplan    |          |          |          |          |       |             |                      |
+|            | check failed)    |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| rebuild-5  | detailed routing | --       | --       | --       | 0        | --    | --          | Release 2.2          |
+|            | (stopped)        |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| release-5  | GDS, sign-off,   | +0.637   | 0.000    | +0.186   | 0        | 0     | 706,700     | Release 2.2          |
+|            | hand-off,        |          |          |          |          |       |             |                      |
+|            | release (repair  |          |          |          |          |       |             |                      |
+|            | run again at     |          |          |          |          |       |             |                      |
+|            | f084d6c)         |          |          |          |          |       |             |                      |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 
 Timing up to cts-1 and tree-5 is read after the flow's own repair with
 global-route or placement parasitics, one corner a session. The routed runs
@@ -230,6 +244,19 @@ gave one of two layouts, and four full placements of the fix (record
 commit in a fresh clone with an empty build folder; its final database is
 byte for byte release-4c's, so its figures are release-4c's (record
 "Release 2.1", section 8).
+
+Runs trial-23, rebuild-5 and release-5 build release 2.2, release 2.1's
+flow on the mended RTL (record "Release 2.2"). Trial-23 is ``make signoff``
+of the RTL mends alone in a fresh clone with an empty build folder, on six
+threads, and failed only on the outline, which had moved with the netlist's
+area. Run release-5 is ``make signoff`` from a fresh clone with an empty
+build folder after the outline fix. It stopped in the routed repair, whose
+fixed stage then ran in the same folder with every earlier stage up to date
+by its key, followed by the sign-off run, the own checks, ``make handoff``
+and ``signoff run --release``. Rebuild-5 built the stages up to detailed
+routing again from an empty folder in another clone and gave release-5's
+routed databases byte for byte; it was stopped in the repair stage of a
+commit that was then replaced.
 
 2. Checks of the flow
 =====================

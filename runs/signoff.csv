@@ -58,16 +58,16 @@ hdrm-rev21,bench_latency_max_cycles,23
 hdrm-rev21,bench_pixels_per_cycle,1
 hdrm-rev21,bench_power_end_ns,145099
 hdrm-rev21,bench_power_start_ns,37440.5
-hdrm-rev21,cell_area_um2,678232
+hdrm-rev21,cell_area_um2,706700
 hdrm-rev21,core_area_um2,2.44345e+06
 hdrm-rev21,die_area_um2,2.6404e+06
-hdrm-rev21,excepted_endpoints,1924
+hdrm-rev21,excepted_endpoints,2088
 hdrm-rev21,exceptions,8
-hdrm-rev21,hold_slack_ns,0.149543
+hdrm-rev21,hold_slack_ns,0.185706
 hdrm-rev21,max_delays_ns,8.333
 hdrm-rev21,period_ns,8.333
-hdrm-rev21,power_mw,39.98
-hdrm-rev21,setup_slack_ns,0.821502
-hdrm-rev21,synth_cells,35100
-hdrm-rev21,timed_endpoints,19368
-hdrm-rev21,wire_length_um,1.77574e+06
+hdrm-rev21,power_mw,40.831
+hdrm-rev21,setup_slack_ns,0.637448
+hdrm-rev21,synth_cells,34859
+hdrm-rev21,timed_endpoints,19876
+hdrm-rev21,wire_length_um,1.88416e+06
