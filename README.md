@@ -19,9 +19,8 @@ gaps, the noise models of the beats of a stopped last row, and a grid half
 marked valid with a tile row unwritten after a short line. Each has its
 part in a bench case that fails on release 2.1's RTL. Release 2.2 is
 release 2.1's flow (`rev21`) on the mended RTL, with the outline fixed at
-RTL freeze and two fixes to the routed repair's mending rounds. Its netlist,
-placement, tree and routing are new, and its outline, pins and hand-off LEF
-are release 2.0's.
+RTL freeze and fixes to the routed repair. Its netlist, placement, tree,
+routing and pin positions are new, and its outline is release 2.0's.
 
 Release 2.2 passed sign-off in run release-5 (record "Release 2.2",
 section 1). `make signoff` from a clean clone of commit `b828b3b` with an
@@ -29,11 +28,11 @@ empty build folder built it to detailed routing. Its routed repair stopped
 on a state of the tool and ran again in the same folder at commit `f084d6c`,
 where every earlier stage was up to date by its key, and `make signoff`
 then gave SIGNOFF PASS and passed every own check. `signoff --release`
-@RELEASE@ on the same build. One target of release 2.1 is missed, and it
-stands in `signoff/pending`: the new netlist moved 31 of the 75 pins along
-the west and south edges, by up to 122.88 um, so release 2.2 does not drop
-in where release 2.1 stands. The outline, the pin edges and layers and the
-east edge are unchanged.
+passed on the same build (32 checks). One target of release 2.1 is
+missed, and it stands in `signoff/pending`: the new netlist moved 31 of the
+75 pins along the west and south edges, by up to 122.88 um, so release 2.2
+does not drop in where release 2.1 stands. The outline, the pin edges and
+layers and the east edge are unchanged.
 
 Release 2.1 (run release-4c, commit `d62d5b9`) is the previous release.
 Every flow variant now builds release 2.2's RTL, so the earlier releases
