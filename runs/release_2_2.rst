@@ -305,9 +305,12 @@ takes every stage from placement on again and was not run.
 
 - Release-5's stages up to detailed routing ran at commit ``b828b3b`` and
   the rest at ``f084d6c`` in the same folder, by the stage keys. Run
-  rebuild-5b builds commit ``f084d6c`` to GDS from an empty folder in
-  another clone, to compare its final database with release-5's; its
-  result is given in the run table when it has one.
+  rebuild-5b built commit ``f084d6c`` to GDS from an empty folder in
+  another clone on eight threads (4,125 s, repair 1,345 s). Its final
+  database (SHA-1 ``0fe1c6e5164e4dbfd68e005222927df77f0f15e9``), netlist
+  and DEF equal release-5's byte for byte, and its GDS equals release-5's
+  but for the dates in its library and structure headers. Sign-off and the
+  own checks were not repeated on it.
 - Release 2.2 needed no mending round, so the round's slew repair and the
   path that gives a round up on EST-0104 (FLW-1454) have not run on a
   layout, and the estimator state behind EST-0104 was not found.

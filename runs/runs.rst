@@ -166,6 +166,8 @@ with 5% derates and 0.25 ns setup uncertainty. Hold is at the fast corner.
 | rebuild-5  | detailed routing | --       | --       | --       | 0        | --    | --          | Release 2.2          |
 |            | (stopped)        |          |          |          |          |       |             |                      |
 +------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
+| rebuild-5b | GDS              | --       | --       | --       | 0        | --    | 706,700     | Release 2.2          |
++------------+------------------+----------+----------+----------+----------+-------+-------------+----------------------+
 | release-5  | GDS, sign-off,   | +0.637   | 0.000    | +0.186   | 0        | 0     | 706,700     | Release 2.2          |
 |            | hand-off,        |          |          |          |          |       |             |                      |
 |            | release (repair  |          |          |          |          |       |             |                      |
@@ -256,7 +258,10 @@ by its key, followed by the sign-off run, the own checks, ``make handoff``
 and ``signoff run --release``. Rebuild-5 built the stages up to detailed
 routing again from an empty folder in another clone and gave release-5's
 routed databases byte for byte; it was stopped in the repair stage of a
-commit that was then replaced.
+commit that was then replaced. Run rebuild-5b is ``make rev21-gds`` at
+commit ``f084d6c`` in a fresh clone with an empty build folder; its final
+database is byte for byte release-5's, so its figures are release-5's
+(record "Release 2.2", section 7).
 
 2. Checks of the flow
 =====================

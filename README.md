@@ -27,7 +27,9 @@ section 1). `make signoff` from a clean clone of commit `b828b3b` with an
 empty build folder built it to detailed routing. Its routed repair stopped
 on a state of the tool and ran again in the same folder at commit `f084d6c`,
 where every earlier stage was up to date by its key, and `make signoff`
-then gave SIGNOFF PASS and passed every own check. `signoff --release`
+then gave SIGNOFF PASS and passed every own check. Commit `f084d6c` built
+to GDS from an empty folder (run rebuild-5b) gave release-5's final database
+byte for byte. `signoff --release`
 passed on the same build (32 checks). One target of release 2.1 is
 missed, and it stands in `signoff/pending`: the new netlist moved 31 of the
 75 pins along the west and south edges, by up to 122.88 um, so release 2.2
