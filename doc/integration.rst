@@ -52,10 +52,10 @@ function changed in three cases, each a fault
 of release 2.1 (design review, section 9, findings R50 to R52):
 
 - The last row after a late last line. The last row starts ``P`` cycles
-  after the last line's first beat, or 33 cycles after its last beat when
-  the line ends later (specification, section 7.3). Release 2.1 could start
-  it before the row's tiles were fetched, and its first word then took the
-  ratios of the row above.
+  after the last line's first beat (65,535 cycles when ``P`` is longer), or
+  33 cycles after its last beat when the line ends later (specification,
+  section 7.3). Release 2.1 could start it before the row's tiles were
+  fetched, and its first word then took the ratios of the row above.
 - The values of a stopped last row. Its beats that are in the pipeline at
   the next frame's ``in_sof`` beat leave within 32 cycles with the previous
   frame's values, noise models included (specification, section 3.2).

@@ -64,8 +64,7 @@ and ``hdrm_reset_sync`` hold the kit's macros and cells.
 
 The output row ``r`` is computed while input line ``r + 1`` arrives, because
 its 3x3 window needs the line below. The last row of a frame is computed in
-vertical blanking from the line buffers alone, one line period after the last
-line started, or later when the last line ends late (section 7.3).
+vertical blanking from the line buffers alone, starting as section 7.3 gives.
 
 3. Stream format
 ================
@@ -109,8 +108,9 @@ rules apply.
   is the line period (cycles from the first beat of line ``HEIGHT - 2`` to the
   first beat of line ``HEIGHT - 1``) and ``E = 100 * TILES_X + 32`` is the
   longest estimator pass (section 10.3). For a last line sent in consecutive
-  cycles this is ``2 P + 2 E + 64`` cycles after its first beat, and for a
-  1,920 x 1,536 frame with 2,200-cycle lines 7,528 cycles, under four lines.
+  cycles and ``P`` up to 65,535 this is ``2 P + 2 E + 64`` cycles after its
+  first beat, and for a 1,920 x 1,536 frame with 2,200-cycle lines 7,528
+  cycles, under four lines.
 
 A line that starts before the previous line has all its beats is short. The
 pixel values and the number of beats of the rows whose windows include a
@@ -434,7 +434,8 @@ centre sample arrived. The line period is the time between the first beats of
 the centre's line and of the next line (for the last row, the period before
 it). Latency is counted from the rising edge that samples the centre beat to
 the rising edge after which ``out_valid`` is high with its pixel. Every row of
-lines sent in consecutive cycles measures the line period plus 22 cycles. The
+lines sent in consecutive cycles measures the line period plus 22 cycles,
+except the last row after a line period above 65,535 cycles (section 7.3). The
 pipeline is budgeted in cycles from the arrival of the window's last
 sample to ``out_valid``.
 
@@ -466,12 +467,14 @@ mirrored from the window after the line's last beat.
 ------------
 
 The last row of a frame has no line below it. The line timer measures the
-line period ``P`` and starts the last row ``P`` cycles after the first beat of
-the last line, or 33 cycles after its last beat when the line ends later, and
-sends it in consecutive cycles. Its words must be written first, and the
-ratio interpolator needs a horizontal blanking to fetch the row's tiles. For
-a last line sent in consecutive cycles the latency of the last row is that of
-any other row.
+line period ``P`` in 16 bits and starts the last row ``P`` cycles after the
+first beat of the last line (65,535 cycles when ``P`` is longer), or 33 cycles
+after its last beat when the line ends later, and sends it in consecutive
+cycles. Its words must be written first, and the ratio interpolator needs a
+horizontal blanking to fetch the row's tiles. For a last line sent in
+consecutive cycles and ``P`` up to 65,535 the latency of the last row is that
+of any other row; for a longer ``P`` the row leaves earlier, within section
+7.2's limit.
 
 8. Reset
 ========
@@ -730,8 +733,8 @@ freeze.
 ---------
 
 Full scan uses ten chains (``scan_in[9:0]`` to ``scan_out[9:0]``) of at most
-600 flip-flops each, stitched by placement. The placed one-lane design has
-4,139 scan flops in chains of about 414 (nine of 414 and one of 413).
+600 flip-flops each, stitched by placement. The chain lengths of the final
+netlist are given in the integration notes, section 5.3.
 ``scan_en`` shifts, drives the clock gates' test enables and deselects the
 SRAMs. ``test_mode`` bypasses the reset synchroniser. Scan shift runs at
 25 MHz.

@@ -146,6 +146,10 @@ These remain open.
   where every row renumbered after the unsent row 127 is exempt, and its
   first frame is built so that a spoiled row has one possible value (record
   "Release 2.2", section 3).
+- The reference model starts the last row `P` cycles after the last line's
+  first beat for every `P`, while the line timer stops at 65,535 cycles
+  (specification, section 7.3). No bench case has a line period that long,
+  and none checks the RTL there.
 - The three bench parts were run at `LANES` = 2 only outside sign-off, with
   the testbench's lane count changed in a scratch copy, and two tests in
   `model/test_model.py` still assume one lane.
